@@ -1,0 +1,359 @@
+Miramichi-DPD specification
+===========================
+
+Miramichi-DPD is the Class-G digital predistorter of one transmit chain. It
+takes one complex sample per ``clk`` cycle from crest-factor reduction (CFR),
+chooses one of four supply rails for every sample from a 24-slot look-ahead,
+predistorts each sample with a memory polynomial held in SRAM tables, corrects
+the samples that follow a rail switch, and sends the samples to the DAC with a
+rail command to the supply modulator. A capture unit records transmitted and
+feedback samples for firmware, which computes new tables and loads them over
+AXI4-Lite. A 256-bit CFR bus passes through the block in two register stages.
+
+The block is implemented flat in ASAP7 as the module ``dpd``. The sign-off
+levels are ``dpd`` (the frozen design) and ``dpd_eco`` (the transient change of
+the ECO). Ports, registers and the outcome of every access are given in
+:doc:`interface`.
+
+Parameters
+----------
+
+=============  =======  ============================================
+parameter      value    meaning
+=============  =======  ============================================
+``NUM_TAPS``   4        memory taps, 3 to 5; each tap has 4 macros
+=============  =======  ============================================
+
+Throughput is one sample per cycle for every value of ``NUM_TAPS``.
+
+Slots and samples
+-----------------
+
+A slot is one ``clk`` cycle. A slot with ``cfr_valid`` high carries a sample,
+and a slot with ``cfr_valid`` low is empty. The block accepts a sample in every
+slot and never stalls. At the chain's rate of 983.04 MSps, 8,192 of every 9,375
+slots carry a sample.
+
+Cycle numbers in this document count from the CFR input register, which holds
+the sample of slot n at cycle 0. The sample leaves in the DAC port register at
+cycle 44. The latency is 44 cycles between the edge that captures a sample at
+the CFR port and the edge that launches it on the DAC port, and 45 cycles
+counted from port to port. It is the same for every sample, whatever the
+valid pattern, and the limit is 46.
+
+An empty slot leaves as an empty slot: ``dac_valid`` is low and ``dac_i`` and
+``dac_q`` are zero.
+
+Envelope
+--------
+
+The power of a sample is p = I² + Q², an unsigned 32-bit value (at most 2^31,
+for I = Q = -32768). The envelope bin is an 8-bit companded form of p:
+
+* p < 16: bin = p;
+* otherwise, with e the position of the leading one of p (4 to 31) and m the
+  three bits below it, bin = 8·(e - 2) + m.
+
+The bin is monotonic in p, and its largest value is 232. The bin of an empty
+slot is 0.
+
+Look-ahead and rail decision
+----------------------------
+
+The window of slot n covers the bins of slots n to n+23, which is 24 samples
+at the full rate. At the chain's rate it holds about 21 samples. A window of 24
+valid samples would have no fixed latency, because the number of empty slots
+between samples is unbounded, and at the chain's rate it would put the DAC
+port at cycle 48.
+
+There are four rails, 0 (lowest supply) to 3 (highest). Rail r has an up
+threshold UP[r] for r = 0 to 2 and a down threshold DN[r] for r = 1 to 3,
+held in the ``RAIL_UP`` and ``RAIL_DOWN`` registers. Let w be the window
+maximum of slot n and c the current rail. The target rail t is the smallest r
+for which r = 3 or w <= UP[r]. The rail of slot n is:
+
+* if the slot is empty, c (the rail holds through empty slots);
+* otherwise, if t > c, then t (a step up is taken at once, by any number of
+  rails);
+* otherwise, if c > 0, w < DN[c] and the dwell count is at least
+  ``MIN_DWELL``, then c - 1 (a step down is one rail at a time);
+* otherwise c.
+
+The dwell count is the number of slots since the last rail change, counting
+empty slots, and saturates at 255. It is 0 in the slot after a change and at
+the end of core reset. The current rail is 3 at the end of core reset.
+
+The thresholds need not be ordered. The rules above give the rail for any
+values.
+
+The decision loop is kept to one cycle. The window maximum is compared with
+all six thresholds one stage earlier, so that the loop only selects by the
+current rail and counts the dwell.
+
+Rail command
+------------
+
+``rail_cmd`` carries the rail of the sample that reaches the DAC port register
+``LEAD`` cycles later. It leaves the rail register at cycle 44 - ``LEAD`` of
+that sample, so the earliest is cycle 32, one register after the decision.
+``LEAD`` is 4 to 12. A register value outside that range is clamped to 4 or 12.
+A change of ``LEAD`` takes effect at once, so ``rail_cmd`` can repeat or skip
+one rail value at that moment. During core reset and until the first rail
+decision reaches the port, ``rail_cmd`` is 3.
+
+Memory polynomial
+-----------------
+
+Each tap k (0 to ``NUM_TAPS`` - 1) multiplies the sample x[n-k] by the complex
+gain G_k(bin[n-k], rail[n]). Taps count samples, not slots: x[n-k] is the k-th
+sample before sample n, and the tap delay line advances only on valid slots.
+At the end of core reset the line holds zero samples with bin 0.
+
+Sample and gain formats:
+
+==========  =================================  ==========================
+quantity    format                             bits
+==========  =================================  ==========================
+sample      signed 16-bit integer I and Q      I 15:0, Q 31:16 of a word
+gain        signed Q2.14 I and Q               I 15:0, Q 31:16
+offset      signed 16-bit, in sample LSBs      I 15:0, Q 31:16
+==========  =================================  ==========================
+
+The product of tap k is exact:
+
+* P_I = x_I·G_I - x_Q·G_Q
+* P_Q = x_I·G_Q + x_Q·G_I
+
+Its unit is 2^-14 of a sample LSB. The tap sum S = Σ P over all taps is exact,
+in 36 bits with guard bits, and is not saturated.
+
+Transient correction
+--------------------
+
+A rail switch is a sample whose rail differs from the rail of the sample
+before it. The rail before the first sample after core reset is 3. The
+correction covers 16 samples: the switch sample (index 0) and the 15 samples
+after it. The index counts samples, not slots. A new switch inside the window
+starts a new window at index 0, with the rail pair of the new switch.
+
+For a sample in a window, the transient table word at address
+{from rail, to rail, index} (8 bits, from rail in 7:6, to rail in 5:4, index in
+3:0) holds a complex gain g (bits 31:0) and a complex offset o (bits 63:32).
+For a sample outside every window, g = 1 (0x4000) and o = 0. The 64 words
+whose from and to rails are equal are never read.
+
+The output is computed once, after the multiply-add:
+
+* A = S·g + o·2^28, exact, for I and Q (complex multiply as for the taps);
+* y = (A + 2^27) >> 28, arithmetic shift (round half up);
+* y is saturated to -32768 to 32767.
+
+The tap sum is neither rounded nor saturated before the transient stage. A
+full-scale sample with a gain above one or a positive offset therefore
+saturates and never wraps.
+
+The transient stage is the last in the pipeline. Rail decisions are known
+seven slots ahead of its table read, and the unit keeps its own history of
+the rail stream taken at that lead. A later change that starts the
+correction one sample early therefore needs no new port, macro or pipeline
+stage outside the unit, for gaps of up to six empty slots before a switch.
+With a longer gap the earlier sample is out of reach, and such a change would
+have to start at the switch sample itself.
+
+Tables and banks
+----------------
+
+================  =========================  ===================================
+memory            macros                     organisation
+================  =========================  ===================================
+tap k, bank A     2 x fakeram_256x64         address bin; macro by rail bit 1;
+                                             word bits 31:0 rail bit 0 = 0,
+                                             bits 63:32 rail bit 0 = 1
+tap k, bank B     2 x fakeram_256x64         as bank A
+transient A, B    2 x fakeram_256x64         address {from, to, index};
+                                             gain 31:0, offset 63:32
+TX capture        fakeram7_2048x39           one word a sample
+feedback capture  fakeram7_2048x39           one word a sample
+================  =========================  ===================================
+
+With four taps there are 16 + 2 + 2 = 20 macros. The arrays are tiled onto
+the macros by depth and width as described in the reference document on SRAM
+mapping ("SRAM mapping", sections on width and depth tiling): a tap bank of
+256 bins x 4 rails x 32 bits is two macros wide in rails and one deep in bins.
+
+One bank of every table is active and the other is the shadow. The datapath
+reads both macros of the active tap bank and the active transient table in
+every slot, with the bin or the transient address as the macro address. The
+rail selects one of the four gains once it is known. Firmware reads and writes
+only the shadow bank, so no firmware access ever meets a datapath access on
+one macro. Shadow macros and idle capture macros have their clocks gated.
+
+Tables in use
+~~~~~~~~~~~~~
+
+From the end of core reset until the first bank swap, the tables are not in
+use: tap 0 has gain 1 (0x4000), the other taps gain 0, and there is no
+transient correction. Samples then leave unchanged, at the same latency. The
+first swap puts the tables in use. This keeps a bank that was half written at
+a core reset, or that holds undefined data after power-up, out of the
+transmit path until firmware has filled the shadow bank and swapped.
+
+Frames and swaps
+~~~~~~~~~~~~~~~~
+
+A frame is ``FRAME_LEN`` samples, counted at the CFR input register from the
+first sample after core reset (sample 0). Sample s starts a frame when s is a
+multiple of the frame length. A change of ``FRAME_LEN`` takes effect when the
+current frame ends. A value of 0 means 2^24.
+
+Firmware arms a swap by writing ``SWAP``. The swap takes place at the first
+sample that starts a frame in a slot after the arming write. The bank bit and
+the tables-in-use bit are assigned to each slot at the input and travel down
+the pipeline with it. Each table group is switched by the bits of the slot at
+its own read stage, so the taps flip at cycle 29 and the transient tables at
+cycle 38 of the first sample of the frame. Every sample is computed from one
+bank.
+
+Firmware table accesses that have not started by cycle 1 of that first
+sample wait until its cycle 39, when the last flip is done. A
+read-modify-write takes four cycles, so one that started earlier has
+finished long before the flip at 29, and one that waited goes to the new
+shadow bank. The swap stays armed
+(``SWAP`` bit 0 reads 1) until the wait ends.
+
+Pipeline
+--------
+
+============================================================  ========
+step                                                          cycle
+============================================================  ========
+sample in the CFR input register                              0
+squares (two stages), sum                                     3
+envelope bin                                                  4
+bin of slot n+23 enters the window                            27
+window maximum (two stages)                                   29
+six threshold compares                                        30
+rail[n] from the one-cycle loop                               31
+tap table address registered, bank bit applied                29
+tap macro read                                                30
+tap macro data captured                                       31
+rail select                                                   32
+complex multiply (three stages)                               35
+tap sum with guard bits (two stages)                          37
+transient address registered, bank bit applied                38
+transient macro read                                          39
+transient macro data captured                                 40
+transient multiply-add (three stages)                         43
+rounding and saturation into the DAC port register            44
+earliest ``rail_cmd`` (``LEAD`` = 12)                         32
+============================================================  ========
+
+The SRAM clock-to-output is 218 ps typical, about 240 ps derated, so every
+macro output is registered before any logic. Every 16 x 16 product has at
+least two stages, and so has the window maximum.
+
+Capture
+-------
+
+A write of ``CAPTURE`` bit 0 starts a capture. The transmit capture stores the
+next 2,048 samples that leave on the DAC port, starting with the first valid
+DAC slot after the write is performed. The feedback capture starts
+``FB_DELAY`` slots after the transmit capture's first slot and stores the next
+2,048 valid feedback samples. Both count samples, not slots.
+
+==========  ===========================================================
+word        bits
+==========  ===========================================================
+transmit    I 15:0, Q 31:16, rail 33:32, switch flag 34, zero 38:35
+feedback    I 15:0, Q 31:16, zero 38:32
+==========  ===========================================================
+
+The switch flag marks the first sample on a new rail, as defined under
+transient correction, whether or not the tables are in use. Firmware finds the
+transient index of a sample by counting samples from the flag. The capture
+memories can be read only while no capture runs.
+
+Pass-through bus
+----------------
+
+``thru_in`` passes to ``thru_out`` through two register stages with no reset,
+so its latency is 2 cycles. The registers are placed and timed inside the
+outline, and ``thru_in[k]`` and ``thru_out[k]`` lie at the same height on
+opposite edges.
+
+Clocks and resets
+-----------------
+
+``clk`` (888.889 ps) and ``axi_clk`` (1,777.778 ps) enter on their own ports.
+The SoC divides ``axi_clk`` 2:1 from the source of ``clk`` with aligned rising
+edges, and the two port edges must lie within 20 ps of each other. The
+constraints make ``axi_clk`` a clock generated from ``clk`` divided by 2, and
+add the 20 ps to the setup and hold uncertainty between the two clocks in
+both directions. Only ``dpd_axi`` runs on ``axi_clk``. Paths between the two
+clocks are ordinary synchronous paths, and there is no asynchronous clock
+and no synchronizer. The two clock trees are built to the same mean insertion
+delay.
+
+The ``clk`` side cannot tell which of its edges meets an ``axi_clk`` edge. A
+request from ``dpd_axi`` to ``dpd_regs`` is therefore a toggle with its payload
+held until it is answered, and the response is a toggle with its payload held
+until the next one. Each request is taken exactly once and each response is
+sampled before it changes.
+
+Both resets are synchronous and active low. The effects of each reset alone
+are given in :doc:`interface`.
+
+* ``rst_n`` resets the core: pipelines, rail state, configuration, bank select
+  (bank A active, tables not in use), frame count and capture state. Memory
+  contents survive.
+* ``dpd_axi`` registers ``rst_n`` on ``axi_clk`` and closes the AXI port. The
+  core reset asserts only after that register has been low for one
+  ``axi_clk`` cycle, so no transfer is accepted while the logic behind the
+  port is in reset. The release is not delayed: the core leaves reset at the
+  first ``clk`` edge at which ``rst_n`` is high, and the sample presented at
+  that edge is sample 0. The frame count therefore never depends on the
+  phase of ``axi_clk``.
+* ``rst_n`` must be low for at least 8 ``clk`` cycles.
+* ``axi_rst_n`` resets ``dpd_axi`` alone and the core keeps running. It must be
+  low for at least one ``axi_clk`` edge.
+* While either reset is active, pending requests and responses between the two
+  domains are cancelled, and each receiver loads its copy of the incoming
+  toggle. No request or response is raised by a reset.
+
+Modes and test
+--------------
+
+In ``func`` mode ``scan_en`` is 0. In ``shift`` mode both clock ports carry the
+100 MHz shift clock, ``axi_clk`` is generated from ``clk`` divided by 1, and
+``scan_en`` is 1. Every flop is a scan flop, and every reset is synchronous,
+because ASAP7 scan flops have no asynchronous reset. There are 16 chains.
+Chains 0 to 14 hold ``clk`` flops and chain 15 holds ``axi_clk`` flops, so no
+chain mixes clocks. The SRAM wrappers hold chip enable low while ``scan_en``
+is high, and every clock gate takes ``scan_en`` as its test enable. Clock gates
+sit on the configuration registers, the capture write path and the firmware
+table-access path. The datapath runs in every slot and is not gated.
+
+Hierarchy
+---------
+
+==================  =======================================================
+instance            unit
+==================  =======================================================
+``u_envelope``      ``dpd_envelope``: power and bin
+``u_lookahead``     ``dpd_lookahead``: window, thresholds, rail loop,
+                    ``rail_cmd``, sample and bin delay line
+``u_predistorter``  ``dpd_predistorter``: tap delay line, taps
+                    (``g_tap[k].u_tap`` of ``dpd_tap``), tap sum
+``u_transient``     ``dpd_transient``: rail history, index, tables
+                    (``u_ram_ping``, ``u_ram_pong``), multiply-add, rounding
+``u_capture``       ``dpd_capture``: capture control and memories
+                    (``u_ram_tx``, ``u_ram_fb``)
+``u_axi``           ``dpd_axi``: AXI4-Lite slave on ``axi_clk``
+``u_regs``          ``dpd_regs``: registers, table access, swap, core reset
+``u_passthru``      ``dpd_passthru``: pass-through stages
+==================  =======================================================
+
+Each tap holds ``u_ram_a0``, ``u_ram_a1`` (bank A, rail bit 1 = 0 and 1) and
+``u_ram_b0``, ``u_ram_b1`` (bank B). The macros sit behind the wrappers
+``dpd_sram_256x64`` and ``dpd_sram_2048x39``, and clock gates behind
+``dpd_clock_gate``.
