@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before design work by three passes that had only the
+requirements and the plan. Each pass worked concrete cases through the plan
+and reported faults that it could show. A second review of the plan added
+five cases on resets, swaps and clock ports (S1 to S5). The table keeps each
+finding, its severity, the fix or the reason for none, and the test or run
+that covers it. A bench run is named by its plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - One bank select flips the tap tables and the transient tables on the
+       same edge, while the transient read is nine cycles later, so the last
+       samples before a boundary get the new transient table on the old gains.
+     - high
+     - The bank bit travels with each slot and each table group flips on the
+       bit at its own read stage. Table accesses wait through the flips.
+     - bench ``test=swap``
+   * - R2
+     - A window of 24 slots holds only about 21 samples at the chain's rate,
+       and a window of 24 samples would put the DAC port at cycle 48.
+     - medium
+     - Kept at 24 slots, with the reason in the specification.
+     - bench ``test=workload``, ``test=chain``, ``test=rails``
+   * - R3
+     - The locked cell limit is twice the planned size.
+     - medium
+     - No change. The limit is a ceiling against a runaway netlist. The first
+       synthesis sets ``NUM_TAPS`` to the count nearest 49,000.
+     - run: synthesis cell count per ``NUM_TAPS``
+   * - R4
+     - Requests between ``axi_clk`` and ``clk`` without a phase are missed or
+       taken twice.
+     - high
+     - Requests and responses cross as toggles with held payloads.
+     - bench ``test=regs``, ``test=swap``
+   * - R5
+     - ``rst_n`` falling between ``axi_clk`` edges lets a handshake complete
+       after the core is in reset, and a short pulse is never seen by the AXI
+       side.
+     - high
+     - The AXI side closes the port first, the core reset asserts one
+       ``axi_clk`` cycle later, accepted transfers get SLVERR, and the
+       minimum pulse is stated.
+     - bench ``test=resets``
+   * - R6
+     - Macro power is charged to every macro, active or not, and the views
+       add clock-pin energy.
+     - medium
+     - Kept: either bank can be active, so one static run covers both.
+       Figures are estimates.
+     - run: power and IR at sign-off
+   * - R7
+     - With the transient read early in the pipeline, a one-early correction
+       after empty slots cannot see the next sample's rail.
+     - medium
+     - The transient stage is last, with rails seven slots ahead, and the
+       specification states the limit of six empty slots.
+     - bench ``test=rails``
+   * - R8
+     - Saturating the tap sum before the transient multiply-add wraps a
+       full-scale sample.
+     - medium
+     - Guard bits through the transient and one rounding and saturation at
+       the end.
+     - bench ``test=saturation``
+   * - R9
+     - Tap stacks and two bands need 224 um against a 223-um side.
+     - high
+     - Side from the 52% rule, checked against stacks and halos, with the
+       arithmetic in the specification.
+     - run: floorplan and its check
+   * - R10
+     - Tap logic in 20-um channels sits at 52 to 74% density while the bands
+       are nearly empty.
+     - high
+     - Channels sized for at most 50% at synthesis, a narrow capture channel,
+       and tap logic allowed into the bands.
+     - run: placement density and congestion maps
+   * - R11
+     - A 4-bit index in the capture word cannot hold the positions of a
+       17-sample correction.
+     - low
+     - The word holds rail and switch flag, and firmware counts the index.
+     - bench ``test=capture``
+   * - S1
+     - After an odd number of requests both toggles are 1. Resetting one
+       domain alone clears its copy, and the other side sees a request or a
+       response that nobody made.
+     - high
+     - Each side sees the other's reset. Pending requests and responses are
+       cancelled and each receiver loads the incoming toggle, so no reset
+       raises a request or response.
+     - bench ``test=resets``
+   * - S2
+     - A table read-modify-write that starts one cycle before the first flip
+       writes the shadow macro after it has become active.
+     - high
+     - The wait starts when the boundary sample enters the pipeline, one
+       read-modify-write ahead of the flip.
+     - bench ``test=swap``
+   * - S3
+     - A core reset makes bank A active while it is half written, or
+       undefined after power-up, and the samples go to the PA predistorted
+       by it.
+     - high
+     - Tables are not in use from core reset to the first swap: tap 0 has
+       gain 1, other taps 0, no transient correction.
+     - bench ``test=resets``
+   * - S4
+     - A core reset released through an ``axi_clk`` register loses three or
+       four samples, depending on the phase, and moves every frame boundary.
+     - medium
+     - Only the assertion waits for the AXI side. The core leaves reset at
+       the first ``clk`` edge with ``rst_n`` high and takes that sample as
+       sample 0.
+     - bench ``test=resets``
+   * - S5
+     - Skew between the ``clk`` and ``axi_clk`` ports is not allowed for, so
+       30 ps of port skew breaks hold on paths between the clocks.
+     - medium
+     - The integration notes limit port skew to 20 ps, and the constraints
+       add it to the uncertainty between the clocks.
+     - run: placed timing, and sign-off timing later
