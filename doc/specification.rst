@@ -86,16 +86,18 @@ the end of core reset. The current rail is 3 at the end of core reset.
 The thresholds need not be ordered. The rules above give the rail for any
 values.
 
-The decision loop is kept to one cycle. The window maximum is compared with
-all six thresholds one stage earlier, so that the loop only selects by the
-current rail and counts the dwell.
+The decision loop is kept to one cycle. The window is split into six groups
+of four slots, and the maximum of each group is compared with all six
+thresholds one stage ahead of the loop. A bin above a threshold in any group
+puts the window maximum above it, so the full maximum is never formed and the
+loop only selects by the current rail and counts the dwell.
 
 Rail command
 ------------
 
 ``rail_cmd`` carries the rail of the sample that reaches the DAC port register
 ``LEAD`` cycles later. It leaves the rail register at cycle 44 - ``LEAD`` of
-that sample, so the earliest is cycle 32, one register after the decision.
+that sample, so the earliest is cycle 32, two registers after the decision.
 ``LEAD`` is 4 to 12. A register value outside that range is clamped to 4 or 12.
 A change of ``LEAD`` takes effect at once, so ``rail_cmd`` can repeat or skip
 one rail value at that moment. During core reset and until the first rail
@@ -152,9 +154,10 @@ The tap sum is neither rounded nor saturated before the transient stage. A
 full-scale sample with a gain above one or a positive offset therefore
 saturates and never wraps.
 
-The transient stage is the last in the pipeline. Rail decisions are known
-seven slots ahead of its table read, and the unit keeps its own history of
-the rail stream taken at that lead. A later change that starts the
+The transient stage is the last in the pipeline, and the unit keeps its own
+history of the rail stream from the decision loop. When the table address of
+a sample is formed (from registers loaded at cycle 37), the rails of the
+seven slots after it are known. A later change that starts the
 correction one sample early therefore needs no new port, macro or pipeline
 stage outside the unit, for gaps of up to six empty slots before a switch.
 With a longer gap the earlier sample is out of reach, and such a change would
@@ -231,9 +234,9 @@ sample in the CFR input register                              0
 squares (two stages), sum                                     3
 envelope bin                                                  4
 bin of slot n+23 enters the window                            27
-window maximum (two stages)                                   29
-six threshold compares                                        30
-rail[n] from the one-cycle loop                               31
+maxima of six groups of four slots                            28
+six threshold compares on the group maxima                    29
+rail[n] from the one-cycle loop                               30
 tap table address registered, bank bit applied                29
 tap macro read                                                30
 tap macro data captured                                       31
@@ -250,7 +253,7 @@ earliest ``rail_cmd`` (``LEAD`` = 12)                         32
 
 The SRAM clock-to-output is 218 ps typical, about 240 ps derated, so every
 macro output is registered before any logic. Every 16 x 16 product has at
-least two stages, and so has the window maximum.
+least two stages, and so has the window compare.
 
 Capture
 -------
