@@ -1,0 +1,83 @@
+DESIGN := dpd
+DESIGN_JSON ?= design.json
+NUM_TAPS ?= 4
+THREADS ?= 4
+SLVT_MAX_PCT ?= 28
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# slow corner, lvt first for the units and the flops, macros last
+vt_liberty = $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)VT_SS_nldm_*.lib.gz))
+SLOW_LIBERTY := $(call vt_liberty,L) $(call vt_liberty,R) $(call vt_liberty,SL) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_2048x39.lib
+
+SDC_FUNC := constraints/dpd_func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+
+SYNTH_DIR ?= build/synth
+EQUIV_DIR ?= build/eq
+EQUIV_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+
+include tools/tools.mk
+
+.PHONY: all synth synth-sweep equiv bench signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: synth equiv
+
+# build/ outlives checkouts, so a stage is redone when the content of its
+# inputs changes. A stamp holds their hashes and is rewritten only then.
+define refresh_stamp
+@mkdir -p $(@D)
+@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing" >&2; exit 1; }
+@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call refresh_stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SLOW_LIBERTY),"num_taps $(NUM_TAPS)" "slvt_max_pct $(SLVT_MAX_PCT)" "$(SYNTH_VERSION)")
+
+$(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis of $(DESIGN), NUM_TAPS=$(NUM_TAPS), log in $(SYNTH_DIR)/synth.log"
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/sources.f
+	@$(SYNTH) top $(DESIGN) num_taps $(NUM_TAPS) threads $(THREADS) sources $(SYNTH_DIR)/sources.f \
+	  liberty "$(SLOW_LIBERTY)" sdc $(SDC_FUNC) slvt_max_pct $(SLVT_MAX_PCT) out $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/reports/cell_count.txt
+
+synth-sweep:
+	@for taps in 3 4 5; do \
+	  $(MAKE) --no-print-directory synth NUM_TAPS=$$taps SYNTH_DIR=build/synth/num_taps_$$taps || exit 1; \
+	done
+
+# equivalence of a netlist with the rtl, the synthesized one by default
+equiv: $(EQUIV_DIR)/pass
+
+$(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(DESIGN).v FORCE
+	$(call refresh_stamp,$(EQUIV_NETLIST) $(SYNTH_DIR)/$(DESIGN).v $(DESIGN_JSON) $(RTL_FILES) tools/equiv.sh tools/strip_port.py $(SLOW_LIBERTY),"num_taps $(NUM_TAPS)" "$(EQUIV_VERSION)")
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
+	@echo "equivalence of $(EQUIV_NETLIST) with the rtl, log in $(EQUIV_DIR)/equiv.log"
+	@rm -f $@
+	@$(EQUIV) netlist=$(EQUIV_NETLIST) out=$(EQUIV_DIR) top=$(DESIGN) num_taps=$(NUM_TAPS) \
+	  sources=$(SYNTH_DIR)/sources.f stages=$(EQUIV_STAGES) threads=$(THREADS) liberty="$(SLOW_LIBERTY)" \
+	  > $(EQUIV_DIR)/equiv.log 2>&1 || { tail -20 $(EQUIV_DIR)/equiv.log; exit 1; }
+	@tail -1 $(EQUIV_DIR)/equiv.log
+	@cp $< $@
+
+# filled in by the testbench and sign-off makefiles
+bench:
+signoff:
+
+-include flow/flow.mk
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)
