@@ -1,6 +1,6 @@
 DESIGN := dpd
 DESIGN_JSON ?= design.json
-NUM_TAPS ?= 4
+NUM_TAPS ?= 5
 THREADS ?= 4
 SLVT_MAX_PCT ?= 28
 

@@ -21,10 +21,13 @@ Parameters
 =============  =======  ============================================
 parameter      value    meaning
 =============  =======  ============================================
-``NUM_TAPS``   4        memory taps, 3 to 5; each tap has 4 macros
+``NUM_TAPS``   5        memory taps, 3 to 5; each tap has 4 macros
 =============  =======  ============================================
 
-Throughput is one sample per cycle for every value of ``NUM_TAPS``.
+Throughput is one sample per cycle for every value of ``NUM_TAPS``. The
+planned size is about 49,000 cells. The first synthesis gave 29,610, 34,194
+and 38,440 cells at three, four and five taps, so ``NUM_TAPS`` is 5, the count
+nearest the planned size. The block then holds 24 macros.
 
 Slots and samples
 -----------------
@@ -179,7 +182,7 @@ TX capture        fakeram7_2048x39           one word a sample
 feedback capture  fakeram7_2048x39           one word a sample
 ================  =========================  ===================================
 
-With four taps there are 16 + 2 + 2 = 20 macros. The arrays are tiled onto
+With five taps there are 20 + 2 + 2 = 24 macros. The arrays are tiled onto
 the macros by depth and width as described in the reference document on SRAM
 mapping ("SRAM mapping", sections on width and depth tiling): a tap bank of
 256 bins x 4 rails x 32 bits is two macros wide in rails and one deep in bins.

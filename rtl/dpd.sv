@@ -1,5 +1,5 @@
 module dpd #(
-  parameter int unsigned NUM_TAPS = 4
+  parameter int unsigned NUM_TAPS = 5
 ) (
   input  logic         clk,
   input  logic         axi_clk,
