@@ -1,0 +1,256 @@
+Layout through placement
+========================
+
+The layout of ``dpd`` is built from the synthesized netlist in seven stages,
+each a short Tcl script in ``flow/`` that reads the database of the stage
+before it and writes its own under ``build/flow/``. The scripts use OpenROAD's
+commands and find every macro, port and unit by query, so the same scripts
+serve 3, 4 and 5 taps. Settings are grouped by stage in ``flow/settings.tcl``.
+Which tool runs each stage is given in ``tools/README.rst``. A stage also
+sources the file of its own name from the folder that ``FLOW_HOOK_DIR``
+names (``tools/hooks`` by default), where additions that belong to one tool
+are kept.
+
+======================  ================================================  =======================
+stage                   what it does                                      database
+======================  ================================================  =======================
+``setup``               reads LEF, SS Liberty, netlist and constraints    ``1_setup.odb``
+``floorplan``           outline, rows, tracks, macros, keep-outs          ``2_floorplan.odb``
+``pins``                every port on its edge                            ``3_pins.odb``
+``pdn``                 power grid from M1 to M7                          ``4_pdn.odb``
+``place_global``        taps, scan flops, global placement                ``5_place_global.odb``
+``scan``                16 chains by location, ``scan_en`` buffer tree    ``6_scan.odb``
+``place_detail``        port buffers, repair, detailed placement          ``7_place_detail.odb``
+``timing``              placed timing at SS in ``func``                   ``reports/timing_place.txt``
+======================  ================================================  =======================
+
+The detailed placement also writes ``7_place_detail.def`` (for sign-off and
+the pictures) and ``7_place_detail.v``, the placed netlist with the scan
+chains, for the equivalence check.
+
+Outline
+-------
+
+The outline is square. Its core side is set so that the standard cells and
+macros of the synthesized netlist fill 52% of the core, and is rounded up to
+a 2.16-um grid, on which rows (0.27 um) and M4 tracks (0.048 um) both fall.
+The die adds a 1.08-um margin on each side::
+
+    core side = ceil( sqrt((cell area + macro area) / 0.52) / 2.16 ) * 2.16
+    die side  = core side + 2 * 1.08
+
+===========  ==========  ===========  =========  ========  ===========
+NUM_TAPS     cell area   macro area   core side  die side  utilization
+             (um²)       (um²)        (um)       (um)      at synthesis
+===========  ==========  ===========  =========  ========  ===========
+3            4,479       16,605       203.04     205.20    51.1%
+4            5,171       19,414       218.16     220.32    51.7%
+5            5,831       22,223       233.28     235.44    51.6%
+===========  ==========  ===========  =========  ========  ===========
+
+The macro area is 16.72 x 42.0 um for each 256x64 macro and
+20.33 x 166.6 um for each 2048x39 macro. At five taps,
+sqrt(28,054.7 / 0.52) = 232.27 um, which rounds up to 233.28 um. Every run
+prints this arithmetic with its own figures in
+``build/flow/reports/floorplan.txt``.
+
+Macro columns
+-------------
+
+Every macro has its pins on its west edge in M4. A macro placed ``R0`` faces
+west and one mirrored about the vertical axis (``MY``) faces east. The columns
+run west to east in the order of the data flow:
+
+=================  ==========================  ===========================================
+column             orientation                 logic it faces
+=================  ==========================  ===========================================
+west strip                                     envelope, look-ahead, first pass-through stage
+tap 0              MY                          pair A channel (taps 0 and 1)
+tap 1              R0                          pair A channel
+capture TX         MY                          capture channel
+capture feedback   R0                          capture channel
+tap 2              MY                          pair B channel (taps 2 and 3)
+tap 3              R0                          pair B channel
+tap 4 (five taps)  MY                          its own channel, east of it
+transient          MY                          east strip
+east strip                                     tap sum, transient logic, DAC and rail ports, second stage
+=================  ==========================  ===========================================
+
+With three taps, tap 2 takes the place of tap 4: a single column with its own
+channel east of it. Each tap column stacks ``u_ram_a0``, ``u_ram_a1``,
+``u_ram_b0`` and ``u_ram_b1`` from the bottom, edge to edge, to 168 um. The
+capture macros stand on the same bottom line, and the two transient macros
+are stacked at the middle height of the tap stacks.
+
+Keep-outs are set by side. The pin side of a macro keeps 3.024 um free, its
+back 1.08 um and its top and bottom 1.08 um. Two backs that face each other
+therefore stand 2.16 um apart with no row between them. Rows are cut along
+these halos, so the placer and the tap inserter see only the free area.
+
+A channel is sized from the measured cell area of the units it holds, so that
+it stays at or below 50% density at synthesis::
+
+    channel width = pin halos + max(2.16, unit area / (0.50 * 168))
+
+Cells are assigned to units by name. Combinational cells have no names after
+flat synthesis, so each joins the unit of the nearest named register or macro
+that it feeds. At five taps a pair of taps measures about 1,185 um², which
+gives a channel of about 20.2 um at 49.9%, and tap 4 alone measures 592 um²
+in an 11.178-um channel. The capture logic measures 97 um², so its channel
+takes the least width, 8.208 um. What remains of the core width after the
+columns is split between the west and east strips in proportion to the
+measured area of their units, with at least 10.8 um for each. At five taps
+26.10 um remain, and the west strip is held at its least width of 10.8 um,
+which leaves 15.30 um to the east strip.
+
+The height left above and below the 168-um stacks is split evenly between a
+south band (feedback input path, scan ports) and a north band (AXI slave,
+registers). Each must be at least 10.8 um high, and the stage stops
+otherwise. At five taps the bands are 31.32 um and 33.96 um high, and at
+three taps, the tightest case, 16.20 um and 18.84 um.
+
+Pins
+----
+
+All signal pins lie on tracks at least two tracks apart, on M3 to M6. M7
+carries the supply straps and M8 and M9 are left to the SoC.
+
+==================================  =======  =====  ============================================
+ports                               edge     layer  placement
+==================================  =======  =====  ============================================
+``thru_in[k]``                      west     M6     spread over the stack height, 0.64 um apart
+``thru_out[k]``                     east     M6     the same height as ``thru_in[k]``
+``cfr_valid``, ``cfr_i``, ``cfr_q``  west     M4     centred on the die height, 0.48 um apart
+``dac_*``, ``rail_cmd``             east     M4     centred on the die height
+``s_axi_*``                         north    M5     write channel west and read channel east of the clocks
+``clk``, ``axi_clk``, resets        north    M5     at the centre
+``fb_valid``, ``fb_i``, ``fb_q``    south    M5     centred under the capture channel
+``scan_in[k]``, ``scan_out[k]``     south    M3     one pair under each of 15 equal stripes of the core,
+                                                    chain 15 and ``scan_en`` at the centre
+==================================  =======  =====  ============================================
+
+Power grid
+----------
+
+==========  ====================  ==========  ========  ============================================
+layer       direction             width (um)  pitch     role
+==========  ====================  ==========  ========  ============================================
+M1, M2      horizontal            0.018       0.54      rails along the rows
+M5          vertical              0.12        5.4       over cells and macros, joined to the macros' M4 pins
+M6          horizontal            0.288       5.4       between M5 and M7
+M7          vertical              0.544       10.8      the block's supply pins
+==========  ====================  ==========  ========  ============================================
+
+The M6-M7 vias are given a cut pitch of 0.078 um, because the default via
+arrays there break the V6 spacing rule. Nothing of the block lies on M8 or M9.
+
+Placement
+---------
+
+Tap cells are inserted every 25 um in a checkerboard, against the sign-off
+rule of 30 um, and every row piece is then checked so that none is left
+without a tap. The flops are then replaced by scan flops of the same drive
+(``DFFHQNx*`` by ``SDFHx*``, both with an inverted output only), each under
+its own name, with ``SE`` on ``scan_en`` and ``SI`` left open. ``scan_en`` is
+held out of the repairs of global placement, so that its tree is built later
+from the placed sinks.
+
+Global placement is timing driven with a target density of 0.60. It starts
+from a placement that follows the floorplan rather than from a wire-only
+estimate:
+
+* each unit's cells start at its home: a tap in its pair's channel, the
+  capture logic in its channel, the transient and tap-sum logic in the east
+  strip, the envelope and look-ahead in the west strip, and the AXI slave and
+  registers in the north band;
+* the first pass-through stage of each bit stands in the west strip in the
+  row of its ``thru_in`` pin, and the second stage in the east strip in the
+  same row, so the bus crosses the block straight over the macros. These 512
+  flops are held in place through global placement;
+* the transient unit's cells carry two sites of padding on each side, so that
+  its area stays sparse for the later change to that unit.
+
+The run record ``runs/place_start.rst`` gives the figures behind these
+choices.
+
+After global placement the scan flops are stitched by location into 16
+chains. Each flop's clock is traced through buffers and clock gates to its
+port. Chains 0 to 14 hold the ``clk`` flops, cut into 15 stripes of equal
+count from west to east, and chain 15 holds the ``axi_clk`` flops. Within a
+stripe the chain runs north through the western half and back south through
+the eastern half, so that it starts and ends near its scan pins.
+``scan_in[k]`` drives the first ``SI``, and the last ``QN`` drives
+``scan_out[k]`` through a buffer that replaces the tie cell of the
+unstitched netlist. ``scan_en`` then gets a buffer tree: the sinks are split
+in halves along their wider spread until each group has at most 24, a
+buffer is placed at the centre of each group, and the same is done level by
+level up to one buffer at the port.
+
+Ports are then buffered, the design is repaired for slew, capacitance and
+fanout, and detailed placement legalizes every cell.
+
+Checks
+------
+
+The flow stops, with a ``FLOW-FAIL`` line and a non-zero status, when:
+
+* a query in the constraints matches nothing;
+* an endpoint is unconstrained, a register is unclocked or a generated clock
+  is broken (after setup, after stitching and after detailed placement);
+* a macro is not fixed, lies outside the core or overlaps another;
+* a supply pin is on no supply net, or the grid of either supply is not
+  connected;
+* a cell is left illegal by detailed placement;
+* a port has no pin, a macro has no place in the floorplan, or the tap count
+  lies outside 3 to 5.
+
+``make flow-stops-bad`` shows each of the first four stopping the flow on a
+broken input from ``tests/cases/flow_bad``.
+
+``checks/floorplan_check.py`` then holds the placed DEF and the settings to
+the floorplan and scan targets. It exits 0 when every rule passes, 1 when one
+fails and 2 when it cannot run.
+
+====================  ==========================================================================
+rule                  passes when
+====================  ==========================================================================
+utilization           the core fits 52% (within one point below) of the synthesized area, the die
+                      is square, every channel is at or below 50% at synthesis, and the placed
+                      design fills at most 65% of the core
+keepouts              no cell or row lies in a macro's halo
+pin_sides             every port is on its edge, the clocks and resets lie within 15% of the die
+                      width from the centre of the north edge, and ``thru_in[k]`` and
+                      ``thru_out[k]`` are at the same height
+macro_orientation     each column faces its channel, stands in one line and is stacked edge to
+                      edge, and the columns lie in the order above
+chains                16 chains from ``scan_in[k]`` to ``scan_out[k]``, each on one clock (chain 15
+                      on ``axi_clk``), every flop a scan flop on exactly one chain, and the
+                      ``clk`` chains within one flop of each other in length
+routing_layers        no layer above M7 in the settings, the ports or the wires
+====================  ==========================================================================
+
+``make flow-check-bad`` runs the check on ``tests/cases/floorplan_bad``, a
+small layout in which each of five rules is broken once, and passes only if
+the check fails on every rule listed in its ``expected.txt``.
+
+Make targets
+------------
+
+==================  ===========================================================
+target              result
+==================  ===========================================================
+``flow-setup``      ``build/flow/1_setup.odb``, and so on for ``flow-floorplan``,
+                    ``flow-pins`` and ``flow-pdn``
+``flow-place``      the placed database, DEF and netlist
+``flow-timing``     ``build/flow/reports/timing_place.txt``
+``flow-images``     ``runs/place_layout.png`` and ``runs/place_density.png``
+``flow-check``      the floorplan and scan check on the placed DEF
+``flow-check-bad``  the floorplan check seen to fail on its bad case
+``flow-stops-bad``  the flow seen to stop on each of its four faults
+``flow``            timing, pictures and the check
+==================  ===========================================================
+
+The netlist and constraints are taken from ``SYNTH_NETLIST_FILES`` (default
+``build/synth/dpd.v``) and ``SDC_FILE`` (default
+``constraints/dpd_func.sdc``). Logs are in ``build/flow/logs`` and each
+stage's run time in ``build/flow/reports/runtime_STAGE.txt``.

@@ -1,0 +1,97 @@
+SYNTH_NETLIST_FILES ?= build/synth/dpd.v
+SDC_FILE ?= constraints/dpd_func.sdc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_HOOK_DIR ?= $(wildcard tools/hooks)
+RESULTS_DIR ?= build/flow
+REPORTS_DIR ?= $(RESULTS_DIR)/reports
+LOG_DIR ?= $(RESULTS_DIR)/logs
+IMAGE_DIR ?= runs
+PYTHON ?= python3
+
+export SYNTH_NETLIST_FILES SDC_FILE PLATFORM_DIR FLOW_HOOK_DIR RESULTS_DIR REPORTS_DIR
+
+FLOW_COMMON := flow/run.tcl flow/lib.tcl flow/settings.tcl $(wildcard $(FLOW_HOOK_DIR)/*.tcl)
+FLOW_PLACED := $(RESULTS_DIR)/7_place_detail.odb
+
+# one layout stage: script, log and database named alike
+define flow_stage
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	@echo "flow: $(1)"
+	@FLOW_STAGE=$(1) $(PNR) flow/run.tcl < /dev/null > $(LOG_DIR)/$(2).log 2>&1 || { tail -n 25 $(LOG_DIR)/$(2).log; echo "flow: $(1) failed, see $(LOG_DIR)/$(2).log"; exit 1; }
+endef
+
+$(RESULTS_DIR)/1_setup.odb: flow/setup.tcl $(FLOW_COMMON) $(SYNTH_NETLIST_FILES) $(SDC_FILE)
+	$(call flow_stage,setup,1_setup)
+
+$(RESULTS_DIR)/2_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(RESULTS_DIR)/1_setup.odb
+	$(call flow_stage,floorplan,2_floorplan)
+
+$(RESULTS_DIR)/3_pins.odb: flow/pins.tcl $(FLOW_COMMON) $(RESULTS_DIR)/2_floorplan.odb
+	$(call flow_stage,pins,3_pins)
+
+$(RESULTS_DIR)/4_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(RESULTS_DIR)/3_pins.odb
+	$(call flow_stage,pdn,4_pdn)
+
+$(RESULTS_DIR)/5_place_global.odb: flow/place_global.tcl flow/dft.tcl $(FLOW_COMMON) $(RESULTS_DIR)/4_pdn.odb
+	$(call flow_stage,place_global,5_place_global)
+
+$(RESULTS_DIR)/6_scan.odb: flow/scan.tcl flow/dft.tcl $(FLOW_COMMON) $(RESULTS_DIR)/5_place_global.odb
+	$(call flow_stage,scan,6_scan)
+
+$(FLOW_PLACED) $(RESULTS_DIR)/7_place_detail.def $(RESULTS_DIR)/7_place_detail.v &: flow/place_detail.tcl $(FLOW_COMMON) $(RESULTS_DIR)/6_scan.odb
+	$(call flow_stage,place_detail,7_place_detail)
+
+$(REPORTS_DIR)/timing_place.txt: flow/timing.tcl $(FLOW_COMMON) $(FLOW_PLACED)
+	$(call flow_stage,timing,8_timing)
+
+$(IMAGE_DIR)/place_layout.png $(IMAGE_DIR)/place_density.png &: flow/images.tcl $(RESULTS_DIR)/7_place_detail.def
+	@mkdir -p $(LOG_DIR) $(IMAGE_DIR)
+	@echo "flow: images"
+	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/images.tcl > $(LOG_DIR)/9_images.log 2>&1 || { tail -n 25 $(LOG_DIR)/9_images.log; exit 1; }
+	$(PYTHON) flow/picture.py $(RESULTS_DIR)/images/place_layout.png $(IMAGE_DIR)/place_layout.png
+	$(PYTHON) flow/picture.py $(RESULTS_DIR)/images/place_density.png $(IMAGE_DIR)/place_density.png
+
+.PHONY: flow flow-setup flow-floorplan flow-pins flow-pdn flow-place flow-timing flow-images flow-check flow-check-bad flow-stops-bad flow-clean
+flow-setup: $(RESULTS_DIR)/1_setup.odb
+flow-floorplan: $(RESULTS_DIR)/2_floorplan.odb
+flow-pins: $(RESULTS_DIR)/3_pins.odb
+flow-pdn: $(RESULTS_DIR)/4_pdn.odb
+flow-place: $(FLOW_PLACED)
+flow-timing: $(REPORTS_DIR)/timing_place.txt
+flow-images: $(IMAGE_DIR)/place_layout.png
+flow: flow-timing flow-images flow-check
+
+flow-check: $(RESULTS_DIR)/7_place_detail.def
+	$(PYTHON) checks/floorplan_check.py --def $(RESULTS_DIR)/7_place_detail.def \
+	  --record $(RESULTS_DIR)/floorplan.json --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+
+# the check must reject a layout with known faults
+flow-check-bad:
+	@mkdir -p $(REPORTS_DIR)
+	@$(PYTHON) checks/floorplan_check.py --def tests/cases/floorplan_bad/bad.def \
+	  --record tests/cases/floorplan_bad/floorplan.json --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
+	  > $(REPORTS_DIR)/floorplan_check_bad.txt 2>&1; status=$$?; cat $(REPORTS_DIR)/floorplan_check_bad.txt; \
+	  test $$status -eq 1 || { echo "flow-check-bad: the check did not fail as expected (exit $$status)"; exit 1; }; \
+	  for rule in $$(cat tests/cases/floorplan_bad/expected.txt); do \
+	    grep -q "^FAIL $$rule" $(REPORTS_DIR)/floorplan_check_bad.txt || { echo "flow-check-bad: $$rule was not caught"; exit 1; }; \
+	  done; echo "flow-check-bad: every planted fault was caught"
+
+# the flow must stop on each of these faults
+FLOW_BAD_DIR := $(RESULTS_DIR)/bad
+define flow_must_stop
+	@$(1) $(PNR) $(2) < /dev/null > $(FLOW_BAD_DIR)/$(3).log 2>&1; status=$$?; \
+	  grep -q "FLOW-FAIL: .*$(4)" $(FLOW_BAD_DIR)/$(3).log && test $$status -ne 0 \
+	  && echo "flow-stops-bad: $(3) stopped the flow: $$(grep -m1 FLOW-FAIL $(FLOW_BAD_DIR)/$(3).log)" \
+	  || { tail -n 5 $(FLOW_BAD_DIR)/$(3).log; echo "flow-stops-bad: $(3) did not stop the flow"; exit 1; }
+endef
+
+flow-stops-bad: $(RESULTS_DIR)/4_pdn.odb
+	@mkdir -p $(FLOW_BAD_DIR)
+	@cp $(RESULTS_DIR)/4_pdn.odb $(FLOW_BAD_DIR)/4_pdn.odb
+	$(call flow_must_stop,FLOW_STAGE=setup RESULTS_DIR=$(FLOW_BAD_DIR) REPORTS_DIR=$(FLOW_BAD_DIR) SDC_FILE=tests/cases/flow_bad/unmatched.sdc,flow/run.tcl,unmatched,match nothing)
+	$(call flow_must_stop,FLOW_STAGE=setup RESULTS_DIR=$(FLOW_BAD_DIR) REPORTS_DIR=$(FLOW_BAD_DIR) SDC_FILE=tests/cases/flow_bad/unconstrained.sdc,flow/run.tcl,unconstrained,untimed)
+	$(call flow_must_stop,FLOW_FAULT=macro RESULTS_DIR=$(FLOW_BAD_DIR) REPORTS_DIR=$(FLOW_BAD_DIR),tests/cases/flow_bad/broken_layout.tcl,macro,overlap)
+	$(call flow_must_stop,FLOW_FAULT=supply RESULTS_DIR=$(FLOW_BAD_DIR) REPORTS_DIR=$(FLOW_BAD_DIR),tests/cases/flow_bad/broken_layout.tcl,supply,supply pins)
+
+flow-clean:
+	rm -rf $(RESULTS_DIR)/*.odb $(RESULTS_DIR)/7_place_detail.* $(RESULTS_DIR)/floorplan.json $(REPORTS_DIR) $(LOG_DIR)

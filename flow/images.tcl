@@ -1,0 +1,15 @@
+source [file join [file dirname [info script]] settings.tcl]
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour $vt_flavours { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
+foreach master $macro_masters { read_lef $platform/lef/$master.lef }
+read_def $::env(RESULTS_DIR)/7_place_detail.def
+
+# Cells are drawn only above about four pixels per micron.
+set die [[ord::get_db_block] getDieArea]
+set width [expr {int(ceil(max([$die dx], [$die dy]) / 1000.0 / $image_resolution))}]
+set folder $::env(RESULTS_DIR)/images
+file mkdir $folder
+save_image -width $width -display_option {{Nets/*} false} $folder/place_layout.png
+save_image -width $width -display_option {{Heat Maps/Placement Density} true} $folder/place_density.png
+exit

@@ -1,0 +1,55 @@
+# setup
+set site asap7sc7p5t
+set vt_flavours {L SL R}
+set macro_masters {fakeram_256x64 fakeram7_2048x39}
+set clock_wire_layer M5
+set thread_count 8
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# floorplan
+set core_utilization 0.52
+set core_margin 1.08
+set layout_grid 0.054
+set stack_grid 2.16
+set channel_density 0.50
+set halo_pin 3.024
+set halo_back 1.08
+set halo_end 1.08
+set logic_width_min 2.16
+set strip_width_min 10.8
+set band_height_min 10.8
+set row_width_min 2.16
+
+# pins
+set pin_layer_west_east M4
+set pin_layer_thru M6
+set pin_layer_north_south M5
+set pin_layer_scan M3
+set pin_pitch_tracks 10
+set pin_length 0.4
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 5.4 0.3}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.544 10.8 2.0}
+set m6_m7_cut_pitch {0.078 0.078}
+
+# placement
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set place_density 0.60
+set placed_utilization_max 0.65
+set transient_padding 2
+set passthru_margin 2.16
+set scan_chains 16
+set scan_en_fanout 24
+set scan_en_buffer BUFx4_ASAP7_75t_L
+
+# pictures
+set image_resolution 0.22

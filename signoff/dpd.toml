@@ -1,0 +1,28 @@
+include = "signoff/dpd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/dpd.v"
+def = "build/flow/7_place_detail.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement"
