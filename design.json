@@ -6,6 +6,7 @@
     "rtl/dpd_sram_2048x39.sv",
     "rtl/dpd_envelope.sv",
     "rtl/dpd_lookahead.sv",
+    "rtl/dpd_multiplier.sv",
     "rtl/dpd_tap.sv",
     "rtl/dpd_predistorter.sv",
     "rtl/dpd_transient.sv",

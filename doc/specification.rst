@@ -222,7 +222,7 @@ bank.
 
 Firmware table accesses that have not started by cycle 1 of that first
 sample wait until its cycle 39, when the last flip is done. A
-read-modify-write takes four cycles, so one that started earlier has
+read-modify-write takes five cycles, so one that started earlier has
 finished long before the flip at 29, and one that waited goes to the new
 shadow bank. The swap stays armed
 (``SWAP`` bit 0 reads 1) until the wait ends.

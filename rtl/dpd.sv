@@ -106,7 +106,15 @@ module dpd #(
 
   logic                   req_toggle;
   logic                   req_write;
-  logic [17:2]            req_addr;
+  logic                   req_register;
+  logic                   req_transient;
+  logic [NUM_TAPS-1:0]    req_tap;
+  logic                   req_capture;
+  logic [2:0]             req_index;
+  logic [10:0]            req_entry;
+  logic                   req_half;
+  logic                   req_msb;
+  logic                   req_feedback;
   logic [31:0]            req_wdata;
   logic [3:0]             req_wstrb;
   logic                   req_seen;
@@ -234,7 +242,9 @@ module dpd #(
   );
 
   // firmware access
-  dpd_axi u_axi (
+  dpd_axi #(
+    .NUM_TAPS (NUM_TAPS)
+  ) u_axi (
     .axi_clk          (axi_clk),
     .axi_rst_n        (axi_rst_n),
     .rst_n            (rst_n),
@@ -257,7 +267,15 @@ module dpd #(
     .s_axi_rready     (s_axi_rready),
     .req_toggle       (req_toggle),
     .req_write        (req_write),
-    .req_addr         (req_addr),
+    .req_register     (req_register),
+    .req_transient    (req_transient),
+    .req_tap          (req_tap),
+    .req_capture      (req_capture),
+    .req_index        (req_index),
+    .req_entry        (req_entry),
+    .req_half         (req_half),
+    .req_msb          (req_msb),
+    .req_feedback     (req_feedback),
     .req_wdata        (req_wdata),
     .req_wstrb        (req_wstrb),
     .req_seen         (req_seen),
@@ -276,7 +294,15 @@ module dpd #(
     .scan_en            (scan_en),
     .req_toggle         (req_toggle),
     .req_write          (req_write),
-    .req_addr           (req_addr),
+    .req_register       (req_register),
+    .req_transient      (req_transient),
+    .req_tap            (req_tap),
+    .req_capture        (req_capture),
+    .req_index          (req_index),
+    .req_entry          (req_entry),
+    .req_half           (req_half),
+    .req_msb            (req_msb),
+    .req_feedback       (req_feedback),
     .req_wdata          (req_wdata),
     .req_wstrb          (req_wstrb),
     .req_seen           (req_seen),

@@ -1,4 +1,6 @@
-module dpd_axi (
+module dpd_axi #(
+  parameter int unsigned NUM_TAPS = 4
+) (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
   input  logic        rst_n,
@@ -25,12 +27,20 @@ module dpd_axi (
   input  logic        s_axi_rready,
 
   // request to dpd_regs, payload held from one handshake to the next
-  output logic        req_toggle,
-  output logic        req_write,
-  output logic [17:2] req_addr,
-  output logic [31:0] req_wdata,
-  output logic [3:0]  req_wstrb,
-  input  logic        req_seen,
+  output logic                req_toggle,
+  output logic                req_write,
+  output logic                req_register,
+  output logic                req_transient,
+  output logic [NUM_TAPS-1:0] req_tap,
+  output logic                req_capture,
+  output logic [2:0]          req_index,
+  output logic [10:0]         req_entry,
+  output logic                req_half,
+  output logic                req_msb,
+  output logic                req_feedback,
+  output logic [31:0]         req_wdata,
+  output logic [3:0]          req_wstrb,
+  input  logic                req_seen,
 
   // response from dpd_regs, payload held until the next response
   input  logic        rsp_toggle,
@@ -42,6 +52,7 @@ module dpd_axi (
 );
 
   localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [2:0] TAP_LIMIT = 3'(NUM_TAPS);
 
   logic core_run;
   logic write_ready;
@@ -52,6 +63,14 @@ module dpd_axi (
   logic write_accept;
   logic response_in;
   logic both_reset;
+
+  logic [17:2] address;
+  logic [2:0]  tap_index;
+  logic        is_register;
+  logic        is_transient;
+  logic        is_tap;
+  logic        is_capture;
+  logic [NUM_TAPS-1:0] tap_select;
 
   assign s_axi_awready = write_ready;
   assign s_axi_wready = write_ready;
@@ -95,14 +114,38 @@ module dpd_axi (
     end
   end
 
+  // address decode
+  // The address is decoded on axi_clk, which has time to spare after the port
+  // budget, and the result travels with the payload, so the core acts on a
+  // request without a decode of its own.
+  assign address = s_axi_arready ? s_axi_araddr[17:2] : s_axi_awaddr[17:2];
+  assign tap_index = address[14:12];
+  assign is_register = address[17:5] == 13'd0;
+  assign is_transient = address[17:11] == 7'b0010000;
+  assign is_tap = (address[17:15] == 3'b010) & (tap_index < TAP_LIMIT);
+  assign is_capture = address[17] & ~address[15] & ~address[14];
+
+  always_comb begin
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      tap_select[k] = is_tap & (tap_index == 3'(k));
+    end
+  end
+
   // request payload
   always_ff @(posedge axi_clk) begin
-    if (read_accept) begin
-      req_write <= 1'b0;
-      req_addr <= s_axi_araddr[17:2];
-    end else if (write_accept) begin
-      req_write <= 1'b1;
-      req_addr <= s_axi_awaddr[17:2];
+    if (read_accept | write_accept) begin
+      req_write <= write_accept;
+      req_register <= is_register;
+      req_transient <= is_transient;
+      req_tap <= tap_select;
+      req_capture <= is_capture;
+      req_index <= address[4:2];
+      req_entry <= is_tap ? {3'd0, address[9:2]} : address[13:3];
+      req_half <= is_tap ? address[10] : address[2];
+      req_msb <= is_tap & address[11];
+      req_feedback <= address[16];
+    end
+    if (write_accept) begin
       req_wdata <= s_axi_wdata;
       req_wstrb <= s_axi_wstrb;
     end

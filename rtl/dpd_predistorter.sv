@@ -34,21 +34,28 @@ module dpd_predistorter #(
   output logic                     ps_tables_on
 );
 
-  localparam int unsigned PAIRS = (NUM_TAPS + 1) / 2;
-
   // {bin, q, i} of the k-th sample before the slot; entry 0 is the slot itself
   logic [39:0]               tap_word [NUM_TAPS];
   logic [39:0]               history [1:NUM_TAPS-1];
 
   logic signed [32:0]        product_i [NUM_TAPS];
   logic signed [32:0]        product_q [NUM_TAPS];
-  logic signed [35:0]        pair_i [PAIRS];
-  logic signed [35:0]        pair_q [PAIRS];
-  logic signed [35:0]        total_i;
-  logic signed [35:0]        total_q;
+  logic [71:0]               level_i [NUM_TAPS-1];
+  logic [71:0]               level_q [NUM_TAPS-1];
+  logic [35:0]               sum_i;
+  logic [35:0]               carry_i;
+  logic [35:0]               sum_q;
+  logic [35:0]               carry_q;
 
   // {valid, bank, tables_on} of the slot at each cycle
   logic [2:0]                slot_bits [29:37];
+
+  // carry-save adder of three terms, carry in the upper half
+  function automatic logic [71:0] compress(logic [35:0] a, logic [35:0] b, logic [35:0] c);
+    logic [34:0] majority;
+    majority = (a[34:0] & b[34:0]) | (a[34:0] & c[34:0]) | (b[34:0] & c[34:0]);
+    return {majority, 1'b0, a ^ b ^ c};
+  endfunction
 
   // tap delay line
   always_comb begin
@@ -122,31 +129,28 @@ module dpd_predistorter #(
   assign ps_bank = slot_bits[37][1];
   assign ps_tables_on = slot_bits[37][0];
 
-  // tap sum, pairs of neighbouring taps first
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PAIRS; p++) begin
-      if (2 * p + 1 < NUM_TAPS) begin
-        pair_i[p] <= 36'(product_i[2*p]) + 36'(product_i[2*p+1]);
-        pair_q[p] <= 36'(product_q[2*p]) + 36'(product_q[2*p+1]);
-      end else begin
-        pair_i[p] <= 36'(product_i[2*p]);
-        pair_q[p] <= 36'(product_q[2*p]);
-      end
-    end
-  end
-
+  // tap sum
+  // The products are reduced to a sum and a carry in the first stage, which
+  // has no carry chain, and the two are added in the second.
   always_comb begin
-    total_i = '0;
-    total_q = '0;
-    for (int p = 0; p < PAIRS; p++) begin
-      total_i = total_i + pair_i[p];
-      total_q = total_q + pair_q[p];
+    level_i[0] = {36'(product_i[1]), 36'(product_i[0])};
+    level_q[0] = {36'(product_q[1]), 36'(product_q[0])};
+    for (int k = 2; k < NUM_TAPS; k++) begin
+      level_i[k-1] = compress(level_i[k-2][35:0], level_i[k-2][71:36], 36'(product_i[k]));
+      level_q[k-1] = compress(level_q[k-2][35:0], level_q[k-2][71:36], 36'(product_q[k]));
     end
   end
 
   always_ff @(posedge clk) begin
-    ps_i <= total_i;
-    ps_q <= total_q;
+    sum_i <= level_i[NUM_TAPS-2][35:0];
+    carry_i <= level_i[NUM_TAPS-2][71:36];
+    sum_q <= level_q[NUM_TAPS-2][35:0];
+    carry_q <= level_q[NUM_TAPS-2][71:36];
+  end
+
+  always_ff @(posedge clk) begin
+    ps_i <= sum_i + carry_i;
+    ps_q <= sum_q + carry_q;
   end
 
 endmodule

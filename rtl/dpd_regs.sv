@@ -11,7 +11,15 @@ module dpd_regs #(
   input  logic                    axi_reset_active,
   input  logic                    req_toggle,
   input  logic                    req_write,
-  input  logic [17:2]             req_addr,
+  input  logic                    req_register,
+  input  logic                    req_transient,
+  input  logic [NUM_TAPS-1:0]     req_tap,
+  input  logic                    req_capture,
+  input  logic [2:0]              req_index,
+  input  logic [10:0]             req_entry,
+  input  logic                    req_half,
+  input  logic                    req_msb,
+  input  logic                    req_feedback,
   input  logic [31:0]             req_wdata,
   input  logic [3:0]              req_wstrb,
   output logic                    req_seen,
@@ -59,7 +67,6 @@ module dpd_regs #(
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
   localparam logic [31:0] ID_VALUE = 32'h4450_0100 + 32'(NUM_TAPS);
-  localparam logic [2:0] TAP_LIMIT = 3'(NUM_TAPS);
 
   // The window closes at the edge after this count, so that a held table access
   // starts at cycle 39 of the first sample of the new frame, after the transient
@@ -80,14 +87,21 @@ module dpd_regs #(
 
   logic        request_new;
   logic        take;
-  logic [2:0]  register_index;
-  logic [2:0]  tap_index;
-  logic        is_register;
-  logic        is_transient;
-  logic        is_tap;
+  logic        request_valid;
+  logic        request_write;
+  logic        request_register;
+  logic        request_transient;
+  logic [NUM_TAPS-1:0] request_tap;
+  logic        request_capture;
+  logic [2:0]  request_index;
+  logic [10:0] request_entry;
+  logic        request_half;
+  logic        request_msb;
+  logic        request_feedback;
+  logic [31:0] request_wdata;
+  logic [3:0]  request_wstrb;
+  logic        perform;
   logic        is_table;
-  logic        is_capture;
-  logic [NUM_TAPS-1:0] tap_select;
 
   logic        register_write;
   logic        command_bit;
@@ -124,6 +138,7 @@ module dpd_regs #(
   logic [31:0] register_rdata;
   logic [31:0] immediate_rdata;
   logic [1:0]  immediate_resp;
+  logic [63:0] table_read;
   logic [63:0] table_word;
   logic [63:0] merged_word;
   logic [31:0] table_half;
@@ -136,7 +151,7 @@ module dpd_regs #(
 
   // request handshake
   assign request_new = req_toggle != req_seen;
-  assign take = request_new & ~core_reset & ~axi_reset_active & ~access_wait & ~access_busy;
+  assign take = request_new & ~core_reset & ~axi_reset_active & ~request_valid & ~access_wait & ~access_busy;
 
   // While either side is in reset a request is absorbed, not taken. With both
   // in reset the pair clears, so that power-up leaves no X.
@@ -148,31 +163,48 @@ module dpd_regs #(
     end
   end
 
-  // address decode
-  assign register_index = req_addr[4:2];
-  assign tap_index = req_addr[14:12];
-  assign is_register = req_addr[17:5] == 13'd0;
-  assign is_transient = req_addr[17:11] == 7'b0010000;
-  assign is_tap = (req_addr[17:15] == 3'b010) & (tap_index < TAP_LIMIT);
-  assign is_table = is_transient | is_tap;
-  assign is_capture = req_addr[17] & ~req_addr[15] & ~req_addr[14];
-
-  always_comb begin
-    for (int k = 0; k < NUM_TAPS; k++) begin
-      tap_select[k] = is_tap & (tap_index == 3'(k));
+  // request registers
+  // The payload from dpd_axi is copied at the edge that takes the request and
+  // acted on one cycle later, so no path from axi_clk reaches the table port or
+  // the configuration. A reset in that cycle drops the request unanswered.
+  always_ff @(posedge clk) begin
+    if (core_reset | axi_reset_active) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= take;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (take) begin
+      request_write <= req_write;
+      request_register <= req_register;
+      request_transient <= req_transient;
+      request_tap <= req_tap;
+      request_capture <= req_capture;
+      request_index <= req_index;
+      request_entry <= req_entry;
+      request_half <= req_half;
+      request_msb <= req_msb;
+      request_feedback <= req_feedback;
+      request_wdata <= req_wdata;
+      request_wstrb <= req_wstrb;
+    end
+  end
+
+  assign perform = request_valid & ~core_reset & ~axi_reset_active;
+  assign is_table = request_transient | (|request_tap);
+
   // register writes
-  assign register_write = take & req_write & is_register;
-  assign command_bit = req_wstrb[0] & req_wdata[0];
-  assign write_rail_cfg = register_write & (register_index == 3'd1);
-  assign write_rail_up = register_write & (register_index == 3'd2);
-  assign write_rail_down = register_write & (register_index == 3'd3);
-  assign write_frame_len = register_write & (register_index == 3'd4);
-  assign swap_request = register_write & (register_index == 3'd5) & command_bit;
-  assign capture_request = register_write & (register_index == 3'd6) & command_bit;
-  assign write_fb_delay = register_write & (register_index == 3'd7);
+  assign register_write = perform & request_write & request_register;
+  assign command_bit = request_wstrb[0] & request_wdata[0];
+  assign write_rail_cfg = register_write & (request_index == 3'd1);
+  assign write_rail_up = register_write & (request_index == 3'd2);
+  assign write_rail_down = register_write & (request_index == 3'd3);
+  assign write_frame_len = register_write & (request_index == 3'd4);
+  assign swap_request = register_write & (request_index == 3'd5) & command_bit;
+  assign capture_request = register_write & (request_index == 3'd6) & command_bit;
+  assign write_fb_delay = register_write & (request_index == 3'd7);
 
   // configuration registers
   dpd_clock_gate u_gate_rail_cfg (
@@ -187,11 +219,11 @@ module dpd_regs #(
       cfg_lead <= 4'd8;
       cfg_min_dwell <= 8'h20;
     end else begin
-      if (req_wstrb[0]) begin
-        cfg_lead <= req_wdata[3:0];
+      if (request_wstrb[0]) begin
+        cfg_lead <= request_wdata[3:0];
       end
-      if (req_wstrb[1]) begin
-        cfg_min_dwell <= req_wdata[15:8];
+      if (request_wstrb[1]) begin
+        cfg_min_dwell <= request_wdata[15:8];
       end
     end
   end
@@ -208,8 +240,8 @@ module dpd_regs #(
       cfg_up <= 24'hC0_9060;
     end else begin
       for (int b = 0; b < 3; b++) begin
-        if (req_wstrb[b]) begin
-          cfg_up[8*b +: 8] <= req_wdata[8*b +: 8];
+        if (request_wstrb[b]) begin
+          cfg_up[8*b +: 8] <= request_wdata[8*b +: 8];
         end
       end
     end
@@ -227,8 +259,8 @@ module dpd_regs #(
       cfg_down <= 24'hB0_8050;
     end else begin
       for (int b = 0; b < 3; b++) begin
-        if (req_wstrb[b]) begin
-          cfg_down[8*b +: 8] <= req_wdata[8*b +: 8];
+        if (request_wstrb[b]) begin
+          cfg_down[8*b +: 8] <= request_wdata[8*b +: 8];
         end
       end
     end
@@ -246,8 +278,8 @@ module dpd_regs #(
       frame_length <= 24'h00_2000;
     end else begin
       for (int b = 0; b < 3; b++) begin
-        if (req_wstrb[b]) begin
-          frame_length[8*b +: 8] <= req_wdata[8*b +: 8];
+        if (request_wstrb[b]) begin
+          frame_length[8*b +: 8] <= request_wdata[8*b +: 8];
         end
       end
     end
@@ -264,11 +296,11 @@ module dpd_regs #(
     if (core_reset) begin
       cfg_fb_delay <= 12'd0;
     end else begin
-      if (req_wstrb[0]) begin
-        cfg_fb_delay[7:0] <= req_wdata[7:0];
+      if (request_wstrb[0]) begin
+        cfg_fb_delay[7:0] <= request_wdata[7:0];
       end
-      if (req_wstrb[1]) begin
-        cfg_fb_delay[11:8] <= req_wdata[11:8];
+      if (request_wstrb[1]) begin
+        cfg_fb_delay[11:8] <= request_wdata[11:8];
       end
     end
   end
@@ -339,14 +371,13 @@ module dpd_regs #(
   end
 
   // table and capture access
-  // A table access taken during the swap window waits for its end. Its payload
-  // stays in dpd_axi, which changes it only at the next handshake, and that
-  // comes after the response or, after an axi_rst_n reset, after the access.
-  assign take_table = take & is_table;
+  // A table access that arrives during the swap window waits for its end in
+  // the request registers, which take no new request until it has finished.
+  assign take_table = perform & is_table;
   assign start_table = (take_table & ~swap_window) | (access_wait & ~swap_window & ~axi_reset_active);
-  assign start_capture = take & is_capture & ~req_write & ~cap_busy;
+  assign start_capture = perform & request_capture & ~request_write & ~cap_busy;
   assign start = start_table | start_capture;
-  assign finish = access_busy & (access_step == 2'd2);
+  assign finish = access_busy & (access_step == 2'd3);
   assign finish_raise = finish & ~rsp_cancel & ~axi_reset_active & ~core_reset;
   assign write_issue = finish & access_write & ~access_capture;
 
@@ -407,7 +438,6 @@ module dpd_regs #(
   always_ff @(posedge table_clk) begin
     if (core_reset) begin
       tbl_addr <= 8'd0;
-      tbl_wdata <= 64'd0;
       tbl_tap_sel <= '0;
       tbl_transient_sel <= 1'b0;
       tbl_msb <= 1'b0;
@@ -418,40 +448,52 @@ module dpd_regs #(
       access_write <= 1'b0;
       access_half <= 1'b0;
     end else if (start_table) begin
-      tbl_addr <= is_transient ? req_addr[10:3] : req_addr[9:2];
-      tbl_tap_sel <= tap_select;
-      tbl_transient_sel <= is_transient;
-      tbl_msb <= is_tap & req_addr[11];
+      tbl_addr <= request_entry[7:0];
+      tbl_tap_sel <= request_tap;
+      tbl_transient_sel <= request_transient;
+      tbl_msb <= request_msb;
       tbl_bank <= ~active_bank;
       access_capture <= 1'b0;
-      access_write <= req_write;
-      access_half <= is_transient ? req_addr[2] : req_addr[10];
+      access_write <= request_write;
+      access_half <= request_half;
     end else if (start_capture) begin
-      cap_rd_fb <= req_addr[16];
-      cap_rd_addr <= req_addr[13:3];
+      cap_rd_fb <= request_feedback;
+      cap_rd_addr <= request_entry;
       access_capture <= 1'b1;
       access_write <= 1'b0;
-      access_half <= req_addr[2];
+      access_half <= request_half;
+    end
+  end
+
+  always_ff @(posedge table_clk) begin
+    if (core_reset) begin
+      tbl_wdata <= 64'd0;
     end else if (write_issue) begin
       tbl_wdata <= merged_word;
     end
   end
 
   // read-modify-write data
+  // The word read from the tables is registered here before it is merged or
+  // returned, because it comes from the macro output registers across the die.
   always_comb begin
-    table_word = tbl_transient_sel ? transient_fw_rdata : 64'd0;
+    table_read = tbl_transient_sel ? transient_fw_rdata : 64'd0;
     for (int k = 0; k < NUM_TAPS; k++) begin
       if (tbl_tap_sel[k]) begin
-        table_word = table_word | tap_fw_rdata[64*k +: 64];
+        table_read = table_read | tap_fw_rdata[64*k +: 64];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    table_word <= table_read;
   end
 
   always_comb begin
     merged_word = table_word;
     for (int b = 0; b < 4; b++) begin
-      if (req_wstrb[b]) begin
-        merged_word[32*access_half + 8*b +: 8] = req_wdata[8*b +: 8];
+      if (request_wstrb[b]) begin
+        merged_word[32*access_half + 8*b +: 8] = request_wdata[8*b +: 8];
       end
     end
   end
@@ -461,7 +503,7 @@ module dpd_regs #(
 
   // register read
   always_comb begin
-    case (register_index)
+    case (request_index)
       3'd0:    register_rdata = ID_VALUE;
       3'd1:    register_rdata = {16'd0, cfg_min_dwell, 4'd0, cfg_lead};
       3'd2:    register_rdata = {8'd0, cfg_up};
@@ -474,15 +516,15 @@ module dpd_regs #(
   end
 
   // responses
-  // Registers, errors and busy captures answer at the edge that takes the
-  // request. Table and capture reads answer three edges after they start.
-  assign immediate = take & ~is_table & ~start_capture;
+  // Registers, errors and busy captures answer at the edge that acts on the
+  // request. Table and capture reads answer four edges after they start.
+  assign immediate = perform & ~is_table & ~start_capture;
 
   always_comb begin
-    if (is_register) begin
+    if (request_register) begin
       immediate_resp = RESP_OKAY;
       immediate_rdata = register_rdata;
-    end else if (is_capture) begin
+    end else if (request_capture) begin
       immediate_resp = RESP_SLVERR;
       immediate_rdata = 32'd0;
     end else begin

@@ -35,6 +35,12 @@ module dpd_tap #(
   // gain of this tap while the tables are not in use
   localparam logic [31:0] UNITY = (INDEX == 0) ? 32'h0000_4000 : 32'h0000_0000;
 
+  // the four real products of the complex multiply, by sample and gain part
+  localparam int II = 0;
+  localparam int QQ = 1;
+  localparam int IQ = 2;
+  localparam int QI = 3;
+
   logic [7:0]         address;
   logic               bank_29;
   logic               bank_30;
@@ -48,8 +54,6 @@ module dpd_tap #(
   logic signed [15:0] sample_q_30;
   logic signed [15:0] sample_i_31;
   logic signed [15:0] sample_q_31;
-  logic signed [15:0] sample_i_32;
-  logic signed [15:0] sample_q_32;
 
   logic               fw_access;
   logic               bank_a_we;
@@ -70,21 +74,34 @@ module dpd_tap #(
 
   logic [63:0]        rail_word;
   logic [31:0]        rail_gain;
-  logic signed [15:0] gain_i;
-  logic signed [15:0] gain_q;
 
-  logic signed [23:0] ii_high;
-  logic signed [23:0] ii_low;
-  logic signed [23:0] qq_high;
-  logic signed [23:0] qq_low;
-  logic signed [23:0] iq_high;
-  logic signed [23:0] iq_low;
-  logic signed [23:0] qi_high;
-  logic signed [23:0] qi_low;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_qq;
-  logic signed [31:0] product_iq;
-  logic signed [31:0] product_qi;
+  // operands at cycle 32, one copy for each product
+  logic signed [15:0] sample [4];
+  logic signed [15:0] gain [4];
+
+  // products at cycle 33 in carry-save form
+  logic [32:0]        multiplier_sum [4];
+  logic [32:0]        multiplier_carry [4];
+  logic [32:0]        product_sum [4];
+  logic [32:0]        product_carry [4];
+
+  logic [32:0]        term_i [4];
+  logic [32:0]        term_q [4];
+  logic [65:0]        first_i;
+  logic [65:0]        first_q;
+  logic [65:0]        second_i;
+  logic [65:0]        second_q;
+  logic [32:0]        sum_i;
+  logic [32:0]        carry_i;
+  logic [32:0]        sum_q;
+  logic [32:0]        carry_q;
+
+  // carry-save adder of three terms, carry in the upper half
+  function automatic logic [65:0] compress(logic [32:0] a, logic [32:0] b, logic [32:0] c, logic carry_in);
+    logic [31:0] majority;
+    majority = (a[31:0] & b[31:0]) | (a[31:0] & c[31:0]) | (b[31:0] & c[31:0]);
+    return {majority, carry_in, a ^ b ^ c};
+  endfunction
 
   // table address and slot bits
   always_ff @(posedge clk) begin
@@ -95,8 +112,6 @@ module dpd_tap #(
     sample_q_30 <= sample_q_29;
     sample_i_31 <= sample_i_30;
     sample_q_31 <= sample_q_30;
-    sample_i_32 <= sample_i_31;
-    sample_q_32 <= sample_q_31;
   end
 
   always_ff @(posedge clk) begin
@@ -211,40 +226,82 @@ module dpd_tap #(
     rail_gain = rail[0] ? rail_word[63:32] : rail_word[31:0];
   end
 
+  // The gain and the sample are registered once for each product, so that no
+  // bit of either fans out to more than one multiplier. Synthesis must keep
+  // the copies.
   always_ff @(posedge clk) begin
     if (tables_31) begin
-      gain_i <= rail_gain[15:0];
-      gain_q <= rail_gain[31:16];
+      gain[II] <= rail_gain[15:0];
+      gain[QI] <= rail_gain[15:0];
+      gain[QQ] <= rail_gain[31:16];
+      gain[IQ] <= rail_gain[31:16];
     end else begin
-      gain_i <= UNITY[15:0];
-      gain_q <= UNITY[31:16];
+      gain[II] <= UNITY[15:0];
+      gain[QI] <= UNITY[15:0];
+      gain[QQ] <= UNITY[31:16];
+      gain[IQ] <= UNITY[31:16];
     end
   end
 
-  // partial products, gain split into a signed high and an unsigned low byte
   always_ff @(posedge clk) begin
-    ii_high <= sample_i_32 * $signed(gain_i[15:8]);
-    ii_low <= sample_i_32 * $signed({1'b0, gain_i[7:0]});
-    qq_high <= sample_q_32 * $signed(gain_q[15:8]);
-    qq_low <= sample_q_32 * $signed({1'b0, gain_q[7:0]});
-    iq_high <= sample_i_32 * $signed(gain_q[15:8]);
-    iq_low <= sample_i_32 * $signed({1'b0, gain_q[7:0]});
-    qi_high <= sample_q_32 * $signed(gain_i[15:8]);
-    qi_low <= sample_q_32 * $signed({1'b0, gain_i[7:0]});
+    sample[II] <= sample_i_31;
+    sample[IQ] <= sample_i_31;
+    sample[QQ] <= sample_q_31;
+    sample[QI] <= sample_q_31;
   end
 
   // products
-  always_ff @(posedge clk) begin
-    product_ii <= (32'(ii_high) <<< 8) + 32'(ii_low);
-    product_qq <= (32'(qq_high) <<< 8) + 32'(qq_low);
-    product_iq <= (32'(iq_high) <<< 8) + 32'(iq_low);
-    product_qi <= (32'(qi_high) <<< 8) + 32'(qi_low);
+  // The multipliers stop at a sum and a carry, so the carry chain is left to
+  // the complex combine two stages on.
+  for (genvar p = 0; p < 4; p++) begin : g_product
+    dpd_multiplier #(
+      .A_WIDTH (16),
+      .B_WIDTH (16),
+      .WIDTH   (33)
+    ) u_multiplier (
+      .a     (sample[p]),
+      .b     (gain[p]),
+      .sum   (multiplier_sum[p]),
+      .carry (multiplier_carry[p])
+    );
   end
 
-  // complex combine
   always_ff @(posedge clk) begin
-    product_i <= 33'(product_ii) - 33'(product_qq);
-    product_q <= 33'(product_iq) + 33'(product_qi);
+    for (int p = 0; p < 4; p++) begin
+      product_sum[p] <= multiplier_sum[p];
+      product_carry[p] <= multiplier_carry[p];
+    end
+  end
+
+  // complex combine in carry-save form
+  // qq is subtracted as its inverted sum and carry plus two, and the two ones
+  // go into the free low bits of the carries, so the stage has no carry chain.
+  always_comb begin
+    term_i[0] = product_sum[II];
+    term_i[1] = product_carry[II];
+    term_i[2] = ~product_sum[QQ];
+    term_i[3] = ~product_carry[QQ];
+    term_q[0] = product_sum[IQ];
+    term_q[1] = product_carry[IQ];
+    term_q[2] = product_sum[QI];
+    term_q[3] = product_carry[QI];
+    first_i = compress(term_i[0], term_i[1], term_i[2], 1'b1);
+    second_i = compress(first_i[32:0], first_i[65:33], term_i[3], 1'b1);
+    first_q = compress(term_q[0], term_q[1], term_q[2], 1'b0);
+    second_q = compress(first_q[32:0], first_q[65:33], term_q[3], 1'b0);
+  end
+
+  always_ff @(posedge clk) begin
+    sum_i <= second_i[32:0];
+    carry_i <= second_i[65:33];
+    sum_q <= second_q[32:0];
+    carry_q <= second_q[65:33];
+  end
+
+  // complex product
+  always_ff @(posedge clk) begin
+    product_i <= sum_i + carry_i;
+    product_q <= sum_q + carry_q;
   end
 
 endmodule

@@ -44,6 +44,12 @@ module dpd_transient (
     logic [1:0] rail;
   } slot_t;
 
+  // the four real products of the complex multiply, by sum and gain part
+  localparam int II = 0;
+  localparam int QQ = 1;
+  localparam int IQ = 2;
+  localparam int QI = 3;
+
   // {valid, rail} of the slot at each cycle
   logic [2:0]         rail_line [31:37];
 
@@ -64,15 +70,10 @@ module dpd_transient (
   logic               bank_39;
   logic               correct_38;
   logic               correct_39;
-  logic [3:0]         use_ping;
-  logic [3:0]         use_pong;
-  logic [3:0]         use_unity;
   logic signed [35:0] sum_i_38;
   logic signed [35:0] sum_q_38;
   logic signed [35:0] sum_i_39;
   logic signed [35:0] sum_q_39;
-  logic signed [35:0] sum_i_40;
-  logic signed [35:0] sum_q_40;
 
   logic               fw_access;
   logic               ping_ce;
@@ -83,40 +84,56 @@ module dpd_transient (
   logic [7:0]         pong_addr;
   logic [63:0]        ping_rdata;
   logic [63:0]        pong_rdata;
-  logic [31:0]        ping_gain [4];
-  logic [31:0]        pong_gain [4];
   logic [31:0]        ping_offset;
   logic [31:0]        pong_offset;
   logic               fw_bank;
 
-  logic [31:0]        table_gain [4];
+  // operands at cycle 40, one copy for each product
+  logic signed [35:0] sum_40 [4];
+  logic [15:0]        ping_gain [4];
+  logic [15:0]        pong_gain [4];
+  logic               use_ping [4];
+  logic               use_pong [4];
+  logic               offset_ping;
+  logic               offset_pong;
+
+  logic signed [15:0] gain [4];
   logic [31:0]        table_offset;
-  logic signed [15:0] gain_i [4];
-  logic signed [15:0] gain_q [4];
   logic signed [15:0] offset_i;
   logic signed [15:0] offset_q;
   logic signed [15:0] offset_i_41;
   logic signed [15:0] offset_q_41;
-  logic signed [15:0] offset_i_42;
-  logic signed [15:0] offset_q_42;
 
-  // partial products of the four 9-bit pieces of the tap sum, piece 3 signed
-  logic signed [24:0] ii_part [4];
-  logic signed [24:0] qq_part [4];
-  logic signed [24:0] iq_part [4];
-  logic signed [24:0] qi_part [4];
-  logic signed [51:0] product_ii;
-  logic signed [51:0] product_qq;
-  logic signed [51:0] product_iq;
-  logic signed [51:0] product_qi;
-  logic signed [52:0] offset_term_i;
-  logic signed [52:0] offset_term_q;
+  // products at cycle 41 and totals at cycle 42 in carry-save form
+  logic [52:0]        multiplier_sum [4];
+  logic [52:0]        multiplier_carry [4];
+  logic [52:0]        product_sum [4];
+  logic [52:0]        product_carry [4];
+  logic [52:0]        offset_term_i;
+  logic [52:0]        offset_term_q;
+  logic [105:0]       first_i;
+  logic [105:0]       first_q;
+  logic [105:0]       second_i;
+  logic [105:0]       second_q;
+  logic [105:0]       third_i;
+  logic [105:0]       third_q;
+  logic [52:0]        total_sum_i;
+  logic [52:0]        total_carry_i;
+  logic [52:0]        total_sum_q;
+  logic [52:0]        total_carry_q;
   logic signed [52:0] total_i;
   logic signed [52:0] total_q;
   logic signed [24:0] rounded_i;
   logic signed [24:0] rounded_q;
   logic [15:0]        result_i;
   logic [15:0]        result_q;
+
+  // carry-save adder of three terms, carry in the upper half
+  function automatic logic [105:0] compress(logic [52:0] a, logic [52:0] b, logic [52:0] c, logic carry_in);
+    logic [51:0] majority;
+    majority = (a[51:0] & b[51:0]) | (a[51:0] & c[51:0]) | (b[51:0] & c[51:0]);
+    return {majority, carry_in, a ^ b ^ c};
+  endfunction
 
   // rail history
   always_ff @(posedge clk) begin
@@ -166,8 +183,6 @@ module dpd_transient (
     sum_q_38 <= ps_q;
     sum_i_39 <= sum_i_38;
     sum_q_39 <= sum_q_38;
-    sum_i_40 <= sum_i_39;
-    sum_q_40 <= sum_q_39;
   end
 
   always_ff @(posedge clk) begin
@@ -176,9 +191,12 @@ module dpd_transient (
       bank_39 <= 1'b0;
       correct_38 <= 1'b0;
       correct_39 <= 1'b0;
-      use_ping <= '0;
-      use_pong <= '0;
-      use_unity <= '1;
+      for (int p = 0; p < 4; p++) begin
+        use_ping[p] <= 1'b0;
+        use_pong[p] <= 1'b0;
+      end
+      offset_ping <= 1'b0;
+      offset_pong <= 1'b0;
       for (int c = 38; c <= 43; c++) begin
         slot[c] <= '0;
       end
@@ -187,9 +205,12 @@ module dpd_transient (
       bank_39 <= bank_38;
       correct_38 <= ps_tables_on & window_hit;
       correct_39 <= correct_38;
-      use_ping <= {4{correct_39 & ~bank_39}};
-      use_pong <= {4{correct_39 & bank_39}};
-      use_unity <= {4{~correct_39}};
+      for (int p = 0; p < 4; p++) begin
+        use_ping[p] <= correct_39 & ~bank_39;
+        use_pong[p] <= correct_39 & bank_39;
+      end
+      offset_ping <= correct_39 & ~bank_39;
+      offset_pong <= correct_39 & bank_39;
       slot[38].valid <= ps_valid;
       slot[38].flag <= rail_switch;
       slot[38].rail <= sample_rail;
@@ -231,16 +252,27 @@ module dpd_transient (
   );
 
   // macro output registers
-  // The gain half of each word is registered four times, once for each piece
-  // of the tap sum, so that no gain bit has to fan out to all sixteen
-  // multipliers after the word select. Synthesis must keep the copies.
+  // Each of the four multipliers gets its own copy of its gain half, of the
+  // tap sum and of the word select, so that the select and the multiplier fit
+  // in one cycle. Synthesis must keep the copies.
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      ping_gain[c] <= ping_rdata[31:0];
-      pong_gain[c] <= pong_rdata[31:0];
-    end
+    ping_gain[II] <= ping_rdata[15:0];
+    ping_gain[QI] <= ping_rdata[15:0];
+    ping_gain[QQ] <= ping_rdata[31:16];
+    ping_gain[IQ] <= ping_rdata[31:16];
+    pong_gain[II] <= pong_rdata[15:0];
+    pong_gain[QI] <= pong_rdata[15:0];
+    pong_gain[QQ] <= pong_rdata[31:16];
+    pong_gain[IQ] <= pong_rdata[31:16];
     ping_offset <= ping_rdata[63:32];
     pong_offset <= pong_rdata[63:32];
+  end
+
+  always_ff @(posedge clk) begin
+    sum_40[II] <= sum_i_39;
+    sum_40[IQ] <= sum_i_39;
+    sum_40[QQ] <= sum_q_39;
+    sum_40[QI] <= sum_q_39;
   end
 
   // firmware read select
@@ -252,56 +284,74 @@ module dpd_transient (
     end
   end
 
-  assign transient_fw_rdata = fw_bank ? {pong_offset, pong_gain[0]} : {ping_offset, ping_gain[0]};
+  assign transient_fw_rdata = fw_bank ? {pong_offset, pong_gain[QQ], pong_gain[II]} : {ping_offset, ping_gain[QQ], ping_gain[II]};
 
   // gain and offset of the slot
-  // The word select is decoded one cycle early into one-hot registers, so the
-  // macro data meets a single and-or level on its way into the multipliers.
+  // Outside a window neither table is selected, and the I gain is one (0x4000)
+  // and the Q gain zero.
   always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      table_gain[c] = (ping_gain[c] & {32{use_ping[c]}}) | (pong_gain[c] & {32{use_pong[c]}});
-      gain_i[c] = table_gain[c][15:0] | {1'b0, use_unity[c], 14'd0};
-      gain_q[c] = table_gain[c][31:16];
+    for (int p = 0; p < 4; p++) begin
+      gain[p] = (ping_gain[p] & {16{use_ping[p]}}) | (pong_gain[p] & {16{use_pong[p]}});
     end
-    table_offset = (ping_offset & {32{use_ping[0]}}) | (pong_offset & {32{use_pong[0]}});
+    gain[II][14] = gain[II][14] | ~(use_ping[II] | use_pong[II]);
+    gain[QI][14] = gain[QI][14] | ~(use_ping[QI] | use_pong[QI]);
+    table_offset = (ping_offset & {32{offset_ping}}) | (pong_offset & {32{offset_pong}});
     offset_i = table_offset[15:0];
     offset_q = table_offset[31:16];
   end
 
-  // partial products
+  // products
+  // The multipliers stop at a sum and a carry. The only carry chain of the
+  // multiply-add is the one at cycle 43.
+  for (genvar p = 0; p < 4; p++) begin : g_product
+    dpd_multiplier #(
+      .A_WIDTH (36),
+      .B_WIDTH (16),
+      .WIDTH   (53)
+    ) u_multiplier (
+      .a     (sum_40[p]),
+      .b     (gain[p]),
+      .sum   (multiplier_sum[p]),
+      .carry (multiplier_carry[p])
+    );
+  end
+
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 3; c++) begin
-      ii_part[c] <= $signed({1'b0, sum_i_40[9*c +: 9]}) * gain_i[c];
-      qq_part[c] <= $signed({1'b0, sum_q_40[9*c +: 9]}) * gain_q[c];
-      iq_part[c] <= $signed({1'b0, sum_i_40[9*c +: 9]}) * gain_q[c];
-      qi_part[c] <= $signed({1'b0, sum_q_40[9*c +: 9]}) * gain_i[c];
+    for (int p = 0; p < 4; p++) begin
+      product_sum[p] <= multiplier_sum[p];
+      product_carry[p] <= multiplier_carry[p];
     end
-    ii_part[3] <= $signed(sum_i_40[35:27]) * gain_i[3];
-    qq_part[3] <= $signed(sum_q_40[35:27]) * gain_q[3];
-    iq_part[3] <= $signed(sum_i_40[35:27]) * gain_q[3];
-    qi_part[3] <= $signed(sum_q_40[35:27]) * gain_i[3];
     offset_i_41 <= offset_i;
     offset_q_41 <= offset_q;
   end
 
-  // products
-  always_ff @(posedge clk) begin
-    product_ii <= (52'(ii_part[3]) <<< 27) + (52'(ii_part[2]) <<< 18) + (52'(ii_part[1]) <<< 9) + 52'(ii_part[0]);
-    product_qq <= (52'(qq_part[3]) <<< 27) + (52'(qq_part[2]) <<< 18) + (52'(qq_part[1]) <<< 9) + 52'(qq_part[0]);
-    product_iq <= (52'(iq_part[3]) <<< 27) + (52'(iq_part[2]) <<< 18) + (52'(iq_part[1]) <<< 9) + 52'(iq_part[0]);
-    product_qi <= (52'(qi_part[3]) <<< 27) + (52'(qi_part[2]) <<< 18) + (52'(qi_part[1]) <<< 9) + 52'(qi_part[0]);
-    offset_i_42 <= offset_i_41;
-    offset_q_42 <= offset_q_41;
-  end
-
   // complex combine, offset and rounding constant
   // The offset lands on bit 28 and up, so the rounding half (bit 27) is simply
-  // appended below it and costs no adder input.
-  assign offset_term_i = 53'($signed({offset_i_42, 1'b1, 27'd0}));
-  assign offset_term_q = 53'($signed({offset_q_42, 1'b1, 27'd0}));
+  // appended below it and costs no adder input. qq is subtracted as its
+  // inverted sum and carry plus two, with the two ones in the free low bits of
+  // the carries.
+  assign offset_term_i = 53'($signed({offset_i_41, 1'b1, 27'd0}));
+  assign offset_term_q = 53'($signed({offset_q_41, 1'b1, 27'd0}));
 
-  assign total_i = 53'(product_ii) - 53'(product_qq) + offset_term_i;
-  assign total_q = 53'(product_iq) + 53'(product_qi) + offset_term_q;
+  always_comb begin
+    first_i = compress(product_sum[II], product_carry[II], ~product_sum[QQ], 1'b1);
+    second_i = compress(first_i[52:0], first_i[105:53], ~product_carry[QQ], 1'b1);
+    third_i = compress(second_i[52:0], second_i[105:53], offset_term_i, 1'b0);
+    first_q = compress(product_sum[IQ], product_carry[IQ], product_sum[QI], 1'b0);
+    second_q = compress(first_q[52:0], first_q[105:53], product_carry[QI], 1'b0);
+    third_q = compress(second_q[52:0], second_q[105:53], offset_term_q, 1'b0);
+  end
+
+  always_ff @(posedge clk) begin
+    total_sum_i <= third_i[52:0];
+    total_carry_i <= third_i[105:53];
+    total_sum_q <= third_q[52:0];
+    total_carry_q <= third_q[105:53];
+  end
+
+  // rounding
+  assign total_i = total_sum_i + total_carry_i;
+  assign total_q = total_sum_q + total_carry_q;
 
   always_ff @(posedge clk) begin
     rounded_i <= 25'(total_i >>> 28);
