@@ -30,11 +30,26 @@
     "files": [
       "sim/ICGx1_ASAP7_75t_L.sv",
       "sim/fakeram_256x64.v",
-      "sim/fakeram7_2048x39.v"
+      "sim/fakeram7_2048x39.v",
+      "model/dpd_model.sv",
+      "tb/dpd_tb_axi.sv",
+      "tb/dpd_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=chain +seed=2",
+      "+test=swap +seed=3",
+      "+test=capture +seed=4",
+      "+test=rails +lead=4 +seed=5",
+      "+test=rails +lead=12 +seed=6",
+      "+test=resets +seed=7",
+      "+test=regs +seed=8",
+      "+test=saturation +seed=9"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dpd_model.sv",

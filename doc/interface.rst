@@ -179,8 +179,9 @@ event                             outcome
 ================================  =============================================
 ``rst_n`` low (core reset)        ``dpd_axi`` closes the port (``awready``,
                                   ``wready``, ``arready`` low) at the first
-                                  ``axi_clk`` edge that samples it low; the
-                                  core enters reset one ``axi_clk`` cycle later
+                                  ``axi_clk`` edge A that samples it low; the
+                                  core's registers take their reset values
+                                  at the fourth ``clk`` edge after A
 transfer accepted before          answered with SLVERR; a table write among
 core reset, not yet answered      them may or may not have been written
 core reset                        pipelines, rail state (3), configuration,

@@ -265,7 +265,12 @@ A write of ``CAPTURE`` bit 0 starts a capture. The transmit capture stores the
 next 2,048 samples that leave on the DAC port, starting with the first valid
 DAC slot after the write is performed. The feedback capture starts
 ``FB_DELAY`` slots after the transmit capture's first slot and stores the next
-2,048 valid feedback samples. Both count samples, not slots.
+2,048 valid feedback samples. Both count samples, not slots. The delay counts
+register loads: a feedback sample is stored once the clock edge that loads it
+into the feedback input register is at least ``FB_DELAY`` edges after the edge
+that loads the first stored sample into the DAC port register. At the ports,
+the first stored feedback sample is therefore presented at least
+``FB_DELAY`` - 1 cycles after the first stored DAC sample appears.
 
 ==========  ===========================================================
 word        bits
@@ -315,7 +320,11 @@ are given in :doc:`interface`.
 * ``dpd_axi`` registers ``rst_n`` on ``axi_clk`` and closes the AXI port. The
   core reset asserts only after that register has been low for one
   ``axi_clk`` cycle, so no transfer is accepted while the logic behind the
-  port is in reset. The release is not delayed: the core leaves reset at the
+  port is in reset. If A is the first ``axi_clk`` edge that samples
+  ``rst_n`` low, the core reset register is set at the third ``clk`` edge
+  after A, and the core's registers, the DAC port and ``rail_cmd`` among
+  them, take their reset values at the fourth. Samples up to then leave as
+  usual. The release is not delayed: the core leaves reset at the
   first ``clk`` edge at which ``rst_n`` is high, and the sample presented at
   that edge is sample 0. The frame count therefore never depends on the
   phase of ``axi_clk``.
