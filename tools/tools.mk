@@ -10,3 +10,14 @@ SIM_VERILATE = poppy verilate
 SIGNOFF = signoff
 OPENROAD = openroad
 KLAYOUT = klayout
+
+# commands that CI needs on the machine
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck signoff verilator openroad klayout
+
+.PHONY: print-tools
+print-tools:
+	@echo $(TOOL_COMMANDS)
+
+# own checks: cell models from Liberty, and a simulation by top and file list
+CELL_MODELS = tools/cell_models.sh
+SIM_RUN = tools/sim_run.sh
