@@ -318,9 +318,10 @@ def check_pins(design, report):
     report.rule("pin_sides", faults, f"{len(signal)} ports on their edges, {pairs} pass-through pairs level")
 
 
-def check_orientation(design, masters, report):
+def check_orientation(design, settings, masters, report):
     faults = []
     columns = {}
+    gap = float(settings["stack_gap"])
     for name, component in design["components"].items():
         if not component["master"].startswith("fakeram"):
             continue
@@ -345,8 +346,8 @@ def check_orientation(design, masters, report):
         if len({round(box[0], 3) for box in boxes}) != 1:
             faults.append(f"{key} macros do not stand in one column")
         for lower, upper in zip(boxes, boxes[1:]):
-            if abs(upper[1] - lower[3]) > 1e-3:
-                faults.append(f"{key} macros are not stacked edge to edge")
+            if abs(upper[1] - lower[3] - gap) > 1e-3:
+                faults.append(f"{key} macros are not stacked {gap} um apart")
         lefts.append((key, boxes[0][0]))
     for (key, x), (next_key, next_x) in zip(lefts, lefts[1:]):
         if next_x <= x:
@@ -513,7 +514,7 @@ def main():
         check_utilization(design, record, settings, masters, report)
         check_keepouts(design, settings, masters, report)
         check_pins(design, report)
-        check_orientation(design, masters, report)
+        check_orientation(design, settings, masters, report)
         check_chains(design, masters, report)
         check_layers(design, settings, report)
     except Exception as error:

@@ -1,7 +1,7 @@
-Layout through placement
-========================
+Layout
+======
 
-The layout of ``dpd`` is built from the synthesized netlist in seven stages,
+The layout of ``dpd`` is built from the synthesized netlist in nine stages,
 each a short Tcl script in ``flow/`` that reads the database of the stage
 before it and writes its own under ``build/flow/``. The scripts use OpenROAD's
 commands and find every macro, port and unit by query, so the same scripts
@@ -22,11 +22,17 @@ stage                   what it does                                      databa
 ``scan``                16 chains by location, ``scan_en`` buffer tree    ``6_scan.odb``
 ``place_detail``        port buffers, repair, detailed placement          ``7_place_detail.odb``
 ``timing``              placed timing at SS in ``func``                   ``reports/timing_place.txt``
+``clock``               clock trees, repair at SS and FF                  ``8_clock.odb``
+``route``               global and detailed routing, repair, fill         ``9_route.odb``
+``report``              timing of a stage in one mode at SS and FF        ``reports/timing_*.txt``
 ======================  ================================================  =======================
 
-The detailed placement also writes ``7_place_detail.def`` (for sign-off and
-the pictures) and ``7_place_detail.v``, the placed netlist with the scan
-chains, for the equivalence check.
+The detailed placement also writes ``7_place_detail.def`` (for the early
+sign-off check and the pictures) and ``7_place_detail.v``, the placed netlist
+with the scan chains, for the equivalence check. The routing stage writes
+``9_route.def`` for sign-off and ``9_route.v``, the final netlist without
+taps and fill. The GDS (``build/flow/dpd.gds``) is streamed from the routed
+DEF.
 
 Outline
 -------
@@ -78,9 +84,15 @@ east strip                                     tap sum, transient logic, DAC and
 
 With three taps, tap 2 takes the place of tap 4: a single column with its own
 channel east of it. Each tap column stacks ``u_ram_a0``, ``u_ram_a1``,
-``u_ram_b0`` and ``u_ram_b1`` from the bottom, edge to edge, to 168 um. The
+``u_ram_b0`` and ``u_ram_b1`` from the bottom. The
 capture macros stand on the same bottom line, and the two transient macros
 are stacked at the middle height of the tap stacks.
+
+Stacked macros stand 0.096 um (two M4 tracks) apart rather than edge to edge.
+The lowest pin of each macro (``rd_out[0]``) lies 0.048 um above its edge,
+and M4 keeps 0.072 um from wide metal, which the obstruction of the macro
+below counts as. Abutted stacks left 22 router violations at those pins.
+A stack of four is 168.29 um high.
 
 Keep-outs are set by side. The pin side of a macro keeps 3.024 um free, its
 back 1.08 um and its top and bottom 1.08 um. Two backs that face each other
@@ -90,7 +102,7 @@ these halos, so the placer and the tap inserter see only the free area.
 A channel is sized from the measured cell area of the units it holds, so that
 it stays at or below 50% density at synthesis::
 
-    channel width = pin halos + max(2.16, unit area / (0.50 * 168))
+    channel width = pin halos + max(2.16, unit area / (0.50 * stack height))
 
 Cells are assigned to units by name. Combinational cells have no names after
 flat synthesis, so each joins the unit of the nearest named register or macro
@@ -103,11 +115,11 @@ measured area of their units, with at least 10.8 um for each. At five taps
 26.10 um remain, and the west strip is held at its least width of 10.8 um,
 which leaves 15.30 um to the east strip.
 
-The height left above and below the 168-um stacks is split evenly between a
+The height left above and below the stacks is split evenly between a
 south band (feedback input path, scan ports) and a north band (AXI slave,
 registers). Each must be at least 10.8 um high, and the stage stops
-otherwise. At five taps the bands are 31.32 um and 33.96 um high, and at
-three taps, the tightest case, 16.20 um and 18.84 um.
+otherwise. At five taps the bands are 31.32 um and 33.67 um high, and at
+three taps, the tightest case, 16.20 um and 18.55 um.
 
 Pins
 ----
@@ -115,19 +127,19 @@ Pins
 All signal pins lie on tracks at least two tracks apart, on M3 to M6. M7
 carries the supply straps and M8 and M9 are left to the SoC.
 
-==================================  =======  =====  ============================================
-ports                               edge     layer  placement
-==================================  =======  =====  ============================================
-``thru_in[k]``                      west     M6     spread over the stack height, 0.64 um apart
-``thru_out[k]``                     east     M6     the same height as ``thru_in[k]``
+===================================  =======  =====  ============================================
+ports                                edge     layer  placement
+===================================  =======  =====  ============================================
+``thru_in[k]``                       west     M6     spread over the stack height, 0.64 um apart
+``thru_out[k]``                      east     M6     the same height as ``thru_in[k]``
 ``cfr_valid``, ``cfr_i``, ``cfr_q``  west     M4     centred on the die height, 0.48 um apart
-``dac_*``, ``rail_cmd``             east     M4     centred on the die height
-``s_axi_*``                         north    M5     write channel west and read channel east of the clocks
-``clk``, ``axi_clk``, resets        north    M5     at the centre
-``fb_valid``, ``fb_i``, ``fb_q``    south    M5     centred under the capture channel
-``scan_in[k]``, ``scan_out[k]``     south    M3     one pair under each of 15 equal stripes of the core,
-                                                    chain 15 and ``scan_en`` at the centre
-==================================  =======  =====  ============================================
+``dac_*``, ``rail_cmd``              east     M4     centred on the die height
+``s_axi_*``                          north    M5     write channel west and read channel east of the clocks
+``clk``, ``axi_clk``, resets         north    M5     at the centre
+``fb_valid``, ``fb_i``, ``fb_q``     south    M5     centred under the capture channel
+``scan_in[k]``, ``scan_out[k]``      south    M3     one pair under each of 15 equal stripes of the core,
+                                                     chain 15 and ``scan_en`` at the centre
+===================================  =======  =====  ============================================
 
 Power grid
 ----------
@@ -189,6 +201,102 @@ level up to one buffer at the port.
 Ports are then buffered, the design is repaired for slew, capacitance and
 fanout, and detailed placement legalizes every cell.
 
+Clock trees
+-----------
+
+The stages behind placement load two corners in one session: SS (0.63 V,
+100 C) for setup and FF for hold, each with the cell libraries of all three
+threshold voltages. The SRAM macros have a typical view only, which both
+corners read, and the constraints derate it by 10% at each. Wire estimates
+follow the platform's extraction rules from here on. With the per-layer
+values alone, the ``clk`` tree read 303 ps at placement and 271 ps once
+routed and extracted.
+
+Both trees are built of ``BUFx12_ASAP7_75t_L`` with a skew bound of 30 ps,
+so that the tree builder spends no skew on timing and every register at a
+port stays well within the 44 ps (5% of the ``clk`` period) of the mean
+arrival that sign-off allows. The constraints price clock wires as M5
+(19 ohm/um, against the platform's 51), and from the tree on the extraction
+rules take their place. The router keeps clock trunks on M5 to M7.
+
+The macros stay on the register tree. Each macro's clock pin sits behind its
+wrapper's clock gate (``ICGx1_ASAP7_75t_L``), and the tree builder hangs that
+gate a level early and drives the macro pin through a ``BUFx12`` of its own,
+so the macros are clocked within the spread of the registers. Taking the
+macro pins off before the tree and joining them to their gates afterwards
+made it worse: the gate alone drove the 25-fF pin and up to 40 um of wire,
+and the macro was clocked 250 ps after its registers with a slew of 418 ps.
+``runs/clock_tree.rst`` has the figures.
+
+``axi_clk`` has about a hundred sinks and its tree ends far earlier than
+that of ``clk``. Buffers of the same kind are chained at its root, one at a
+time, until the two mean insertion delays at SS lie within 12 ps. The chain
+is kept from later repairs by ``set_dont_touch``. The means at FF then agree
+as well, because the chain and the tree are built of the same cell.
+
+``scan_en`` keeps the buffer tree that the scan stage built, about 550
+buffers in up to five levels in front of 9,626 ``SE`` pins (every scan flop
+and clock gate). Case analysis holds it in both modes, which hides the slew
+of its tree from the repairs and from the timer: setup repair once shrank a
+buffer of the tree to a ``BUFx2`` driving 58 fF, 0.56 ns of slew at SS.
+Design rules are therefore repaired with the case lifted, the tree is then
+kept from later repairs, and the timing reports list electrical violations
+with ``scan_en`` free.
+
+Repair
+------
+
+Once the trees are built, ``::clock_tree_built`` is set and the constraints
+are read again, so that every port budget counts from the mean arrival of
+its clock at the registers. Design rules are repaired first, then setup at
+SS with no margin of its own, then hold with a margin of 10 ps at both
+corners, and the cells are legalized again. The same three repairs run on
+the global routes, with the routes of every changed net brought up to date
+before detailed routing.
+
+Routing
+-------
+
+Signals are routed on M2 to M7. M8 and M9 belong to the SoC's grid, and M1
+carries only the cells' own pins. Global routing stops the stage if any
+overflow remains, and the stage also stops if setup on the global routes
+misses by more than 44 ps (5% of the period), since detailed routing would
+not close that. Detailed routing then runs to its end, the antenna check is
+run (the ASAP7 technology LEF has no antenna rules, so it finds nothing),
+and every row gap is filled with ``FILLER`` and ``FILLERxp5`` cells of each
+threshold voltage. Decap cells are not used, because cells added after
+routing can break spacing to wires. The supplies are joined again, the
+router's rule check runs on the finished layout, and the stage writes the
+routed database, its DEF and the final netlist.
+
+GDS
+---
+
+``flow/gds.py`` reads the routed DEF with KLayout, under the platform's
+technology file and layer map, and takes the standard cells from their GDS
+libraries, so that every cell stays an instance. The technology file names
+its LEF relative to the folder of the DEF, and a DEF read from elsewhere then
+loses its vias with only a warning, so the script gives every LEF by its full
+path. Pins are written on datatype 251 of their layer, as the layer map has
+it for ASAP7. The two SRAM macros have no layout in the platform and are
+written as their LEF abstract. The threshold voltages and the macro masters
+are taken from the settings. The script stops when any other placed master
+has no layout, as it was seen to do on the routed DEF with RVT left out of
+the settings.
+
+Timing reports
+--------------
+
+``flow/report.tcl`` times one stage in one mode, with both corners loaded and
+the constraints read after the tree. Wires are estimated after the clock
+stage, and after routing they are extracted with the platform's rules into
+``build/flow/9_route.spef``. Each report gives setup and hold at SS and FF,
+the insertion delay and spread of each tree at its registers with the macros
+listed apart, the electrical violations and the worst paths, and
+``summary_STAGE_MODE.txt`` beside it holds the same figures one per line.
+The routing stage adds ``summary_route.txt`` (overflow, router and rule
+violations, antenna violations).
+
 Checks
 ------
 
@@ -202,7 +310,10 @@ The flow stops, with a ``FLOW-FAIL`` line and a non-zero status, when:
   connected;
 * a cell is left illegal by detailed placement;
 * a port has no pin, a macro has no place in the floorplan, or the tap count
-  lies outside 3 to 5.
+  lies outside 3 to 5;
+* a buffer at the root of ``axi_clk`` does not delay it;
+* global routing leaves overflow, or setup misses by more than 44 ps on the
+  global routes.
 
 ``make flow-stops-bad`` shows each of the first four stopping the flow on a
 broken input from ``tests/cases/flow_bad``.
@@ -221,8 +332,8 @@ keepouts              no cell or row lies in a macro's halo
 pin_sides             every port is on its edge, the clocks and resets lie within 15% of the die
                       width from the centre of the north edge, and ``thru_in[k]`` and
                       ``thru_out[k]`` are at the same height
-macro_orientation     each column faces its channel, stands in one line and is stacked edge to
-                      edge, and the columns lie in the order above
+macro_orientation     each column faces its channel, stands in one line and is stacked with the
+                      gap of the settings, and the columns lie in the order above
 chains                16 chains from ``scan_in[k]`` to ``scan_out[k]``, each on one clock (chain 15
                       on ``axi_clk``), every flop a scan flop on exactly one chain, and the
                       ``clk`` chains within one flop of each other in length
@@ -236,19 +347,26 @@ the check fails on every rule listed in its ``expected.txt``.
 Make targets
 ------------
 
-==================  ===========================================================
-target              result
-==================  ===========================================================
-``flow-setup``      ``build/flow/1_setup.odb``, and so on for ``flow-floorplan``,
-                    ``flow-pins`` and ``flow-pdn``
-``flow-place``      the placed database, DEF and netlist
-``flow-timing``     ``build/flow/reports/timing_place.txt``
-``flow-images``     ``runs/place_layout.png`` and ``runs/place_density.png``
-``flow-check``      the floorplan and scan check on the placed DEF
-``flow-check-bad``  the floorplan check seen to fail on its bad case
-``flow-stops-bad``  the flow seen to stop on each of its four faults
-``flow``            timing, pictures and the check
-==================  ===========================================================
+======================  ===========================================================
+target                  result
+======================  ===========================================================
+``flow-setup``          ``build/flow/1_setup.odb``, and so on for ``flow-floorplan``,
+                        ``flow-pins`` and ``flow-pdn``
+``flow-place``          the placed database, DEF and netlist
+``flow-timing``         ``build/flow/reports/timing_place.txt``
+``flow-images``         ``runs/place_layout.png`` and ``runs/place_density.png``
+``flow-check``          the floorplan and scan check on the placed DEF
+``flow-check-bad``      the floorplan check seen to fail on its bad case
+``flow-stops-bad``      the flow seen to stop on each of its four faults
+``flow``                timing, pictures and the check
+``flow-cts``            ``build/flow/8_clock.odb``
+``flow-route``          the routed database, DEF and final netlist
+``flow-reports``        timing after the clock and routing stages, in ``func`` and
+                        ``shift``
+``flow-gds``            ``build/flow/dpd.gds``
+``flow-route-image``    ``runs/route_layout.png``
+``flow-final``          reports, GDS and the routed picture
+======================  ===========================================================
 
 The netlist and constraints are taken from ``SYNTH_NETLIST_FILES`` (default
 ``build/synth/dpd.v``) and ``SDC_FILE`` (default

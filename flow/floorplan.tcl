@@ -58,7 +58,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set tap_width [um [[[dict get $stack tap0 a0] getMaster] getWidth]]
 set tap_height [um [[[dict get $stack tap0 a0] getMaster] getHeight]]
 set capture_width [um [[[dict get $stack capture tx] getMaster] getWidth]]
-set stack_height [expr {4 * $tap_height}]
+set stack_height [expr {4 * $tap_height + 3 * $stack_gap}]
 set back_gap [expr {2 * $halo_back}]
 
 proc logic_width {area height} {
@@ -117,7 +117,7 @@ set north_band [expr {$core_y1 - $stack_y - $stack_height}]
 if {$south_band < $band_height_min || $north_band < $band_height_min} {
   flow_fail [format "bands of %.1f and %.1f um under the %.1f-um stacks are too low" $south_band $north_band $stack_height]
 }
-set transient_y [expr {$stack_y + [snap_down [expr {($stack_height - 2 * $tap_height) / 2}] $stack_grid]}]
+set transient_y [expr {$stack_y + [snap_down [expr {($stack_height - 2 * $tap_height - $stack_gap) / 2}] $stack_grid]}]
 
 # macros west to east
 set x [expr {$core_x0 + $west_width}]
@@ -136,7 +136,7 @@ foreach item $columns {
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $item orient] -exact
       $inst setPlacementStatus FIRM
       lappend placed [list [flow_plain_name [$inst getName]] $x $y [dict get $item orient]]
-      set y [expr {$y + [um [[$inst getMaster] getHeight]]}]
+      set y [expr {$y + [um [[$inst getMaster] getHeight]] + $stack_gap}]
     }
   }
   dict set item x $x

@@ -7,6 +7,7 @@ REPORTS_DIR ?= $(RESULTS_DIR)/reports
 LOG_DIR ?= $(RESULTS_DIR)/logs
 IMAGE_DIR ?= runs
 PYTHON ?= python3
+GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 export SYNTH_NETLIST_FILES SDC_FILE PLATFORM_DIR FLOW_HOOK_DIR RESULTS_DIR REPORTS_DIR
 
@@ -51,6 +52,54 @@ $(IMAGE_DIR)/place_layout.png $(IMAGE_DIR)/place_density.png &: flow/images.tcl 
 	$(PYTHON) flow/picture.py $(RESULTS_DIR)/images/place_layout.png $(IMAGE_DIR)/place_layout.png
 	$(PYTHON) flow/picture.py $(RESULTS_DIR)/images/place_density.png $(IMAGE_DIR)/place_density.png
 
+# clock trees, routing and GDS
+FLOW_CLOCKED := $(RESULTS_DIR)/8_clock.odb
+FLOW_ROUTED := $(RESULTS_DIR)/9_route.odb
+FLOW_GDS := $(RESULTS_DIR)/$(DESIGN).gds
+FLOW_MODES := func shift
+SDC_FILE_func = $(SDC_FILE)
+SDC_FILE_shift ?= constraints/dpd_shift.sdc
+
+$(FLOW_CLOCKED): flow/clock.tcl $(FLOW_COMMON) $(FLOW_PLACED)
+	$(call flow_stage,clock,8_clock)
+
+$(FLOW_ROUTED) $(RESULTS_DIR)/9_route.def $(RESULTS_DIR)/9_route.v &: flow/route.tcl $(FLOW_COMMON) $(FLOW_CLOCKED)
+	$(call flow_stage,route,9_route)
+
+# timing of a stage in one mode, at both corners
+define flow_report
+$(REPORTS_DIR)/timing_$(1)_$(2).txt: flow/report.tcl $(FLOW_COMMON) $(SDC_FILE_$(2)) $(3)
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	@echo "flow: timing after $(1) in $(2)"
+	@FLOW_STAGE=report FLOW_REPORT=$(1) FLOW_MODE=$(2) SDC_FILE=$(SDC_FILE_$(2)) $(PNR) flow/run.tcl < /dev/null \
+	  > $(LOG_DIR)/report_$(1)_$(2).log 2>&1 || { tail -n 25 $(LOG_DIR)/report_$(1)_$(2).log; exit 1; }
+	@sed -n 3,6p $$@
+endef
+$(foreach mode,$(FLOW_MODES),$(eval $(call flow_report,clock,$(mode),$(FLOW_CLOCKED))))
+$(foreach mode,$(FLOW_MODES),$(eval $(call flow_report,route,$(mode),$(FLOW_ROUTED))))
+FLOW_REPORTS := $(foreach stage,clock route,$(foreach mode,$(FLOW_MODES),$(REPORTS_DIR)/timing_$(stage)_$(mode).txt))
+
+$(FLOW_GDS): flow/gds.py flow/settings.tcl $(RESULTS_DIR)/9_route.def
+	@echo "flow: gds"
+	@$(GDS_PYTHON) flow/gds.py --def $(RESULTS_DIR)/9_route.def --platform $(PLATFORM_DIR) --settings flow/settings.tcl \
+	  --top $(DESIGN) --out $@ > $(LOG_DIR)/10_gds.log 2>&1 \
+	  || { tail -n 5 $(LOG_DIR)/10_gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(LOG_DIR)/10_gds.log
+
+$(IMAGE_DIR)/route_layout.png: flow/route_images.tcl $(RESULTS_DIR)/9_route.def
+	@mkdir -p $(LOG_DIR) $(IMAGE_DIR)
+	@echo "flow: routed picture"
+	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/route_images.tcl > $(LOG_DIR)/11_route_images.log 2>&1 || { tail -n 25 $(LOG_DIR)/11_route_images.log; exit 1; }
+	$(PYTHON) flow/picture.py $(RESULTS_DIR)/images/route_layout.png $@
+
+.PHONY: flow-cts flow-route flow-reports flow-gds flow-route-image flow-final
+flow-cts: $(FLOW_CLOCKED)
+flow-route: $(FLOW_ROUTED)
+flow-reports: $(FLOW_REPORTS)
+flow-gds: $(FLOW_GDS)
+flow-route-image: $(IMAGE_DIR)/route_layout.png
+flow-final: flow-reports flow-gds flow-route-image
+
 .PHONY: flow flow-setup flow-floorplan flow-pins flow-pdn flow-place flow-timing flow-images flow-check flow-check-bad flow-stops-bad flow-clean
 flow-setup: $(RESULTS_DIR)/1_setup.odb
 flow-floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -94,4 +143,4 @@ flow-stops-bad: $(RESULTS_DIR)/4_pdn.odb
 	$(call flow_must_stop,FLOW_FAULT=supply RESULTS_DIR=$(FLOW_BAD_DIR) REPORTS_DIR=$(FLOW_BAD_DIR),tests/cases/flow_bad/broken_layout.tcl,supply,supply pins)
 
 flow-clean:
-	rm -rf $(RESULTS_DIR)/*.odb $(RESULTS_DIR)/7_place_detail.* $(RESULTS_DIR)/floorplan.json $(REPORTS_DIR) $(LOG_DIR)
+	rm -rf $(RESULTS_DIR)/*.odb $(RESULTS_DIR)/7_place_detail.* $(RESULTS_DIR)/9_route.* $(FLOW_GDS) $(RESULTS_DIR)/floorplan.json $(REPORTS_DIR) $(LOG_DIR)

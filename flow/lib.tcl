@@ -57,6 +57,41 @@ proc flow_read_libraries {} {
   }
 }
 
+# Slow and fast corners in one session, for the stages behind the clock tree.
+# The macros have a typical view only, which serves both corners under the
+# constraints' own derate. The 2025 reissue of one fast library is left out,
+# so that each corner reads the same cells as sign-off.
+proc flow_read_corner_libraries {} {
+  set platform [flow_env PLATFORM_DIR]
+  define_corners {*}[dict keys $::timing_corners]
+  dict for {corner suffix} $::timing_corners {
+    foreach flavour $::vt_flavours {
+      foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}VT_${suffix}_nldm_2*.lib*]] {
+        if {[string match *_250407.* $file]} continue
+        read_liberty -corner $corner $file
+      }
+    }
+    foreach master $::macro_masters {
+      read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+    }
+  }
+}
+
+# Behind the clock tree, wire estimates should foretell extraction. By the
+# layer values alone the clk tree read 30 ps later than once routed, and a
+# balance against it left axi_clk that much late. The hook loads the
+# extraction rules where the tool takes them for estimates.
+proc flow_use_extraction_rules {} {
+  flow_hook estimates
+}
+
+proc flow_load_corners {odb} {
+  flow_read_corner_libraries
+  read_db [file join $::results_dir $odb]
+  flow_read_constraints
+  flow_use_extraction_rules
+}
+
 proc flow_read_lefs {} {
   set platform [flow_env PLATFORM_DIR]
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -105,6 +140,52 @@ proc flow_load {odb} {
   flow_read_libraries
   read_db [file join $::results_dir $odb]
   flow_read_constraints
+}
+
+# repairs
+
+# The buffers and inverters fed from the scan_en port.
+proc flow_scan_enable_cells {} {
+  set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  set cells {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        lappend cells $inst
+        foreach pin [$inst getITerms] {
+          if {[$pin getIoType] eq "OUTPUT" && [$pin getNet] ne "NULL"} { lappend next [$pin getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cells
+}
+
+# Case analysis holds scan_en in both modes, so the repairs neither see the
+# slew on its tree nor keep its buffers: setup repair once shrank one to a
+# BUFx2 driving 58 fF. Design rules are therefore repaired with the case
+# lifted, and the tree is then kept from later repairs.
+proc flow_repair_design {} {
+  foreach inst [flow_scan_enable_cells] { $inst setDoNotTouch 0 }
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  flow_read_constraints
+  flow_use_extraction_rules
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
+  set cells [flow_scan_enable_cells]
+  foreach inst $cells { $inst setDoNotTouch 1 }
+  puts "flow: [llength $cells] buffers of scan_en held"
+}
+
+proc flow_slack_line {when} {
+  puts [format "flow: %s: setup wns %.1f tns %.1f (ss), hold wns %.1f (ff) %.1f (ss)" $when \
+    [worst_slack -max -scene ss] [total_negative_slack -max -scene ss] \
+    [worst_slack -min -scene ff] [worst_slack -min -scene ss]]
 }
 
 # names

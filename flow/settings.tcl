@@ -11,6 +11,10 @@ set core_utilization 0.52
 set core_margin 1.08
 set layout_grid 0.054
 set stack_grid 2.16
+# Stacked macros stand two M4 tracks apart. Abutted, the lowest pin of the
+# upper macro lies 0.048 um from the obstruction below, under the 0.072-um
+# spacing that M4 keeps to wide metal.
+set stack_gap 0.096
 set channel_density 0.50
 set halo_pin 3.024
 set halo_back 1.08
@@ -31,6 +35,8 @@ set pin_length 0.4
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+set clock_min_layer M5
+set route_setup_floor -44
 
 # power grid
 set rail_width 0.018
@@ -51,5 +57,18 @@ set scan_chains 16
 set scan_en_fanout 24
 set scan_en_buffer BUFx4_ASAP7_75t_L
 
+# clock tree and repair
+set timing_corners {ss SS ff FF}
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set clock_balance_corner ss
+set clock_balance_tolerance 12
+set setup_margin 0
+set hold_margin 10
+
+# fill
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
 # pictures
 set image_resolution 0.22
+set route_image_resolution 0.44

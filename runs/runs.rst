@@ -1,21 +1,40 @@
 Runs
 ====
 
-Each row is one run of the layout flow on the netlist named. Timing is at SS
-in ``func`` on estimated wires with ideal clocks, hold included. Overflow is
-that of global placement. Area is the placed cell and macro area.
+Each row is one run of the layout flow on the netlist named. Up to
+placement, timing is at SS in ``func`` on estimated wires with ideal clocks,
+hold included, and overflow is that of global placement. Behind the clock
+tree, WNS and TNS are setup at SS and hold is the worse of SS and FF, in
+``func`` with propagated clocks: on estimated wires after the clock stage,
+and on extracted wires after routing unless the row names global routes.
+There, overflow is that of global routing and the DRC count is that of the
+router's check of the finished layout. Area is the placed cell and macro
+area.
 
-==========  ===========  ==========  ========  ========  =========  ========  ==========  ============  ========================
-NUM_TAPS    netlist      stage       WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC count   area (um²)    record
-            flops
-==========  ===========  ==========  ========  ========  =========  ========  ==========  ============  ========================
-4           7,455        placement   -68.4     -1,038.6  -6.1       0.100     not run     25,650        ``place_start.rst``
-4           7,455        placement   -1.1      -1.1      -5.9       0.099     not run     25,677        ``place_start.rst``
-4           7,653        placement   -54.5     -270.6    -11.9      0.099     not run     25,743        ``place_start.rst``
-3           6,794        placement   -66.1     -243.2    -8.6       0.100     not run     22,108        none
-5           8,584        placement   -58.2     -195.0    -7.6       0.099     not run     29,336        ``place_start.rst``
-==========  ===========  ==========  ========  ========  =========  ========  ==========  ============  ========================
+========  ========  =====================================  ========  ========  =========  ========  =========  ==========  =======================
+NUM_TAPS  netlist   stage                                  WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC count  area (um²)  record
+          flops
+========  ========  =====================================  ========  ========  =========  ========  =========  ==========  =======================
+4         7,455     placement                              -68.4     -1,038.6  -6.1       0.100     not run    25,650      ``place_start.rst``
+4         7,455     placement                              -1.1      -1.1      -5.9       0.099     not run    25,677      ``place_start.rst``
+4         7,653     placement                              -54.5     -270.6    -11.9      0.099     not run    25,743      ``place_start.rst``
+3         6,794     placement                              -66.1     -243.2    -8.6       0.100     not run    22,108      none
+5         8,584     placement                              -58.2     -195.0    -7.6       0.099     not run    29,336      ``place_start.rst``
+5         8,584     clock, macro pins off, before repair   -66.4     -1,356.8  -209.0     not run   not run    not kept    ``clock_tree.rst``
+5         8,584     clock, macro pins on, before repair    -49.5     -1,048.0  -213.3     not run   not run    not kept    ``clock_tree.rst``
+5         8,584     route, stacks abutted (global routes)  21.1      0.0       10.0       0         22         not kept    ``route_stack_gap.rst``
+5         8,584     route, stacks 0.096 um apart           20.6      0.0       4.5        0         0          29,681      ``route_stack_gap.rst``
+5         9,594     placement                              -51.2     -739.6    -3.8       0.099     not run    29,641      none
+5         9,594     route, per-layer wire estimates        19.8      0.0       8.0        0         0          29,946      ``clock_tree.rst``
+5         9,594     route, extraction rules                19.5      0.0       8.6        0         0          not kept    ``clock_tree.rst``
+5         9,594     clock, scan_en held                    7.0       0.0       5.2        not run   not run    29,809      ``clock_tree.rst``
+5         9,594     route, scan_en held                    12.1      0.0       9.0        0         0          29,857      ``clock_tree.rst``
+5         9,286     placement                              -8.6      -8.6      -12.0      0.099     not run    29,596      none
+5         9,286     clock                                  11.9      0.0       3.0        not run   not run    29,747      none
+5         9,286     route                                  74.5      0.0       8.7        0         0          29,811      ``clock_tree.rst``
+========  ========  =====================================  ========  ========  =========  ========  =========  ==========  =======================
 
-The three- and five-tap rows come from the netlists of the synthesis sweep,
-run with the settings of the last four-tap row. The five-tap netlist is the
-one now synthesized by default.
+The three-tap row and the first five-tap row come from the netlists of the
+synthesis sweep, run with the settings of the last four-tap row. The later
+five-tap rows use the default synthesis, first of 8,584 flops, then of
+9,594 and of 9,286 after changes of the RTL for timing.

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/dpd.v"
-def = "build/flow/7_place_detail.def"
+def = "build/flow/9_route.def"
+gds = "build/flow/dpd.gds"
 
 [[mode]]
 name = "func"
@@ -26,3 +27,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
+
+# No sources are named, because the block pins of VDD and VSS are the M7
+# straps on which the SoC's grid lands.
+[power]
+workload = "+test=workload +seed=1"
