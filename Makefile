@@ -25,7 +25,7 @@ EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 
 include tools/tools.mk
 
-.PHONY: all synth synth-sweep equiv bench signoff clean FORCE
+.PHONY: all synth synth-sweep equiv signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth equiv
@@ -74,10 +74,42 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	@cp $< $@
 
 # filled in by the testbench and sign-off makefiles
-bench:
 signoff:
 
+# continuous integration: the function checks, synthesis, the flow through
+# placement with its own checks, equivalence of the placed netlist and the
+# early sign-off of the placed layout; every step runs, and any failure fails
+CI_STEPS := ci-function ci-synth ci-layout ci-equiv ci-early
+CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_OUT := build/signoff
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/ci-function
+
+ci-synth: synth
+
+ci-layout: flow-place flow-timing flow-check flow-check-bad flow-stops-bad
+
+ci-equiv: flow-place
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(RESULTS_DIR)/7_place_detail.v EQUIV_DIR=$(EQUIV_DIR)/placed
+
+ci-early: flow-place
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/7_place_detail.def --out $(CI_OUT)/ci-early
+
 -include flow/flow.mk
+-include tb/tb.mk
+-include flow/views.mk
+-include checks/checks.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)
