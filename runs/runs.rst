@@ -29,7 +29,7 @@ NUM_TAPS  netlist   stage                                  WNS (ps)  TNS (ps)  h
 5         9,594     route, extraction rules                19.5      0.0       8.6        0         0          not kept    ``clock_tree.rst``
 5         9,594     clock, scan_en held                    7.0       0.0       5.2        not run   not run    29,809      ``clock_tree.rst``
 5         9,594     route, scan_en held                    12.1      0.0       9.0        0         0          29,857      ``clock_tree.rst``
-5         9,286     placement                              -8.6      -8.6      -12.0      0.099     not run    29,596      none
+5         9,286     placement                              -8.6      -8.6      -12.0      0.099     not run    29,596      ``place_timing.rst``
 5         9,286     clock                                  11.9      0.0       3.0        not run   not run    29,747      none
 5         9,286     route                                  74.5      0.0       8.7        0         0          29,811      ``clock_tree.rst``
 ========  ========  =====================================  ========  ========  =========  ========  =========  ==========  =======================
