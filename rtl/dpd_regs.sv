@@ -489,11 +489,17 @@ module dpd_regs #(
     table_word <= table_read;
   end
 
+  // each half takes its strobed bytes by constant selects; a select whose
+  // base follows access_half is written by synthesis in a form that some
+  // simulators misread
   always_comb begin
     merged_word = table_word;
     for (int b = 0; b < 4; b++) begin
-      if (request_wstrb[b]) begin
-        merged_word[32*access_half + 8*b +: 8] = request_wdata[8*b +: 8];
+      if (request_wstrb[b] & ~access_half) begin
+        merged_word[8*b +: 8] = request_wdata[8*b +: 8];
+      end
+      if (request_wstrb[b] & access_half) begin
+        merged_word[32 + 8*b +: 8] = request_wdata[8*b +: 8];
       end
     end
   end
