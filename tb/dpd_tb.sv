@@ -594,6 +594,24 @@ module dpd_tb;
     return swap_slot >= first - release_cycle - 1 && swap_slot <= last - release_cycle;
   endfunction
 
+  // bytes written so far of a table word whose first write had partial strobes
+  // The others hold whatever the macro powered up with, so they are not compared.
+  logic [3:0] written_bytes[int];
+
+  function void note_table_write(bit which, logic [17:0] addr, logic [31:0] data, logic [3:0] strb);
+    decoded_t d;
+    int key;
+    d = decode(addr);
+    key = {which, addr[17:2]};
+    if (!model.table_known(which, d))
+      written_bytes[key] = strb;
+    else if (written_bytes.exists(key))
+      written_bytes[key] |= strb;
+    if (written_bytes.exists(key) && written_bytes[key] == 4'hf)
+      written_bytes.delete(key);
+    model.write_table(which, d, data, strb);
+  endfunction
+
   task automatic table_write(logic [17:0] addr, logic [31:0] data, logic [3:0] strb = 4'hf);
     axi_result_t result;
     decoded_t d;
@@ -603,13 +621,15 @@ module dpd_tb;
     if (swap_between(result.issue, result.done))
       stimulus_error($sformatf("swap during the table write to %h", addr));
     if (result.answered && result.resp == RESP_OKAY)
-      model.write_table(!model.bank, d, data, strb);
+      note_table_write(!model.bank, addr, data, strb);
   endtask
 
   task automatic table_read_check(logic [17:0] addr);
     axi_result_t result;
     decoded_t d;
     logic [31:0] expected;
+    logic [31:0] mask = 32'hffff_ffff;
+    int key;
     d = decode(addr);
     axi.read(addr, result);
     expect_resp(result, RESP_OKAY, $sformatf("table read of %h", addr));
@@ -618,15 +638,20 @@ module dpd_tb;
     if (!model.table_known(!model.bank, d))
       return;
     expected = model.table_word(!model.bank, d);
-    if (result.data !== expected)
-      fail($sformatf("table word %h reads %h, expected %h (shadow bank %0d)", addr, result.data, expected,
-                     !model.bank));
+    key = {!model.bank, addr[17:2]};
+    if (written_bytes.exists(key))
+      for (int b = 0; b < 4; b++)
+        mask[8*b +: 8] = {8{written_bytes[key][b]}};
+    if ((result.data & mask) !== (expected & mask))
+      fail($sformatf("table word %h reads %h, expected %h (shadow bank %0d, byte mask %h)", addr, result.data,
+                     expected, !model.bank, mask));
   endtask
 
   // table contents
 
   typedef enum int {
     GAINS_NORMAL,
+    GAINS_WIDE,
     GAINS_LARGE
   } gains_t;
 
@@ -670,6 +695,8 @@ module dpd_tb;
         default: return random_complex(-32768, 32767, -32768, 32767);
       endcase
     end
+    if (half == 0 && kind == GAINS_WIDE)
+      return random_complex(-32768, 32767, -32768, 32767);
     if (half == 0)
       return random_complex(16384 - 6144, 16384 + 6144, -4096, 4096);
     return random_complex(-600, 600, -600, 600);
@@ -692,6 +719,25 @@ module dpd_tb;
         for (int half = 0; half < 2; half++)
           table_write(transient_address(pairs[p][0] * 64 + pairs[p][1] * 16 + index, half),
                       transient_value(half, kind));
+  endtask
+
+  // every address bit of every shadow macro, from words at address 0 and at each power of two
+  task automatic check_table_addressing();
+    int addresses[$];
+    logic [17:0] words[$];
+    addresses.push_back(0);
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      addresses.push_back(1 << bit_index);
+    for (int k = 0; k < NUM_TAPS; k++)
+      for (int macro = 0; macro < 2; macro++)
+        foreach (addresses[n])
+          words.push_back(tap_address(k, 2 * macro + n % 2, addresses[n]));
+    foreach (addresses[n])
+      words.push_back(transient_address(addresses[n], n % 2));
+    foreach (words[n])
+      table_write(words[n], rng.word());
+    foreach (words[n])
+      table_read_check(words[n]);
   endtask
 
   // resets
@@ -1065,7 +1111,8 @@ module dpd_tb;
     quiet_write(REG_RAIL_CFG, {16'h0, 8'(lead_setting == 4 ? 0 : 2), 4'h0, 4'(lead_setting)});
     reg_read_check(REG_RAIL_CFG, {16'h0, 8'(lead_setting == 4 ? 0 : 2), 4'h0, 4'(lead_setting)});
     queue_levels(8192 + 200, 26, 80);
-    load_in_traffic(GAINS_NORMAL);
+    // transient gains over their whole range, since every pair and index is read below
+    load_in_traffic(GAINS_WIDE);
     arm_swap();
     while (model.samples < 8192 - 30)
       step();
@@ -1392,6 +1439,7 @@ module dpd_tb;
 
     // bank A, for the swap back
     load_at_full_rate(GAINS_NORMAL);
+    check_table_addressing();
 
     // axi_rst_n alone after an even count, idle, the last transfer a swap arm that has acted
     keep_queued(3000);
@@ -1409,7 +1457,7 @@ module dpd_tb;
     expect_resp(result, RESP_OKAY, "write in the first cycle after the axi reset");
     if (result.issue != axi_reset_end)
       stimulus_error("write not presented in the first cycle after the axi reset");
-    model.write_table(!model.bank, decode(addr), new_value, 4'hf);
+    note_table_write(!model.bank, addr, new_value, 4'hf);
     reg_read_check(REG_SWAP, 32'h4);
     reg_read_check(REG_CAPTURE, 32'h1);
     check_registers();
@@ -1457,7 +1505,7 @@ module dpd_tb;
     if (result.data !== old_value && result.data !== new_value)
       fail($sformatf("table word %h reads %h after the core reset, neither %h nor %h", addr, result.data,
                      old_value, new_value));
-    model.set_table_word(!model.bank, d, result.data);
+    note_table_write(!model.bank, addr, result.data, 4'hf);
     check_registers();
     reg_read_check(REG_SWAP, 32'h0);
     reg_read_check(REG_CAPTURE, 32'h0);
@@ -1620,6 +1668,7 @@ module dpd_tb;
         table_write(addr, value);
         table_read_check(addr);
       end
+    check_table_addressing();
 
     // a read and a write presented together: the read goes first
     for (int n = 0; n < 4; n++) begin
@@ -1634,7 +1683,7 @@ module dpd_tb;
       if (!(result.accept < write_result.accept && result.done < write_result.accept))
         fail($sformatf("read accepted at %0d and answered at %0d, write accepted at %0d", result.accept,
                        result.done, write_result.accept));
-      model.write_table(!model.bank, decode(addr), value, 4'hf);
+      note_table_write(!model.bank, addr, value, 4'hf);
       table_read_check(addr);
     end
 
