@@ -80,7 +80,7 @@ signoff:
 # placement with its own checks, equivalence of the placed netlist and the
 # early sign-off of the placed layout; every step runs, and any failure fails
 CI_STEPS := ci-function ci-synth ci-layout ci-equiv ci-early
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_OUT := build/signoff
 
 .PHONY: ci $(CI_STEPS)

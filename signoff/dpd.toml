@@ -32,3 +32,8 @@ reason = "the scan chains are stitched by location after global placement"
 # straps on which the SoC's grid lands.
 [power]
 workload = "+test=workload +seed=1"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every access is a 32-bit word, so address bits 1:0 are ignored as the interface states"
