@@ -32,6 +32,8 @@ NUM_TAPS  netlist   stage                                  WNS (ps)  TNS (ps)  h
 5         9,286     placement                              -8.6      -8.6      -12.0      0.099     not run    29,596      ``place_timing.rst``
 5         9,286     clock                                  11.9      0.0       3.0        not run   not run    29,747      none
 5         9,286     route                                  74.5      0.0       8.7        0         0          29,811      ``clock_tree.rst``
+5         9,286     placement, merge by constant selects   -17.9     -313.7    -11.8      0.099     not run    29,601      none
+5         9,286     route, merge by constant selects       32.1      0.0       9.3        0         0          29,904      ``signoff_first.rst``
 ========  ========  =====================================  ========  ========  =========  ========  =========  ==========  =======================
 
 The three-tap row and the first five-tap row come from the netlists of the
