@@ -6,7 +6,9 @@ requirements and the plan. Each pass worked concrete cases through the plan
 and reported faults that it could show. A second review of the plan added
 five cases on resets, swaps and clock ports (S1 to S5). The table keeps each
 finding, its severity, the fix or the reason for none, and the test or run
-that covers it. A bench run is named by its plusargs.
+that covers it. A bench run is named by its plusargs. Every bench run named
+here passes on the RTL and on the synthesized and final netlists in the
+sign-off run of ``runs/signoff_pass.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +38,7 @@ that covers it. A bench run is named by its plusargs.
      - medium
      - No change. The limit is a ceiling against a runaway netlist. The first
        synthesis sets ``NUM_TAPS`` to the count nearest 49,000.
-     - run: synthesis cell count per ``NUM_TAPS``
+     - run: ``runs/synthesis_cell_count.rst`` (38,440 cells at five taps)
    * - R4
      - Requests between ``axi_clk`` and ``clk`` without a phase are missed or
        taken twice.
@@ -58,7 +60,8 @@ that covers it. A bench run is named by its plusargs.
      - medium
      - Kept: either bank can be active, so one static run covers both.
        Figures are estimates.
-     - run: power and IR at sign-off
+     - run: ``runs/signoff_pass.rst`` (129.4 mW, 99.6 mW of it macros, 0.80%
+       drop, estimates)
    * - R7
      - With the transient read early in the pipeline, a one-early correction
        after empty slots cannot see the next sample's rail.
@@ -78,14 +81,14 @@ that covers it. A bench run is named by its plusargs.
      - high
      - Side from the 52% rule, checked against stacks and halos, with the
        arithmetic in the specification.
-     - run: floorplan and its check
+     - run: ``runs/floorplan_review.rst``
    * - R10
      - Tap logic in 20-um channels sits at 52 to 74% density while the bands
        are nearly empty.
      - high
      - Channels sized for at most 50% at synthesis, a narrow capture channel,
        and tap logic allowed into the bands.
-     - run: placement density and congestion maps
+     - run: ``runs/floorplan_review.rst``, ``runs/place_density.png``
    * - R11
      - A 4-bit index in the capture word cannot hold the positions of a
        17-sample correction.
@@ -130,4 +133,5 @@ that covers it. A bench run is named by its plusargs.
      - medium
      - The integration notes limit port skew to 20 ps, and the constraints
        add it to the uncertainty between the clocks.
-     - run: placed timing, and sign-off timing later
+     - run: ``runs/signoff_pass.rst`` (setup and hold pass with the 20 ps
+       between the clocks)
