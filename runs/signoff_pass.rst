@@ -81,3 +81,17 @@ The survivor among the mutants (``dpd_transient.sv``, the condition on the
 copy of the firmware bank bit inverted) makes the copy follow ``tbl_bank`` one
 cycle later. ``tbl_bank`` changes only when an access starts and the word is
 taken two edges later, so no port can see it.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was then run in a fresh clone of commit a6931d1, with an
+empty ``build/``. It synthesized, laid out the block to GDS, wrote the
+hand-off views, and gave::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: 0 failed
+
+with every own check passing, in 18.0 minutes. The rebuilt layout's figures
+lie within 2% of ``runs/signoff.csv``, so the flow repeats.

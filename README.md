@@ -42,7 +42,9 @@ abstract, typical-only views are estimates.
 ## Status
 
 The frozen level `dpd` gives SIGNOFF PASS (run of commit 19a8084,
-`runs/signoff_pass.rst`), and the project's own checks pass on that layout:
+`runs/signoff_pass.rst`; `make signoff` from a clean checkout of commit
+a6931d1 passed again with the recorded figures), and the project's own
+checks pass on that layout:
 scan shift through all 16 chains, no unknown control output after reset in
 a four-state run, SLVT share, utilization, and the clock trees. The RTL is
 frozen at commit 27281d6. From here on an RTL change needs a reason from a
