@@ -96,3 +96,7 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 46
+
+[[goal]]
+figure = "die_area_um2"
+max = 55433
