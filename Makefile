@@ -110,6 +110,7 @@ ci-early: flow-place
 -include tb/tb.mk
 -include flow/views.mk
 -include checks/checks.mk
+-include eco/eco.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)
