@@ -135,3 +135,74 @@ sign-off run of ``runs/signoff_pass.rst``.
        add it to the uncertainty between the clocks.
      - run: ``runs/signoff_pass.rst`` (setup and hold pass with the 20 ps
        between the clocks)
+
+Review of the ECO change
+------------------------
+
+The change to the transient correction of ``dpd_eco`` (17 samples, starting
+one sample early) was reviewed in the same way, by a pass that had only the
+requirements, the specification and the change's plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - E1
+     - The plan put the early word of a switch to rail 3 at an index that its
+       own list of unread words included, so a switch from rail 0, 1 or 2 to
+       rail 3 had two readings.
+     - high
+     - The early word is {f, f, 2'b00, t}, with its byte address in the
+       interface. The unread words are those with index 4 to 15 or equal to
+       the rail.
+     - bench ``test=early``: distinct values in all 64 words with equal rails,
+       every ordered pair
+   * - E2
+     - Firmware that fills only the 192 words of ``dpd`` leaves the early
+       words at their power-up contents, and every early sample is then
+       corrupted after the swap.
+     - high
+     - Firmware for ``dpd_eco`` must write the twelve early words before it
+       swaps, and an early word of gain 0x4000 and offset 0 gives the
+       result of ``dpd``. No enable bit and no new ``ID``, because the change
+       is confined to the transient unit. Until the first swap the tables are
+       not in use, which covers power-up contents.
+     - bench ``test=early`` (neutral early words give the ``dpd`` output),
+       ``test=resets``
+   * - E3
+     - With seven or more empty slots before a switch the early sample is out
+       of reach, and the correction has 16 samples, not 17.
+     - medium
+     - The reach is fixed at six empty slots by the rail history. The supply
+       moves exactly ``LEAD`` cycles before the switch sample reaches the DAC,
+       so a sample 7.1 ns or more ahead of it sees the settled rail and needs
+       no correction. The reason stands in the specification.
+     - bench ``test=early``: gaps of 0 to 8 empty slots
+   * - E4
+     - The transmit capture stores samples, not slots, so firmware cannot tell
+       whether the sample before a switch flag took the early word, and the
+       last entry of a capture may be the early sample of a switch beyond it.
+     - medium
+     - No flag is added, because the capture lies outside the transient unit.
+       The specification tells firmware which samples to leave out of a fit.
+     - none (firmware rule)
+   * - E5
+     - A reach of six empty slots needs the rail of the slot seven behind in
+       the same cycle, which only the loop's own rail register holds.
+     - medium
+     - The address logic reads the rail register and its valid bit, which
+       already feed the unit's rail line, so the loop gains one load. The ECO
+       timing record lists the loop path and the new address path.
+     - bench ``test=early`` (gaps 5, 6 and 7), ``runs/eco_layout.rst``
+   * - E6
+     - A change of ``LEAD`` in traffic skips or repeats as many slots of
+       ``rail_cmd`` as ``LEAD`` changed by, where the specification said one.
+       This holds for ``dpd`` as well.
+     - medium
+     - The specification now states the count. The RTL is unchanged.
+     - bench run with configuration writes in traffic

@@ -78,7 +78,9 @@ range                  contents                word address
 =====================  ======================  ==============================
 
 In the transient table, a is the 8-bit address {from rail, to rail, index}
-and h selects the gain (0) or the offset (1). In a tap bank, r is the rail.
+and h selects the gain (0) or the offset (1). In ``dpd_eco`` the early word of
+the switch from rail f to rail t lies at a = {f, f, 2'b00, t}, which is byte
+address 0x08000 + 0x280·f + 8·t + 4·h. In a tap bank, r is the rail.
 Taps k of ``NUM_TAPS`` and above are unmapped. In a capture memory, e is the
 entry (0 to 2,047) and h selects bits 31:0 (0) or bits 38:32 in bits 6:0 of
 the word (1). Every other address is unmapped.

@@ -102,8 +102,8 @@ Rail command
 ``LEAD`` cycles later. It leaves the rail register at cycle 44 - ``LEAD`` of
 that sample, so the earliest is cycle 32, two registers after the decision.
 ``LEAD`` is 4 to 12. A register value outside that range is clamped to 4 or 12.
-A change of ``LEAD`` takes effect at once, so ``rail_cmd`` can repeat or skip
-one rail value at that moment. During core reset and until the first rail
+A change of ``LEAD`` takes effect at once, so at that moment ``rail_cmd``
+repeats or skips as many slots as ``LEAD`` changed by. During core reset and until the first rail
 decision reaches the port, ``rail_cmd`` is 3.
 
 Memory polynomial
@@ -165,6 +165,55 @@ correction one sample early therefore needs no new port, macro or pipeline
 stage outside the unit, for gaps of up to six empty slots before a switch.
 With a longer gap the earlier sample is out of reach, and such a change would
 have to start at the switch sample itself.
+
+Transient correction in ``dpd_eco``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO level starts the correction one sample early, because the PA's
+transient starts one sample before the rail changes. The correction covers
+17 samples: the sample before the switch sample (the early sample), the switch
+sample (index 0) and the 15 samples after it. The rest of this section holds
+as above, except that some of the words whose from and to rails are equal are
+now read.
+
+The early sample of a switch from rail f to rail t is the last sample before
+the switch sample, provided that at most six empty slots lie between the two.
+Its word is at address {f, f, 2'b00, t}, so the twelve early words have index
+0 to 3 and never index f. The words {r, r, index} with index 4 to 15 or equal
+to r stay unread.
+
+A sample takes the word of the newest window that covers it. An early sample
+inside a running window therefore ends that window one sample before the new
+switch, and a switch sample that is also the early sample of the next switch
+(two switches on consecutive samples) takes the early word of the second
+switch. When the switch sample is the first sample after core reset there is
+no early sample, and the window starts at the switch sample with 16 samples,
+as in ``dpd``.
+
+The reach of six empty slots is set by the pipeline. The table address of a
+sample is registered at its cycle 38 from the rail history: the rail register
+of the decision loop, which holds the rail of the slot seven slots behind at
+cycle 30, and the unit's own line of rails at cycles 31 to 36. With seven or
+more empty slots before a switch the early sample is out of reach, and the
+window starts at the switch sample with 16 samples. The rail command changes
+exactly ``LEAD`` cycles before the switch sample reaches the DAC, whatever the
+gap, so such a sample left the DAC at least 7.1 ns before the supply began to
+move, and it is not corrected.
+
+The switch flag of the transmit capture still marks the switch sample. The
+capture stores samples, not slots, so it cannot show whether the sample before
+a flag was within reach. Firmware that fits early words must therefore either
+know the valid pattern or leave out the sample before a flag when a run of
+seven empty slots may precede the switch, and it must leave out the last entry
+of a capture, whose switch sample may lie beyond it.
+
+Each sample reads the table of its own bank, so an early sample before a frame
+boundary with a swap takes the early word from the old bank and its switch
+sample takes its word from the new one. While the tables are not in use no
+sample is corrected, early samples included. Firmware for ``dpd_eco`` must
+write the twelve early words of the shadow bank before it swaps. An early word
+with gain 0x4000 and offset 0 gives the result of ``dpd``. The latency and
+every other cycle of the pipeline stay as in ``dpd``.
 
 Tables and banks
 ----------------
