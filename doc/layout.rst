@@ -236,12 +236,14 @@ as well, because the chain and the tree are built of the same cell.
 
 ``scan_en`` keeps the buffer tree that the scan stage built, about 550
 buffers in up to five levels in front of 9,626 ``SE`` pins (every scan flop
-and clock gate). Case analysis holds it in both modes, which hides the slew
-of its tree from the repairs and from the timer: setup repair once shrank a
-buffer of the tree to a ``BUFx2`` driving 58 fF, 0.56 ns of slew at SS.
-Design rules are therefore repaired with the case lifted, the tree is then
-kept from later repairs, and the timing reports list electrical violations
-with ``scan_en`` free.
+and clock gate). The repairs run with the ``func`` constraints, where case
+analysis holds it at 0, which hides the slew of its tree: setup repair once
+shrank a buffer of the tree to a ``BUFx2`` driving 58 fF, 0.56 ns of slew at
+SS. Design rules are therefore repaired with the case lifted, the tree is
+then kept from later repairs, and the timing reports list electrical
+violations with ``scan_en`` free. In ``shift`` it is timed as an input with
+the 40% port budget, and the reports list its worst paths
+(``runs/scan_en_timing.rst``).
 
 Repair
 ------

@@ -3,15 +3,16 @@ set report_stage [flow_env FLOW_REPORT]
 set mode [flow_env FLOW_MODE]
 flow_start report_${report_stage}_$mode
 
-set databases {clock 8_clock.odb route 9_route.odb}
+set databases {clock 8_clock.odb route 9_route.odb eco 10_eco.odb}
 if {![dict exists $databases $report_stage]} { flow_fail "no database for stage $report_stage" }
+set database [dict get $databases $report_stage]
 set ::clock_tree_built 1
-flow_load_corners [dict get $databases $report_stage]
+flow_load_corners $database
 set_propagated_clock [all_clocks]
 
-if {$report_stage eq "route"} {
+if {$report_stage in {route eco}} {
   set wires "extracted wires"
-  set spef [file join $results_dir 9_route.spef]
+  set spef [file join $results_dir [file rootname $database].spef]
   extract_parasitics -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
@@ -94,7 +95,24 @@ section "hold endpoints by slack, ff" {report_checks -path_delay min -scenes ff 
 
 flow_hook report
 
-# scan_en is held in both modes, which hides the slew of its tree
+# scan_en paths, timed in shift and held at 0 by case analysis in func
+set scan_en_paths [find_timing_paths -from [get_ports scan_en] -path_delay min_max -sort_by_slack]
+set channel [open $report a]
+puts $channel "\n== scan_en paths"
+if {[llength $scan_en_paths] == 0} { puts $channel "none timed" }
+close $channel
+if {[llength $scan_en_paths]} {
+  section "scan_en worst setup, ss" {report_checks -from [get_ports scan_en] -path_delay max -scenes ss -format full_clock_expanded -fields {slew cap fanout} -digits 1}
+  section "scan_en worst hold, ff" {report_checks -from [get_ports scan_en] -path_delay min -scenes ff -format full_clock_expanded -digits 1}
+  set summary [open [file join $reports_dir summary_${report_stage}_$mode.txt] a]
+  foreach {key kind corner} {scan_en_setup_ss max ss scan_en_hold_ff min ff scan_en_setup_ff max ff scan_en_hold_ss min ss} {
+    set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay $kind -scenes $corner] 0]
+    puts $summary [format "%s %.1f" $key [get_property $path slack]]
+  }
+  close $summary
+}
+
+# the case on scan_en in func hides the slew of its tree
 unset_case_analysis [get_ports scan_en]
 section "electrical violations, scan_en not held" {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1}
 puts [exec head -n 6 $report]
