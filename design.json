@@ -48,7 +48,8 @@
       "+test=rails +lead=12 +seed=6",
       "+test=resets +seed=7",
       "+test=regs +seed=8",
-      "+test=saturation +seed=9"
+      "+test=saturation +seed=9",
+      "+test=traffic +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -136,6 +136,49 @@ sign-off run of ``runs/signoff_pass.rst``.
      - run: ``runs/signoff_pass.rst`` (setup and hold pass with the 20 ps
        between the clocks)
 
+Configuration writes in traffic
+-------------------------------
+
+The bench run ``test=traffic`` writes the rail, frame and swap registers with
+a sample in every slot, and checks every sample and ``rail_cmd`` against the
+model. Its findings are kept here with those of the reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - T1
+     - A ``SWAP`` write performed after a swap but before the end of its
+       table-access wait was taken by the reference model as a new arm, so
+       the model swapped again at the next frame while the design did not.
+     - medium
+     - The model was wrong. The swap stays armed until the wait ends, and a
+       write while armed has no further effect. The model now follows that.
+       The RTL is unchanged.
+     - bench ``test=traffic``
+   * - T2
+     - A ``FRAME_LEN`` write performed in the empty slots after a frame's
+       last sample had no defined frame. The model took the length at the
+       last sample and the design at the first sample of the next frame.
+     - low
+     - The specification now gives each frame the value in effect at its
+       first sample, as the design does, and the model was changed to match.
+     - bench ``test=traffic`` (with a sample in every slot, so the gap
+       between frames is not exercised)
+   * - T3
+     - The slot of a configuration write is known only to within three
+       cycles at the ports, because the write crosses from ``axi_clk``, so a
+       design that takes thresholds one slot late still passes.
+     - low
+     - No change. The bench accepts only a whole old or whole new set in
+       each decision, within that window.
+     - bench ``test=traffic``
+
 Review of the ECO change
 ------------------------
 

@@ -257,9 +257,10 @@ Frames and swaps
 ~~~~~~~~~~~~~~~~
 
 A frame is ``FRAME_LEN`` samples, counted at the CFR input register from the
-first sample after core reset (sample 0). Sample s starts a frame when s is a
-multiple of the frame length. A change of ``FRAME_LEN`` takes effect when the
-current frame ends. A value of 0 means 2^24.
+first sample after core reset (sample 0). Each frame takes the value of
+``FRAME_LEN`` in effect in the slot of its first sample, so a change takes
+effect when the current frame ends, and a change in the empty slots between
+two frames applies to the next. A value of 0 means 2^24.
 
 Firmware arms a swap by writing ``SWAP``. The swap takes place at the first
 sample that starts a frame in a slot after the arming write. The bank bit and

@@ -3,6 +3,9 @@ package dpd_model_pkg;
   localparam int NUM_TAPS = 5;
   localparam int PORT_LATENCY = 45;
   localparam int WINDOW = 24;
+  localparam int COMPARE_CYCLE = 28;
+  localparam int LOOP_CYCLE = 29;
+  localparam int SWAP_WAIT_END = 39;
   localparam int HISTORY = 2048;
 
   // register offsets
@@ -224,6 +227,16 @@ package dpd_model_pkg;
     bit          h_window[HISTORY];
     int          h_address[HISTORY];
 
+    // configuration in effect in the cycle that each slot enters
+    logic [31:0] h_rail_cfg[HISTORY];
+    logic [31:0] h_rail_up[HISTORY];
+    logic [31:0] h_rail_down[HISTORY];
+
+    // register writes applied in traffic, the cycle of the last, and of the last few by write number
+    int          writes_applied;
+    longint      write_cycle;
+    longint      write_cycles[32];
+
     // switch statistics for coverage of the stimulus
     int          pair_seen[4][4];
     int          pair_gap_seen[4][4][16];
@@ -245,6 +258,10 @@ package dpd_model_pkg;
           end
       end
       alt_active = 0;
+      writes_applied = 0;
+      write_cycle = -1;
+      foreach (write_cycles[k])
+        write_cycles[k] = -1;
       core_reset();
     endfunction
 
@@ -293,9 +310,9 @@ package dpd_model_pkg;
     endfunction
 
     // configuration fields
-    function int lead();
+    function int lead_of(logic [31:0] cfg);
       int value;
-      value = int'(rail_cfg[3:0]);
+      value = int'(cfg[3:0]);
       if (value < 4)
         return 4;
       if (value > 12)
@@ -303,16 +320,8 @@ package dpd_model_pkg;
       return value;
     endfunction
 
-    function int min_dwell();
-      return int'(rail_cfg[15:8]);
-    endfunction
-
-    function int up(int r);
-      return int'(rail_up[8*r +: 8]);
-    endfunction
-
-    function int down(int r);
-      return int'(rail_down[8*(r-1) +: 8]);
+    function int lead();
+      return lead_of(rail_cfg);
     endfunction
 
     function int frame_length(logic [31:0] value);
@@ -357,13 +366,94 @@ package dpd_model_pkg;
         REG_RAIL_DOWN: rail_down = value;
         REG_FRAME_LEN: frame_len = value;
         REG_FB_DELAY:  fb_delay = value;
-        REG_SWAP:      if (strb[0] && data[0]) armed = 1;
+        REG_SWAP:      if (strb[0] && data[0] && !swap_armed()) armed = 1;
         default:       ;
       endcase
     endfunction
 
+    // true when both give the same outputs from here on, judged by the state, the configuration and the slots
+    // still in the pipeline. The tables are not compared, because no table is written while candidates are kept.
+    function bit same_course(dpd_model other);
+      int slot;
+      if (rail_cfg != other.rail_cfg || rail_up != other.rail_up || rail_down != other.rail_down ||
+          frame_len != other.frame_len || fb_delay != other.fb_delay || writes_applied != other.writes_applied)
+        return 0;
+      if (bank != other.bank || in_use != other.in_use || armed != other.armed || frame_pos != other.frame_pos ||
+          frame_len_now != other.frame_len_now || frame_starts != other.frame_starts || swaps != other.swaps ||
+          last_swap_slot != other.last_swap_slot || last_frame_start != other.last_frame_start)
+        return 0;
+      if (rail_now != other.rail_now || dwell != other.dwell || prev_rail != other.prev_rail ||
+          window_open != other.window_open || window_index != other.window_index ||
+          window_from != other.window_from || window_to != other.window_to)
+        return 0;
+      if (slots != other.slots || alt_active || other.alt_active)
+        return 0;
+
+      // decided slots not yet seen at the ports
+      for (longint s = slots - PORT_LATENCY - 2; s < slots - LOOP_CYCLE; s++) begin
+        if (s < 0)
+          continue;
+        slot = int'(s % HISTORY);
+        if (h_rail[slot] != other.h_rail[slot] || h_switch[slot] != other.h_switch[slot] ||
+            h_window[slot] != other.h_window[slot] || h_address[slot] != other.h_address[slot])
+          return 0;
+      end
+      for (longint s = slots - PORT_LATENCY - 2; s < slots; s++) begin
+        if (s < 0)
+          continue;
+        slot = int'(s % HISTORY);
+        if (h_bank[slot] != other.h_bank[slot] || h_use[slot] != other.h_use[slot])
+          return 0;
+      end
+
+      // configuration that decisions and rail_cmd still read
+      for (longint s = slots - 2; s < slots; s++) begin
+        if (s < 0)
+          continue;
+        slot = int'(s % HISTORY);
+        if (h_rail_cfg[slot] != other.h_rail_cfg[slot] || h_rail_up[slot] != other.h_rail_up[slot] ||
+            h_rail_down[slot] != other.h_rail_down[slot])
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    // A swap stays armed until cycle 39 of the sample that starts its frame, and a SWAP write that the core
+    // performs before then has no effect. A write takes effect in the cycle of slot number slots.
+    function bit swap_armed();
+      return armed || slots <= last_swap_slot + SWAP_WAIT_END;
+    endfunction
+
+    // a write performed on the edge that ends the wait, which may or may not arm another swap
+    function bit swap_wait_ends();
+      return !armed && slots == last_swap_slot + SWAP_WAIT_END;
+    endfunction
+
+    // a register write in traffic, taking effect in the cycle of slot number slots
+    function void apply_write(int number, logic [17:0] addr, logic [31:0] data, logic [3:0] strb);
+      write_register(addr, data, strb);
+      writes_applied = number;
+      write_cycle = slots;
+      write_cycles[number % 32] = slots;
+    endfunction
+
+    // the one recent write that this and the other took effect at different cycles, or 0
+    function int differing_write(dpd_model other);
+      int found;
+      found = 0;
+      if (writes_applied != other.writes_applied)
+        return 0;
+      for (int number = writes_applied; number > 0 && number > writes_applied - 32; number--)
+        if (write_cycles[number % 32] != other.write_cycles[number % 32]) begin
+          if (found != 0)
+            return 0;
+          found = number;
+        end
+      return found;
+    endfunction
+
     function logic [31:0] swap_status();
-      return {29'b0, in_use, bank, armed};
+      return {29'b0, in_use, bank, swap_armed()};
     endfunction
 
     // table words
@@ -455,6 +545,7 @@ package dpd_model_pkg;
 
       if (valid) begin
         if (frame_pos == 0) begin
+          frame_len_now = frame_length(frame_len);
           frame_starts++;
           last_frame_start = slots;
           if (armed) begin
@@ -468,7 +559,6 @@ package dpd_model_pkg;
         frame_pos++;
         if (frame_pos >= frame_len_now) begin
           frame_pos = 0;
-          frame_len_now = frame_length(frame_len);
         end
         for (int k = NUM_TAPS - 1; k > 0; k--) begin
           line_i[k] = line_i[k-1];
@@ -488,6 +578,9 @@ package dpd_model_pkg;
       h_use[slot] = in_use;
       h_sample[slot] = valid ? samples : -1;
       h_gap[slot] = empty_run;
+      h_rail_cfg[slot] = rail_cfg;
+      h_rail_up[slot] = rail_up;
+      h_rail_down[slot] = rail_down;
       for (int k = 0; k < NUM_TAPS; k++) begin
         h_tap_i[slot][k] = line_i[k];
         h_tap_q[slot][k] = line_q[k];
@@ -501,31 +594,44 @@ package dpd_model_pkg;
       end
       slots++;
 
-      if (slots >= WINDOW)
-        decide(slots - WINDOW);
+      if (slots > LOOP_CYCLE)
+        decide(slots - LOOP_CYCLE - 1);
     endfunction
 
-    // rail of slot m, once slot m+23 is in
+    // largest bin in the window of slot m, once slot m+23 is in
+    function int window_peak(longint m);
+      int peak;
+      peak = 0;
+      for (longint s = m; s < m + WINDOW; s++)
+        if (h_bin[int'(s % HISTORY)] > peak)
+          peak = h_bin[int'(s % HISTORY)];
+      return peak;
+    endfunction
+
+    // rail of slot m, with the thresholds of its compare stage and MIN_DWELL of its loop cycle
     function void decide(longint m);
       int slot;
       int peak;
       int target;
       int rail;
+      logic [31:0] up_now;
+      logic [31:0] down_now;
+      int dwell_min;
       slot = int'(m % HISTORY);
-      peak = 0;
-      for (longint s = m; s < m + WINDOW; s++)
-        if (h_bin[int'(s % HISTORY)] > peak)
-          peak = h_bin[int'(s % HISTORY)];
+      up_now = h_rail_up[int'((m + COMPARE_CYCLE) % HISTORY)];
+      down_now = h_rail_down[int'((m + COMPARE_CYCLE) % HISTORY)];
+      dwell_min = int'(h_rail_cfg[int'((m + LOOP_CYCLE) % HISTORY)][15:8]);
+      peak = window_peak(m);
 
       rail = rail_now;
       if (h_valid[slot]) begin
         target = 3;
         for (int r = 2; r >= 0; r--)
-          if (peak <= up(r))
+          if (peak <= int'(up_now[8*r +: 8]))
             target = r;
         if (target > rail_now)
           rail = target;
-        else if (rail_now > 0 && peak < down(rail_now) && dwell >= min_dwell())
+        else if (rail_now > 0 && peak < int'(down_now[8*(rail_now-1) +: 8]) && dwell >= dwell_min)
           rail = rail_now - 1;
       end
       if (rail != rail_now)
@@ -589,9 +695,16 @@ package dpd_model_pkg;
       return h_window[int'(s % HISTORY)];
     endfunction
 
+    // LEAD for the rail_cmd seen when slot t is presented, which was loaded at the end of the cycle of slot t-2
+    function int lead_seen(longint t);
+      if (t < 2)
+        return lead();
+      return lead_of(h_rail_cfg[int'((t - 2) % HISTORY)]);
+    endfunction
+
     // rail_cmd seen in the cycle when slot t is presented, counted from sample 0
     function int rail_command(longint t);
-      return rail_of(t - PORT_LATENCY + lead());
+      return rail_of(t - PORT_LATENCY + lead_seen(t));
     endfunction
 
     // DAC port output of slot s; returns 0 when a table word it needs is unknown

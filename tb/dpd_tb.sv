@@ -192,6 +192,42 @@ module dpd_tb;
   longint       last_output = -1;
   longint       outputs = 0;
 
+  // register writes in traffic, with a candidate model for each cycle that a write may take effect in
+  typedef enum int {
+    WRITE_IDLE,
+    WRITE_OFFERED,
+    WRITE_ACCEPTED
+  } write_state_t;
+
+  bit           tracking = 0;
+  dpd_model     candidates[$];
+  write_state_t write_state = WRITE_IDLE;
+  logic [17:0]  write_addr;
+  logic [31:0]  write_data;
+  logic [3:0]   write_strb;
+  int           write_count = 0;
+  longint       write_accept = 0;
+  longint       write_frame_starts = 0;
+  int           write_spans[int];
+  int           narrowed = 0;
+  int           most_candidates = 1;
+  int           frame_len_crossings = 0;
+  int           swap_crossings = 0;
+  int           arms_in_wait = 0;
+
+  // what each write in traffic changes, and the writes whose cycle the outputs pinned down
+  typedef enum int {
+    CHANGE_UP,
+    CHANGE_DOWN,
+    CHANGE_LEAD,
+    CHANGE_DWELL,
+    CHANGE_FRAME,
+    CHANGE_SWAP
+  } change_t;
+
+  change_t      write_change[int];
+  bit           write_pinned[int];
+
   // statistics
   longint       checked_samples = 0;
   longint unsigned output_sum = 0;
@@ -235,6 +271,8 @@ module dpd_tb;
                s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready, s_axi_bvalid, s_axi_bready, s_axi_bresp,
                s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_rready, s_axi_rresp, s_axi_rdata);
     check_ports();
+    if (tracking)
+      track_write();
     drive_ports();
     tick = !tick;
     if (cycle > watchdog) begin
@@ -275,6 +313,8 @@ module dpd_tb;
 
     t = cycle - release_cycle;
     s = t - PORT_LATENCY;
+    if (tracking)
+      narrow_candidates(t, s);
     if (!expect_dac(s, expected_valid, expected_i, expected_q))
       return;
     expected_rail = model.rail_command(t);
@@ -289,7 +329,7 @@ module dpd_tb;
                      model.rail_of(s), model.bank_of(s), model.use_of(s), model.window_of(s)));
     if (rail_cmd !== 2'(expected_rail))
       fail($sformatf("rail_cmd %0d, expected %0d (rail of slot %0d, lead %0d)", rail_cmd, expected_rail,
-                     t - PORT_LATENCY + model.lead(), model.lead()));
+                     t - PORT_LATENCY + model.lead_seen(t), model.lead_seen(t)));
     if (expected_rail != previous_rail_cmd)
       rail_changes++;
     previous_rail_cmd = expected_rail;
@@ -311,6 +351,119 @@ module dpd_tb;
       last_output = cycle;
       outputs++;
     end
+  endfunction
+
+  // A write is performed on a clk edge after the axi_clk edge that accepts it and before the edge that raises
+  // bvalid, so it takes effect in a cycle from accept + 1 to the first bvalid cycle - 2. Each of those cycles
+  // gets a candidate model, and the outputs prune them.
+  function automatic void track_write();
+    dpd_model twin;
+    dpd_model kept[$];
+    int span;
+    longint starts;
+
+    if (write_state == WRITE_ACCEPTED) begin
+      if (s_axi_bvalid === 1'b1) begin
+        starts = 0;
+        foreach (candidates[k]) begin
+          if (candidates[k].frame_starts > starts)
+            starts = candidates[k].frame_starts;
+          if (candidates[k].writes_applied == write_count && candidates[k].write_cycle <= slot_now() - 2)
+            kept.push_back(candidates[k]);
+        end
+        span = int'(cycle - write_accept - 2);
+        if (write_spans.exists(span))
+          write_spans[span]++;
+        else
+          write_spans[span] = 1;
+        if (starts != write_frame_starts && write_addr == REG_FRAME_LEN)
+          frame_len_crossings++;
+        if (starts != write_frame_starts && write_addr == REG_SWAP)
+          swap_crossings++;
+        if (kept.size() == 0) begin
+          fail($sformatf("write %0d to register %h: no cycle between its accept at %0d and bvalid", write_count,
+                         write_addr, write_accept));
+          foreach (candidates[k])
+            candidates[k].apply_write(write_count, write_addr, write_data, write_strb);
+        end else begin
+          candidates = kept;
+        end
+        write_state = WRITE_IDLE;
+      end else begin
+        foreach (candidates[k])
+          if (candidates[k].writes_applied < write_count) begin
+            twin = new candidates[k];
+            twin.apply_write(write_count, write_addr, write_data, write_strb);
+            kept.push_back(twin);
+            if (write_addr == REG_SWAP && !candidates[k].armed && candidates[k].swap_armed() &&
+                cycle == write_accept + 1)
+              arms_in_wait++;
+            if (write_addr == REG_SWAP && write_strb[0] && write_data[0] && candidates[k].swap_wait_ends()) begin
+              twin = new twin;
+              twin.armed = 1;
+              kept.push_back(twin);
+            end
+          end
+        foreach (kept[k])
+          candidates.push_back(kept[k]);
+      end
+    end else if (write_state == WRITE_OFFERED && axi_clk === 1'b0 && s_axi_awvalid === 1'b1 &&
+                 s_axi_wvalid === 1'b1 && s_axi_awready === 1'b1) begin
+      write_state = WRITE_ACCEPTED;
+      write_accept = cycle;
+      write_frame_starts = model.frame_starts;
+    end
+
+    // candidates that can no longer differ
+    if (candidates.size() > 1 && cycle % 4 == 0)
+      for (int k = candidates.size() - 1; k > 0; k--)
+        for (int other = 0; other < k; other++)
+          if (candidates[k].same_course(candidates[other])) begin
+            candidates.delete(k);
+            break;
+          end
+    if (candidates.size() > most_candidates)
+      most_candidates = candidates.size();
+    model = candidates[0];
+  endfunction
+
+  // keep the candidates that give the outputs seen, or all of them for the check below to report
+  function automatic void narrow_candidates(longint t, longint s);
+    dpd_model kept[$];
+    bit valid;
+    logic [15:0] out_i;
+    logic [15:0] out_q;
+
+    foreach (candidates[k]) begin
+      void'(candidates[k].expect_slot(s, 0, valid, out_i, out_q));
+      if (dac_valid === valid && dac_i === out_i && dac_q === out_q && rail_cmd === 2'(candidates[k].rail_command(t)))
+        kept.push_back(candidates[k]);
+    end
+    if (kept.size() == 0 && candidates.size() > 1) begin
+      $display("no candidate gives the outputs of cycle %0d: dac %b %h %h rail_cmd %0d", cycle, dac_valid, dac_i,
+               dac_q, rail_cmd);
+      foreach (candidates[k]) begin
+        void'(candidates[k].expect_slot(s, 0, valid, out_i, out_q));
+        $display("  write %0d performed at slot %0d: dac %b %h %h rail_cmd %0d", candidates[k].writes_applied,
+                 candidates[k].write_cycle, valid, out_i, out_q, candidates[k].rail_command(t));
+      end
+    end
+    if (kept.size() > 0 && kept.size() < candidates.size()) begin
+      narrowed++;
+      foreach (candidates[k]) begin
+        bit dropped;
+        dropped = 1;
+        foreach (kept[n])
+          if (kept[n] == candidates[k])
+            dropped = 0;
+        if (dropped)
+          foreach (kept[n])
+            if (kept[n].differing_write(candidates[k]) != 0)
+              write_pinned[kept[n].differing_write(candidates[k])] = 1;
+      end
+      candidates = kept;
+    end
+    model = candidates[0];
   endfunction
 
   // expected DAC slot, settling a pending table word on the first sample that tells the two apart
@@ -368,7 +521,11 @@ module dpd_tb;
     cfr_q = slot.valid ? slot.q : 16'(port_rng.word());
     valid_history[cycle % 64] = slot.valid;
     if (core_state == CORE_RUN) begin
-      model.push(slot.valid, slot.i, slot.q);
+      if (tracking)
+        foreach (candidates[k])
+          candidates[k].push(slot.valid, slot.i, slot.q);
+      else
+        model.push(slot.valid, slot.i, slot.q);
       if (measuring && slot.valid && first_input < 0 && cycle - release_cycle >= measure_from)
         first_input = cycle;
     end
@@ -1734,6 +1891,206 @@ module dpd_tb;
     check_registers();
   endtask
 
+  // configuration writes with a sample in every slot
+
+  task automatic traffic_write(logic [17:0] addr, logic [31:0] data, logic [3:0] strb, change_t change);
+    axi_result_t result;
+    write_addr = addr;
+    write_data = data;
+    write_strb = strb;
+    write_count++;
+    write_change[write_count] = change;
+    write_state = WRITE_OFFERED;
+    axi.write(addr, data, strb, result);
+    expect_resp(result, RESP_OKAY, $sformatf("write %h to register %h in traffic", data, addr));
+    if (write_state != WRITE_IDLE) begin
+      fail($sformatf("write to register %h in traffic: accept or bvalid not seen", addr));
+      write_state = WRITE_IDLE;
+    end
+  endtask
+
+  // thresholds at and next to the palette's bins, mostly ordered, so that the rails follow the bands
+  function int palette_threshold();
+    int band;
+    int bin;
+    band = rng.range(0, 3);
+    bin = band_bins[band][rng.range(0, band_bins[band].size() - 1)];
+    return bin + rng.range(-1, 1);
+  endfunction
+
+  function logic [31:0] traffic_thresholds();
+    int value[3];
+    int swap;
+    foreach (value[r])
+      value[r] = palette_threshold();
+    if (rng.chance(80))
+      for (int pass = 0; pass < 2; pass++)
+        for (int r = 0; r < 2; r++)
+          if (value[r] > value[r + 1]) begin
+            swap = value[r];
+            value[r] = value[r + 1];
+            value[r + 1] = swap;
+          end
+    return {rng.chance(20) ? 8'(rng.word()) : 8'h0, 8'(value[2]), 8'(value[1]), 8'(value[0])};
+  endfunction
+
+  // aim a write at the last sample of a frame, or at the end of the wait after a swap, some slots ahead
+  task automatic wait_frame_end(int ahead);
+    while (model.frame_len_now - model.frame_pos != ahead) begin
+      keep_queued(300);
+      step();
+    end
+  endtask
+
+  task automatic wait_swap_wait_end(int ahead);
+    if (model.armed)
+      while (model.armed) begin
+        keep_queued(300);
+        step();
+      end
+    while (slot_now() < model.last_swap_slot + SWAP_WAIT_END - ahead) begin
+      keep_queued(300);
+      step();
+    end
+  endtask
+
+  // Thresholds on both sides of the window peak of the decisions that the write can reach, so that a decision
+  // taken with part of the old set and part of the new one can give a rail that neither set gives.
+  function logic [31:0] thresholds_near_peak();
+    logic [31:0] value;
+    int peak;
+    int level;
+    peak = model.window_peak(slot_now() - 26);
+    value = 0;
+    for (int r = 0; r < 3; r++) begin
+      if (rng.chance(50))
+        level = peak - 1 - rng.range(0, 20);
+      else
+        level = peak + rng.range(0, 20);
+      value[8*r +: 8] = 8'(level < 0 ? 0 : level > 255 ? 255 : level);
+    end
+    return value;
+  endfunction
+
+  task automatic run_traffic();
+    string names[6] = '{"RAIL_UP", "RAIL_DOWN", "LEAD", "MIN_DWELL", "FRAME_LEN", "SWAP"};
+    int written[6];
+    int pinned[6];
+    int choice;
+    logic [17:0] addr;
+    logic [31:0] value;
+    logic [3:0] strb;
+    change_t change;
+    int waited;
+    longint changes_before;
+    longint swaps_before;
+
+    power_up();
+    frames_matter = 1;
+    quiet_write(REG_RAIL_CFG, 32'h0000_0308);
+
+    // bank B in use, then bank A loaded, so that every later swap changes the gains
+    load_in_traffic(GAINS_NORMAL);
+    arm_swap();
+    while (model.swaps < 1) begin
+      keep_queued(200);
+      step();
+    end
+    step(60);
+
+    // short frames from sample 16384 on, since a new length waits for the end of the current frame
+    reg_write(REG_FRAME_LEN, 40);
+    load_at_full_rate(GAINS_NORMAL);
+    while (model.frame_len_now != 40) begin
+      keep_queued(200);
+      step();
+    end
+
+    tracking = 1;
+    candidates.delete();
+    candidates.push_back(model);
+    changes_before = rail_changes;
+    swaps_before = model.swaps;
+    for (int n = 0; n < 1200; n++) begin
+      keep_queued(300);
+      step(rng.range(0, 5));
+
+      // Candidates that differ only in frame position stay apart until a swap shows the boundary, so arm one
+      // when they do not thin out.
+      waited = 0;
+      while (candidates.size() > 4) begin
+        keep_queued(300);
+        step();
+        if (++waited % 300 == 0)
+          traffic_write(REG_SWAP, 32'h1, 4'h1, CHANGE_SWAP);
+      end
+
+      choice = rng.range(0, 99);
+      strb = rng.chance(80) ? 4'hf : 4'(rng.range(1, 15));
+      if (choice < 25) begin
+        addr = REG_RAIL_UP;
+        value = rng.chance(50) ? traffic_thresholds() : thresholds_near_peak();
+        change = CHANGE_UP;
+      end else if (choice < 50) begin
+        addr = REG_RAIL_DOWN;
+        value = rng.chance(50) ? traffic_thresholds() : thresholds_near_peak();
+        change = CHANGE_DOWN;
+      end else if (choice < 75) begin
+        addr = REG_RAIL_CFG;
+        value = rng.chance(20) ? rng.word() : 32'h0;
+        value[15:8] = rng.chance(10) ? 8'(rng.range(13, 40)) : 8'(rng.range(0, 12));
+        value[3:0] = rng.chance(50) ? model.rail_cfg[3:0] : 4'(rng.range(0, 15));
+        change = model.lead_of(merge_strobes(model.rail_cfg, value, strb)) != model.lead() ? CHANGE_LEAD : CHANGE_DWELL;
+      end else if (choice < 87) begin
+        addr = REG_FRAME_LEN;
+        value = rng.chance(20) ? rng.word() : 32'h0;
+        value[23:0] = 24'(rng.range(9, 80));
+        change = CHANGE_FRAME;
+        if (rng.chance(50))
+          wait_frame_end(rng.range(1, 8));
+      end else begin
+        addr = REG_SWAP;
+        value = 32'h1;
+        strb = 4'h1;
+        change = CHANGE_SWAP;
+        choice = rng.range(0, 9);
+        if (choice < 4)
+          wait_frame_end(rng.range(1, 8));
+        else if (choice < 7)
+          wait_swap_wait_end(rng.range(1, 8));
+      end
+      traffic_write(addr, value, strb, change);
+      if (n % 16 == 15 && addr != REG_SWAP)
+        reg_read_check(addr, model.read_register(addr));
+    end
+    keep_queued(100);
+    drain();
+
+    foreach (written[k]) begin
+      written[k] = 0;
+      pinned[k] = 0;
+    end
+    foreach (write_change[id]) begin
+      written[write_change[id]]++;
+      if (write_pinned.exists(id))
+        pinned[write_change[id]]++;
+    end
+    foreach (names[k])
+      $display("%s: %0d writes in traffic, %0d pinned to one cycle by the outputs", names[k], written[k], pinned[k]);
+    foreach (write_spans[span])
+      $display("%0d writes with %0d cycles between accept and bvalid in which they may take effect",
+               write_spans[span], span);
+    $display("%0d rail_cmd changes and %0d swaps during the writes, at most %0d candidates", rail_changes - changes_before,
+             model.swaps - swaps_before, most_candidates);
+    $display("%0d FRAME_LEN and %0d SWAP writes with a frame start between accept and bvalid, %0d SWAP writes in the wait after a swap",
+             frame_len_crossings, swap_crossings, arms_in_wait);
+    foreach (names[k])
+      if (pinned[k] < 5)
+        stimulus_error($sformatf("too few %s writes pinned by the outputs", names[k]));
+    if (frame_len_crossings < 10 || swap_crossings < 10 || arms_in_wait < 10 || rail_changes - changes_before < 500)
+      stimulus_error("too few frame starts, SWAP writes in a wait or rail changes during the writes");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -1757,6 +2114,7 @@ module dpd_tb;
       "swap":       run_swap();
       "resets":     run_resets();
       "regs":       run_regs();
+      "traffic":    run_traffic();
       default:      fail({"unknown test ", test});
     endcase
 
