@@ -48,3 +48,51 @@ Power
 
 The block's supply pins are its M7 straps. The SoC's M8 grid lands on them.
 The block has no shapes on M8 or M9, and its signals use M1 to M7.
+
+Supply from the SoC's grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is analysed for static drop with its supplies fed only where the
+SoC's M8 stripes cross its M7 straps, on the grid below. The SoC's grid must
+give at least these crossings. Heights count from the block's origin with the
+block placed ``R0`` or ``MY``.
+
+========================  ============================================================
+item                      value
+========================  ============================================================
+M7 straps of the block    vertical, 0.544 um wide, 22 of each net, VDD at
+                          x = 4.168 + 10.8k um and VSS at x = 3.080 + 10.8k um,
+                          from y = 1.071 um to 234.369 um
+M8 stripes of the SoC     horizontal, 1.6 um wide, a VDD and a VSS stripe
+                          1.6 um apart in every 21.6 um
+VDD stripe centres        y = 9.2 + 21.6k um, 11 over the block
+VSS stripe centres        y = 12.4 + 21.6k um, 11 over the block
+crossings                 242 of each net, 0.544 x 1.6 um each
+V7 cuts at a crossing     0.032 um square at a pitch of 0.078 um, 7 across the
+                          strap by 21 along it (147 cuts)
+========================  ============================================================
+
+The SoC must therefore place the block with its origin 9.2 um below the
+centre of a VDD stripe. Its x position is free, because the stripes run
+across every strap.
+
+This is an ordinary ASAP7 grid rather than one drawn for the block. The
+block's own grid doubles its pitch from M6 (5.4 um) to M7 (10.8 um), and the
+M8 stripes continue that step. Their width of 1.6 um is 20 M8 tracks, under
+the layer's maximum of 2.0 um, and the pair spacing of 1.6 um keeps the
+1.0 um that M8 needs beside wide metal. The cut pitch is that of the kit's
+V7 via rule (0.032 um cuts, 0.046 um apart). Each stripe pair sits in the
+middle of its 21.6 um, so the strap ends at the block's top and bottom lie
+no further from a stripe than the middle of the block does.
+
+The crossing points are written into the sign-off configuration by
+``flow/power_sources.py`` (``make power-sources``), which reads the strap
+positions from the routed DEF and the grid from ``soc_m8_stripe`` and
+``soc_v7_cut`` in ``flow/settings.tcl``. Sign-off holds each point at the
+supply on M7, so the block's figure counts from the M7 side of the cuts.
+The drop in the cuts, the M8 and M9 grid and the bumps belongs to the SoC's
+share of the budget and adds to the block's. On this grid the block reads
+1.00% of the supply (7.0 mV on VDD), and 1.53% with every second stripe pair
+left out. Both figures are estimates, because the SRAMs' power is a
+configured figure. ``runs/ir_drop.rst`` has the runs. Another placement of
+the grid changes the points, and the drop must then be analysed again.

@@ -46,6 +46,10 @@ set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.544 10.8 2.0}
 set m6_m7_cut_pitch {0.078 0.078}
 
+# parent's M8 grid over the block: width, spacing, pitch, VDD centre above the origin
+set soc_m8_stripe {1.6 1.6 21.6 9.2}
+set soc_v7_cut {0.032 0.078}
+
 # placement
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
