@@ -203,20 +203,24 @@ requirements, the specification and the change's plan.
      - The early word is {f, f, 2'b00, t}, with its byte address in the
        interface. The unread words are those with index 4 to 15 or equal to
        the rail.
-     - bench ``test=early``: distinct values in all 64 words with equal rails,
-       every ordered pair
+     - bench ``test=early``: distinct values in all 256 words, each early
+       sample checked against its word for every pair that can occur (nine),
+       and ``test=early_swap``
    * - E2
      - Firmware that fills only the 192 words of ``dpd`` leaves the early
        words at their power-up contents, and every early sample is then
        corrupted after the swap.
      - high
      - Firmware for ``dpd_eco`` must write the twelve early words before it
-       swaps, and an early word of gain 0x4000 and offset 0 gives the
-       result of ``dpd``. No enable bit and no new ``ID``, because the change
-       is confined to the transient unit. Until the first swap the tables are
-       not in use, which covers power-up contents.
-     - bench ``test=early`` (neutral early words give the ``dpd`` output),
-       ``test=resets``
+       swaps. An early word of gain 0x4000 and offset 0 gives the result of
+       ``dpd`` for an early sample outside any window, but not inside a
+       running window, where ``dpd`` used that window's word. No enable bit
+       and no new ``ID``, because the change is confined to the transient
+       unit. Until the first swap the tables are not in use, which covers
+       power-up contents.
+     - bench ``test=early`` (neutral early words give the ``dpd`` output
+       outside a window, and sample 0 as an early sample before the first
+       swap leaves unchanged), ``test=resets``
    * - E3
      - With seven or more empty slots before a switch the early sample is out
        of reach, and the correction has 16 samples, not 17.
@@ -225,7 +229,8 @@ requirements, the specification and the change's plan.
        moves exactly ``LEAD`` cycles before the switch sample reaches the DAC,
        so a sample 7.1 ns or more ahead of it sees the settled rail and needs
        no correction. The reason stands in the specification.
-     - bench ``test=early``: gaps of 0 to 8 empty slots
+     - bench ``test=early``: every pair after 0 to 8 empty slots, and
+       ``test=early_swap``: switches across a bank flip after 0 to 8
    * - E4
      - The transmit capture stores samples, not slots, so firmware cannot tell
        whether the sample before a switch flag took the early word, and the
@@ -233,7 +238,8 @@ requirements, the specification and the change's plan.
      - medium
      - No flag is added, because the capture lies outside the transient unit.
        The specification tells firmware which samples to leave out of a fit.
-     - none (firmware rule)
+     - none (firmware rule); ``test=capture`` and ``test=chain`` check that
+       the flag stays on the switch sample
    * - E5
      - A reach of six empty slots needs the rail of the slot seven behind in
        the same cycle, which only the loop's own rail register holds.
@@ -248,4 +254,4 @@ requirements, the specification and the change's plan.
        This holds for ``dpd`` as well.
      - medium
      - The specification now states the count. The RTL is unchanged.
-     - bench run with configuration writes in traffic
+     - bench ``test=traffic``

@@ -212,8 +212,12 @@ boundary with a swap takes the early word from the old bank and its switch
 sample takes its word from the new one. While the tables are not in use no
 sample is corrected, early samples included. Firmware for ``dpd_eco`` must
 write the twelve early words of the shadow bank before it swaps. An early word
-with gain 0x4000 and offset 0 gives the result of ``dpd``. The latency and
-every other cycle of the pipeline stay as in ``dpd``.
+with gain 0x4000 and offset 0 gives the result of ``dpd`` for an early sample
+outside any window. Inside a running window ``dpd`` used the window's word,
+which no early word can reproduce, because the early word depends on the rail
+pair alone. A step down is always one rail, so only nine of the twelve pairs
+occur, and the early words of 2 to 0, 3 to 0 and 3 to 1 are never read. The
+latency and every other cycle of the pipeline stay as in ``dpd``.
 
 Tables and banks
 ----------------

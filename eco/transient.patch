@@ -1,3 +1,4 @@
+Early sample of the dpd_eco transient correction in the transient unit, made with diff -u against the frozen RTL.
 --- a/rtl/dpd_transient.sv
 +++ b/rtl/dpd_transient.sv
 @@ -63,6 +63,9 @@
