@@ -78,8 +78,9 @@ signoff:
 
 # continuous integration: the function checks, synthesis, the flow through
 # placement with its own checks, equivalence of the placed netlist and the
-# early sign-off of the placed layout; every step runs, and any failure fails
-CI_STEPS := ci-function ci-synth ci-layout ci-equiv ci-early
+# early sign-off of the placed layout, then the ECO level's function checks
+# and early sign-off; every step runs, and any failure fails
+CI_STEPS := ci-function ci-synth ci-layout ci-equiv ci-early ci-eco-function ci-eco-early
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_OUT := build/signoff
 
@@ -106,7 +107,16 @@ ci-equiv: flow-place
 ci-early: flow-place
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/7_place_detail.def --out $(CI_OUT)/ci-early
 
+# the ECO level: function checks on the patched copy, and its constraints on
+# the synthesized netlist, since CI does not run the change on a routed layout
+ci-eco-function: eco-tree
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/ci-eco-function
+
+ci-eco-early: eco-synth
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --early build/eco/synth/$(DESIGN).v --out $(CI_OUT)/ci-eco-early
+
 -include flow/flow.mk
+-include flow/power.mk
 -include tb/tb.mk
 -include flow/views.mk
 -include checks/checks.mk

@@ -121,25 +121,38 @@ check-clock-tree-bad: $(CHECK_TREE_BAD_BASE)
 # Sign-off rebuilds every result and stops at the first build step that
 # fails, since nothing after it would mean anything. The levels are then
 # signed off one at a time, because a whole run takes most of the machine,
-# and the own checks run on the routed layout. All of these run, and any
-# failure fails.
+# and the own checks run on the routed layout of each level. All of these
+# run, and any failure fails.
 SIGNOFF_CONFIGS ?= $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
-SIGNOFF_BUILD ?= synth flow-final views
+SIGNOFF_ARGS ?=
+SIGNOFF_BUILD ?= synth flow-final views eco-flow eco-views
 SIGNOFF_LAYOUT := CHECK_TREE_SPEF=$(VIEWS_DIR)/dpd_%.spef
 SIGNOFF_CHECKS := $(CHECKS) flow-check
+SIGNOFF_ECO_LAYOUT := DESIGN_JSON=build/eco/design.json CHECKS_DIR=build/checks/eco \
+  CHECK_NETLIST=build/eco/flow/10_eco.v CHECK_DEF=build/eco/flow/10_eco.def \
+  CHECK_TREE_ODB=build/eco/flow/10_eco.odb CHECK_TREE_SPEF=build/eco/views/dpd_%.spef
+SIGNOFF_ECO_CHECKS := $(CHECKS) eco-flow-check
 
-.PHONY: signoff-all
+.PHONY: signoff-all eco-flow-check
 signoff: signoff-all
+
+# the floorplan and scan targets on the changed layout, against the frozen record
+eco-flow-check: build/eco/flow/10_eco.def
+	$(PYTHON) checks/floorplan_check.py --def build/eco/flow/10_eco.def \
+	  --record $(RESULTS_DIR)/floorplan.json --settings flow/settings.tcl --platform $(PLATFORM_DIR)
 
 signoff-all:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "signoff: $$config"; \
-	  $(SIGNOFF) run $$config || { failed=$$((failed + 1)); echo "signoff: $$config FAILED"; }; \
+	  $(SIGNOFF) run $$config $(SIGNOFF_ARGS) || { failed=$$((failed + 1)); echo "signoff: $$config FAILED"; }; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_LAYOUT) || { failed=$$((failed + 1)); echo "signoff: $$check FAILED"; }; \
+	done; \
+	for check in $(SIGNOFF_ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_ECO_LAYOUT) || { failed=$$((failed + 1)); echo "signoff: $$check FAILED on dpd_eco"; }; \
 	done; \
 	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0

@@ -374,3 +374,90 @@ The netlist and constraints are taken from ``SYNTH_NETLIST_FILES`` (default
 ``build/synth/dpd.v``) and ``SDC_FILE`` (default
 ``constraints/dpd_func.sdc``). Logs are in ``build/flow/logs`` and each
 stage's run time in ``build/flow/reports/runtime_STAGE.txt``.
+
+ECO stage
+---------
+
+The ECO level ``dpd_eco`` is made on the routed database of ``dpd`` by one
+more stage, ``flow/eco.tcl``, and never by running the flow again. It reads
+``build/flow/9_route.odb`` as make rebuilds it from the frozen files, and the
+synthesized netlist of the patched copy of the tree
+(``build/eco/synth/dpd.v``). It writes ``build/eco/flow/10_eco.odb`` with its
+DEF and its netlist without taps and fill. Its settings are in the ECO
+section of ``flow/settings.tcl``.
+
+The changed logic is found by comparing the new netlist with the database at
+every register ``D`` pin, clock-gate enable, macro input and output port.
+Every net carries 256 random patterns. A register output, macro output or
+input port takes a hash of its name, which is the same in both netlists (a
+``QN`` pin its inverse), and every gate computes its Liberty function. An
+endpoint whose patterns differ has changed. For the transient change these
+are ``address[0..3]``, ``address[6..7]`` and ``correct_38`` of
+``u_transient``, since ``address[5:4]`` holds the sample rail in both cases.
+
+The fan-in cone of each changed endpoint is copied from the new netlist down
+to registers, macros and ports. A copied cell is named ``eco_`` and its
+synthesized number, and each leaf of the cone joins the net that the same
+register pin, macro pin or port drives in the database. The endpoint is then
+moved to its new cone, and the old cone is swept back towards the registers,
+so that every gate that drives nothing more is removed. A register that only
+the new netlist has is created under its own name and clocked from the leaf
+net of the nearest register on the same clock. It is left off the scan
+chains.
+
+The copied cells start at the mean place of the registers and ports of their
+cones and are legalized with every other cell locked. Fill is taken out only
+in a window around them, grown until it frees three times their area, and
+every fill cell whose sites stay free is put back under its own name. The
+wires of every net that gained or lost a pin are removed, the routes are
+brought up to date by an incremental global route, and the router completes
+them. The remaining gaps are filled with cells named ``eco_fill_``.
+
+Timing is repaired on extracted wires, at the changed endpoints only. Setup
+repair runs only if one of them misses, and then with every frozen cell held
+by ``set_dont_touch`` and locked. Hold is met by delay buffers
+(``BUFx2_ASAP7_75t_R``) in front of an endpoint that misses 10 ps at SS or
+FF, at most four a pin. Hold repair of the whole design is not used, because
+it padded endpoints that the change does not reach and moved 336 frozen
+cells, despite ``set_dont_touch`` and ``-skip_cell_moves``. New or resized cells are
+then placed and routed as before.
+
+The stage stops with ``FLOW-FAIL`` when:
+
+* a changed endpoint lies outside ``u_transient`` (``eco_scope``), an output
+  port changes, or a register of the database is gone from the new netlist;
+* a register named in ``eco_registers`` is not among the changed ones;
+* a cone leaf has no counterpart in the database;
+* the router leaves a violation, or its rule check of the finished layout
+  finds one;
+* a frozen cell or a pin moved;
+* the added, removed, resized and moved cells reach 3% of the placed cells of
+  the frozen layout (46,949, taps, fill and macros not counted).
+
+Each of these was seen to stop the stage on a bad input (``runs/eco_layout.rst``).
+
+=====================================  ==============================================================
+file in ``build/eco/flow``             contents
+=====================================  ==============================================================
+``10_eco.odb``, ``.def``, ``.v``       the changed layout and its netlist
+``dpd.gds``                            the GDS, streamed by ``flow/gds.py``
+``reports/summary_eco.txt``            changed endpoints, cells added, removed, resized and moved, fill
+                                       changes, router and rule violations
+``reports/eco_cells.txt``              each added, resized and removed cell
+``reports/eco_paths.txt``              paths to the changed endpoints and into ``u_transient``, before
+                                       and after, on extracted wires
+``reports/timing_eco_MODE.txt``        ``flow/report.tcl`` on ``10_eco.odb``, as after routing
+=====================================  ==============================================================
+
+``runs/eco_region.png`` shows the changed region with the added cells
+highlighted. It is drawn by ``flow/eco_image.tcl`` in the viewer's own window,
+offscreen, because highlighting is not available without it.
+
+======================  ===========================================================
+target                  result
+======================  ===========================================================
+``eco-tree``            the patched copy in ``build/eco/src`` and its design JSON
+``eco-synth``           ``build/eco/synth/dpd.v``, by the ``synth`` rule
+``eco-flow``            the ECO database, DEF, netlist, GDS, timing reports and picture
+``eco-equiv``           the ECO netlist proved equal to the patched RTL
+======================  ===========================================================

@@ -22,3 +22,77 @@ $(ECO_DESIGN_JSON): $(ECO_DIR)/tree.sha256
 
 .PHONY: eco-tree
 eco-tree: $(ECO_DESIGN_JSON)
+
+# synthesis of the patched copy
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+# The rule runs synthesis in a make of its own, where the Makefile's rule
+# makes the same file, so it stands only outside that make.
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_NETLIST): $(ECO_DESIGN_JSON) FORCE
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR)
+endif
+
+# the change, made on the frozen routed database
+ECO_RESULTS := $(ECO_DIR)/flow
+ECO_REPORTS := $(ECO_RESULTS)/reports
+ECO_LOGS := $(ECO_RESULTS)/logs
+ECO_LAYOUT := $(ECO_RESULTS)/10_eco.odb $(ECO_RESULTS)/10_eco.def $(ECO_RESULTS)/10_eco.v
+ECO_GDS := $(ECO_RESULTS)/$(DESIGN).gds
+ECO_REPORT_FILES := $(foreach mode,$(FLOW_MODES),$(ECO_REPORTS)/timing_eco_$(mode).txt)
+ECO_FOLDERS = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS)
+
+$(ECO_RESULTS)/inputs.sha256: $(ECO_NETLIST) $(FLOW_ROUTED) FORCE
+	$(call refresh_stamp,flow/eco.tcl $(FLOW_COMMON) $(ECO_NETLIST) $(FLOW_ROUTED) $(SDC_FILE),"eco")
+
+$(ECO_LAYOUT) &: $(ECO_RESULTS)/inputs.sha256
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	@echo "flow: eco"
+	@$(ECO_FOLDERS) ECO_START=$(FLOW_ROUTED) ECO_NETLIST=$(ECO_NETLIST) FLOW_STAGE=eco $(PNR) flow/run.tcl < /dev/null \
+	  > $(ECO_LOGS)/10_eco.log 2>&1 || { tail -n 25 $(ECO_LOGS)/10_eco.log; echo "flow: eco failed, see $(ECO_LOGS)/10_eco.log"; exit 1; }
+	@grep "placed cells (" $(ECO_LOGS)/10_eco.log
+
+$(ECO_REPORTS)/timing_eco_%.txt: flow/report.tcl $(FLOW_COMMON) $(SDC_FILE_func) $(SDC_FILE_shift) $(ECO_RESULTS)/10_eco.odb
+	@echo "flow: timing after eco in $*"
+	@$(ECO_FOLDERS) FLOW_STAGE=report FLOW_REPORT=eco FLOW_MODE=$* SDC_FILE=$(SDC_FILE_$*) $(PNR) flow/run.tcl < /dev/null \
+	  > $(ECO_LOGS)/report_eco_$*.log 2>&1 || { tail -n 25 $(ECO_LOGS)/report_eco_$*.log; exit 1; }
+	@sed -n 3,6p $@
+
+$(ECO_GDS): flow/gds.py flow/settings.tcl $(ECO_RESULTS)/10_eco.def
+	@echo "flow: eco gds"
+	@$(GDS_PYTHON) flow/gds.py --def $(ECO_RESULTS)/10_eco.def --platform $(PLATFORM_DIR) --settings flow/settings.tcl \
+	  --top $(DESIGN) --out $@ > $(ECO_LOGS)/11_gds.log 2>&1 \
+	  || { tail -n 5 $(ECO_LOGS)/11_gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(ECO_LOGS)/11_gds.log
+
+# Highlighting needs the viewer's own window, so this runs with -gui
+# offscreen. The viewer then exits with status 0 even after an error, so the
+# picture is removed first and looked for afterwards.
+$(IMAGE_DIR)/eco_region.png: flow/eco_image.tcl flow/settings.tcl $(ECO_RESULTS)/10_eco.def
+	@mkdir -p $(IMAGE_DIR)
+	@echo "flow: eco picture"
+	@rm -f $(ECO_RESULTS)/images/eco_region.png
+	@$(ECO_FOLDERS) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init flow/eco_image.tcl < /dev/null \
+	  > $(ECO_LOGS)/12_eco_image.log 2>&1 || { tail -n 25 $(ECO_LOGS)/12_eco_image.log; exit 1; }
+	@test -f $(ECO_RESULTS)/images/eco_region.png || { tail -n 5 $(ECO_LOGS)/12_eco_image.log; exit 1; }
+	$(PYTHON) flow/picture.py $(ECO_RESULTS)/images/eco_region.png $@
+
+# the routed netlist of the change against the patched rtl
+ECO_EQUIV_DIR := $(ECO_DIR)/equiv
+
+.PHONY: eco-synth eco-flow eco-equiv
+eco-synth: $(ECO_NETLIST)
+
+eco-flow: $(ECO_LAYOUT) $(ECO_REPORT_FILES) $(ECO_GDS) $(IMAGE_DIR)/eco_region.png
+
+eco-equiv: $(ECO_LAYOUT)
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_RESULTS)/10_eco.v EQUIV_DIR=$(ECO_EQUIV_DIR) \
+	  DESIGN_JSON=$(ECO_DESIGN_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+# hand-off views of the changed block, written as those of dpd
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+
+.PHONY: eco-views
+eco-views: $(ECO_LAYOUT) $(ECO_GDS)
+	@$(MAKE) --no-print-directory views VIEWS_ODB=$(ECO_RESULTS)/10_eco.odb VIEWS_GDS=$(ECO_GDS) VIEWS_DIR=$(ECO_VIEWS_DIR)

@@ -76,3 +76,14 @@ set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # pictures
 set image_resolution 0.22
 set route_image_resolution 0.44
+
+# eco
+set eco_scope u_transient.*
+set eco_registers {u_transient.address* u_transient.correct_38*}
+set eco_prefix eco_
+set eco_fill_share 3.0
+set eco_changed_max_pct 3.0
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_buffers_max 4
+set eco_image_margin 8.0
+set eco_image_resolution 0.02

@@ -1,5 +1,6 @@
 VIEWS_DIR ?= build/views
 VIEWS_ODB ?= $(RESULTS_DIR)/9_route.odb
+VIEWS_GDS ?= $(RESULTS_DIR)/$(DESIGN).gds
 VIEWS_CORNERS := SS TT FF
 VIEWS_LOG_DIR := $(VIEWS_DIR)/logs
 VIEWS_INPUTS := flow/views.tcl $(FLOW_COMMON) $(VIEWS_ODB) $(SDC_FILES)
@@ -24,7 +25,7 @@ $(VIEWS_DIR)/dpd_shift.sdc: $(VIEWS_INPUTS)
 $(VIEWS_DIR)/dpd_%.lib $(VIEWS_DIR)/dpd_%.spef: $(VIEWS_INPUTS)
 	$(call views_step,$*,VIEWS_SDC=constraints/dpd_func.sdc)
 
-$(VIEWS_DIR)/dpd.gds: $(RESULTS_DIR)/$(DESIGN).gds
+$(VIEWS_DIR)/dpd.gds: $(VIEWS_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 

@@ -1,0 +1,747 @@
+source [file join [file dirname [info script]] lib.tcl]
+flow_start eco
+set ::clock_tree_built 1
+flow_read_corner_libraries
+read_db [flow_env ECO_START]
+flow_read_constraints
+flow_use_extraction_rules
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+
+# netlists as dictionaries
+
+# A name of the synthesized netlist in the database's form, in which an
+# escaped identifier loses its backslash and keeps its brackets escaped.
+proc eco_db_name {name} {
+  if {[string index $name 0] eq "\\"} { return [string map {\[ \\\[ \] \\\]} [string range $name 1 end]] }
+  return $name
+}
+
+proc eco_read_netlist {path} {
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set cells [dict create]
+  set inputs {}
+  set outputs {}
+  set cell ""
+  foreach line $lines {
+    if {$cell ne ""} {
+      if {[regexp {^\s*\.(\w+)\((.*)\),?$} $line -> pin net]} {
+        set net [string trim $net]
+        if {[string index $net 0] eq "\{"} {
+          set bits [lreverse [split [string trim $net "{} "] ,]]
+          for {set bit 0} {$bit < [llength $bits]} {incr bit} {
+            dict set cells $cell pins "$pin\[$bit\]" [eco_db_name [string trim [lindex $bits $bit]]]
+          }
+        } elseif {$net ne ""} {
+          dict set cells $cell pins $pin [eco_db_name $net]
+        }
+      } elseif {[regexp {^\s*\);} $line]} {
+        set cell ""
+      } else {
+        flow_fail "line of $path not read: $line"
+      }
+    } elseif {[regexp {^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);} $line -> direction high low port]} {
+      if {$high eq ""} {
+        lappend ${direction}s $port
+      } else {
+        for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} { lappend ${direction}s "$port\[$bit\]" }
+      }
+    } elseif {[regexp {^\s*(\w+)\s+(\\\S+|\S+)\s+\($} $line -> master name]} {
+      set cell [eco_db_name $name]
+      dict set cells $cell [dict create master $master pins [dict create]]
+    }
+  }
+  return [dict create cells $cells inputs $inputs outputs $outputs]
+}
+
+proc eco_db_netlist {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    set pins [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set pins [[$iterm getMTerm] getName] [$net getName]
+    }
+    dict set cells [$inst getName] [dict create master [$master getName] pins $pins]
+  }
+  set inputs {}
+  set outputs {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    lappend [expr {[$bterm getIoType] eq "OUTPUT" ? "outputs" : "inputs"}] [$bterm getName]
+  }
+  return [dict create cells $cells inputs $inputs outputs $outputs]
+}
+
+# Pins, sequential flag and output functions of a master. Each function of
+# Liberty becomes a procedure on whole words, one bit for each pattern.
+namespace eval eco_function {}
+proc eco_master {name} {
+  global eco_masters
+  if {[info exists eco_masters($name)]} { return $eco_masters($name) }
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { flow_fail "no LEF master $name" }
+  set info [dict create inputs {} outputs {} sequential 0 functions {}]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    dict lappend info [expr {[$mterm getIoType] eq "OUTPUT" ? "outputs" : "inputs"}] [$mterm getName]
+  }
+  set cell [lindex [get_lib_cells -quiet */$name] 0]
+  if {[$master getType] eq "BLOCK" || $cell eq "" || [get_property $cell is_sequential]} {
+    dict set info sequential 1
+  } else {
+    foreach pin [dict get $info outputs] {
+      set function [get_property [get_lib_pins -of_objects $cell -filter "name == $pin"] function]
+      set body [string map {! ~ * & + |} [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$&}]]
+      if {$body eq "1"} { set body -1 }
+      if {$body ni {0 -1} && (![regexp {^[~&|^()$ A-Za-z0-9_]+$} $body] || [regexp {(^|[^A-Za-z0-9_$])[0-9]} $body])} {
+        flow_fail "function of $name/$pin not read: '$function'"
+      }
+      proc ::eco_function::$name.$pin [dict get $info inputs] "expr {$body}"
+      dict set info functions $pin ::eco_function::$name.$pin
+    }
+  }
+  set eco_masters($name) $info
+  return $info
+}
+
+proc eco_index {side netlist} {
+  global eco_driver eco_cells
+  set eco_cells($side) [dict get $netlist cells]
+  dict for {name cell} $eco_cells($side) {
+    set outputs [dict get [eco_master [dict get $cell master]] outputs]
+    dict for {pin net} [dict get $cell pins] {
+      if {$pin in $outputs} { set eco_driver($side,$net) [list $name $pin] }
+    }
+  }
+  foreach port [dict get $netlist inputs] { set eco_driver($side,$port) [list "" $port] }
+}
+
+# Each net gets a word of 256 random patterns. A register, macro output or
+# input port takes a hash of its name, the same in both netlists, and QN
+# the inverse of its register's word. A gate computes its function.
+proc eco_hash {name} {
+  expr {srand([zlib crc32 $name])}
+  set value 0
+  for {set word 0} {$word < 8} {incr word} { set value [expr {($value << 32) | int(rand() * 4294967296.0)}] }
+  return $value
+}
+
+proc eco_value {side net} {
+  global eco_memo eco_driver eco_cells
+  if {[info exists eco_memo($side,$net)]} { return $eco_memo($side,$net) }
+  if {![info exists eco_driver($side,$net)]} { return [set eco_memo($side,$net) 0] }
+  lassign $eco_driver($side,$net) name pin
+  if {$name eq ""} { return [set eco_memo($side,$net) [eco_hash $pin]] }
+  set cell [dict get $eco_cells($side) $name]
+  set info [eco_master [dict get $cell master]]
+  if {[dict get $info sequential]} {
+    switch -- $pin {
+      QN { set value [expr {~[eco_hash $name]}] }
+      Q { set value [eco_hash $name] }
+      default { set value [eco_hash $name/$pin] }
+    }
+    return [set eco_memo($side,$net) $value]
+  }
+  set pins [dict get $cell pins]
+  set arguments {}
+  foreach input [dict get $info inputs] {
+    lappend arguments [expr {[dict exists $pins $input] ? [eco_value $side [dict get $pins $input]] : 0}]
+  }
+  return [set eco_memo($side,$net) [[dict get $info functions $pin] {*}$arguments]]
+}
+
+# Words at the points that logic feeds: register D, clock-gate enable, macro
+# inputs but the clock, and output ports but the scan outputs.
+proc eco_endpoints {side netlist} {
+  set values [dict create]
+  set mask [expr {(1 << 256) - 1}]
+  dict for {name cell} [dict get $netlist cells] {
+    set master [dict get $cell master]
+    set info [eco_master $master]
+    if {![dict get $info sequential]} continue
+    if {[string match ICG* $master]} {
+      set pins {ENA}
+    } elseif {"D" in [dict get $info inputs]} {
+      set pins {D}
+    } else {
+      set pins [lsearch -all -inline -not -exact [dict get $info inputs] clk]
+    }
+    foreach pin $pins {
+      set value [expr {[dict exists $cell pins $pin] ? [eco_value $side [dict get $cell pins $pin]] : 0}]
+      dict set values $name/$pin [expr {$value & $mask}]
+    }
+  }
+  foreach port [dict get $netlist outputs] {
+    if {![string match scan_out* $port]} { dict set values $port [expr {[eco_value $side $port] & $mask}] }
+  }
+  return $values
+}
+
+# endpoint as cell and pin
+proc eco_split {point} {
+  if {[regexp {^(.*)/([^/]+)$} $point -> cell pin]} { return [list $cell $pin] }
+  return [list "" $point]
+}
+
+# changed endpoints
+interp recursionlimit {} 20000
+set new_netlist [eco_read_netlist [flow_env ECO_NETLIST]]
+set old_netlist [eco_db_netlist]
+eco_index new $new_netlist
+eco_index old $old_netlist
+set new_values [eco_endpoints new $new_netlist]
+set old_values [eco_endpoints old $old_netlist]
+puts "flow: [dict size $new_values] endpoints compared over 256 random patterns"
+
+set changed {}
+set added_registers {}
+dict for {point value} $new_values {
+  if {![dict exists $old_values $point]} {
+    lappend added_registers [lindex [eco_split $point] 0]
+    lappend changed $point
+  } elseif {[dict get $old_values $point] != $value} {
+    lappend changed $point
+  }
+}
+dict for {point value} $old_values {
+  if {![dict exists $new_values $point]} { flow_fail "[flow_plain_name $point] is gone from the new netlist, and removing a register would break its scan chain" }
+}
+foreach point $changed {
+  puts "flow: changed [flow_plain_name $point]"
+  if {[lindex [eco_split $point] 0] eq ""} { flow_fail "output port $point changed, and the stage changes no port" }
+  if {![string match $eco_scope $point]} { flow_fail "[flow_plain_name $point] changed outside the ECO scope $eco_scope" }
+}
+foreach pattern $eco_registers {
+  if {![llength [lsearch -all -glob $changed $pattern]]} { flow_fail "no changed register matches $pattern" }
+}
+if {![llength $changed]} { flow_fail "the new netlist changes no register" }
+
+# cones in the new netlist
+set new_cells [dict get $new_netlist cells]
+set cone_cells [dict create]
+set cone_roots [dict create]
+foreach point $changed {
+  lassign [eco_split $point] register pin
+  set root [dict get $new_cells $register pins $pin]
+  set stack [list $root]
+  set seen [dict create]
+  set leaves {}
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    if {![info exists eco_driver(new,$net)]} { flow_fail "net $net in the cone of [flow_plain_name $point] has no driver" }
+    lassign $eco_driver(new,$net) name driver_pin
+    if {$name eq "" || [dict get [eco_master [dict get $new_cells $name master]] sequential]} {
+      lappend leaves $net
+      continue
+    }
+    dict lappend cone_cells $name $point
+    dict for {input input_net} [dict get $new_cells $name pins] {
+      if {$input ne $driver_pin} { lappend stack $input_net }
+    }
+  }
+  dict set cone_roots $point [dict create net $root leaves $leaves]
+}
+puts "flow: [dict size $cone_cells] cells in the cones of [llength $changed] changed endpoints"
+
+# frozen state
+set frozen [dict create]
+set frozen_placed 0
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if {$type eq "CORE_SPACER"} continue
+  dict set frozen [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {$type in {CORE CORE_TIEHIGH CORE_TIELOW}} { incr frozen_placed }
+}
+set frozen_pins [dict create]
+foreach bterm [$block getBTerms] {
+  dict set frozen_pins [$bterm getName] [lmap pin [$bterm getBPins] { [$pin getBBox] ll }]
+}
+puts "flow: $frozen_placed placed cells in the frozen layout"
+
+# paths before and after
+proc eco_path_report {title pins count} {
+  set report [file join $::reports_dir eco_paths.txt]
+  sta::with_output_to_variable text {
+    report_checks -to $pins -path_delay max -scenes ss -group_path_count $count -format full_clock_expanded -digits 1
+    report_checks -to $pins -path_delay min -scenes ff -group_path_count $count -format full_clock_expanded -digits 1
+  }
+  set channel [open $report a]
+  puts $channel "== $title\n$text"
+  close $channel
+}
+
+set changed_pins [get_pins -quiet [lmap point $changed { flow_plain_name $point }]]
+set unit_pins [get_pins $eco_scope/D]
+file delete [file join $reports_dir eco_paths.txt]
+extract_parasitics -for_timing -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules
+flow_slack_line "frozen layout, extracted"
+eco_path_report "frozen layout, changed endpoints" $changed_pins 3
+eco_path_report "frozen layout, $eco_scope" $unit_pins 1
+
+# new cells
+global_route -start_incremental
+set touched [dict create]
+foreach register $added_registers {
+  set master [[ord::get_db] findMaster [dict get $new_cells $register master]]
+  odb::dbInst_create $block $master $register
+}
+
+set net_map [dict create]
+set created {}
+dict for {name points} $cone_cells {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $new_cells $name master]] $eco_prefix[string trim $name _]]
+  if {$inst eq "NULL"} { flow_fail "cell $eco_prefix[string trim $name _] could not be created" }
+  lappend created $inst
+  set info [eco_master [dict get $new_cells $name master]]
+  dict for {pin net} [dict get $new_cells $name pins] {
+    if {$pin in [dict get $info outputs]} {
+      set db_net [odb::dbNet_create $block ${eco_prefix}net_[string trim [flow_plain_name $net] _]]
+      if {$db_net eq "NULL"} { flow_fail "net for $net could not be created" }
+      dict set net_map $net $db_net
+    }
+  }
+}
+
+# leaves by their driver
+proc eco_leaf_net {net} {
+  global eco_driver block net_map touched
+  if {[dict exists $net_map $net]} { return [dict get $net_map $net] }
+  lassign $eco_driver(new,$net) name pin
+  if {$name eq ""} {
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL"} { flow_fail "cone leaf $net: port $pin is not in the layout" }
+    set db_net [$bterm getNet]
+  } else {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { flow_fail "cone leaf $net: [flow_plain_name $name] is not in the layout" }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { flow_fail "cone leaf $net: [flow_plain_name $name] has no pin $pin in the layout" }
+    set db_net [$iterm getNet]
+    if {$db_net eq "NULL"} {
+      set db_net [odb::dbNet_create $block ${::eco_prefix}net_[string trim [flow_plain_name $net] _]]
+      $iterm connect $db_net
+    }
+  }
+  dict set net_map $net $db_net
+  dict set touched [$db_net getName] 1
+  return $db_net
+}
+
+dict for {name points} $cone_cells {
+  set inst [$block findInst $eco_prefix[string trim $name _]]
+  dict for {pin net} [dict get $new_cells $name pins] {
+    [$inst findITerm $pin] connect [eco_leaf_net $net]
+  }
+}
+
+# endpoints to the new cones
+set dead {}
+foreach point $changed {
+  lassign [eco_split $point] register pin
+  set iterm [[$block findInst $register] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    lappend dead [$old getName]
+  }
+  $iterm connect [eco_leaf_net [dict get $cone_roots $point net]]
+}
+
+# sweep of the old cones
+set removed 0
+while {[llength $dead]} {
+  set net [$block findNet [lindex $dead end]]
+  set dead [lrange $dead 0 end-1]
+  if {$net eq "NULL"} continue
+  set loads [llength [$net getBTerms]]
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { lappend drivers $iterm } else { incr loads }
+  }
+  if {$loads} {
+    dict set touched [$net getName] 1
+    continue
+  }
+  foreach driver $drivers {
+    set inst [$driver getInst]
+    if {[dict get [eco_master [[$inst getMaster] getName]] sequential] || [$inst isDoNotTouch]} continue
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {$input ne "NULL" && [$iterm getIoType] eq "INPUT" && [$input getSigType] eq "SIGNAL"} { lappend dead [$input getName] }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+puts "flow: [llength $created] cells copied from the new netlist, $removed dead cells removed"
+
+# Each copied cell starts at the mean place of the registers and ports of
+# its cones.
+proc eco_point_place {net} {
+  global eco_driver block
+  lassign $eco_driver(new,$net) name pin
+  if {$name eq ""} {
+    set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [[$block findInst $name] getLocation]
+}
+
+set root_places [dict create]
+dict for {point root} $cone_roots {
+  set places {}
+  set root_inst [$block findInst [lindex [eco_split $point] 0]]
+  if {[$root_inst isPlaced]} { lappend places [$root_inst getLocation] }
+  foreach leaf [dict get $root leaves] { lappend places [eco_point_place $leaf] }
+  set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
+  dict set root_places $point [list $x $y]
+}
+
+# A new register takes the clock leaf of the nearest register on the same
+# clock in the new netlist. It stays off the scan chains.
+foreach register $added_registers {
+  lassign [dict get $root_places $register/D] x y
+  set inst [$block findInst $register]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  lappend created $inst
+  set clock [dict get $new_cells $register pins CLK]
+  set twin ""
+  set nearest Inf
+  dict for {name cell} $new_cells {
+    if {$name eq $register || ![dict exists $cell pins CLK] || [dict get $cell pins CLK] ne $clock} continue
+    set other [$block findInst $name]
+    if {$other eq "NULL" || [$other findITerm CLK] eq "NULL"} continue
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set twin $other
+    }
+  }
+  if {$twin eq ""} { flow_fail "no register of the layout shares the clock of new register [flow_plain_name $register]" }
+  set clock_net [[$twin findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock_net
+  dict set touched [$clock_net getName] 1
+  puts "flow: new register [flow_plain_name $register] clocked beside [flow_plain_name [$twin getName]], off the scan chains"
+}
+dict for {name points} $cone_cells {
+  set xs {}
+  set ys {}
+  foreach point [lsort -unique $points] {
+    lassign [dict get $root_places $point] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set inst [$block findInst $eco_prefix[string trim $name _]]
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Placement with every other cell locked. Fill is taken out of a window
+# around the cells, grown until it frees a few times their area, and put
+# back afterwards wherever no cell took its place.
+proc eco_place {insts} {
+  global block eco_fill_share
+  set moving [dict create]
+  set area 0.0
+  set x0 Inf
+  set y0 Inf
+  set x1 -Inf
+  set y1 -Inf
+  foreach inst $insts {
+    dict set moving [$inst getName] 1
+    set area [expr {$area + [flow_area $inst]}]
+    lassign [$inst getLocation] x y
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  set locked {}
+  set fillers {}
+  set reach [dbu 50]
+  foreach inst [$block getInsts] {
+    if {[dict exists $moving [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lassign [$inst getLocation] x y
+    if {[[$inst getMaster] getType] eq "CORE_SPACER" && $x > $x0 - $reach && $x < $x1 + $reach && $y > $y0 - $reach && $y < $y1 + $reach} {
+      lappend fillers $inst
+    } else {
+      lappend locked $inst
+    }
+  }
+
+  set margin 0
+  set freed 0.0
+  while {$freed < $eco_fill_share * $area} {
+    set margin [expr {$margin + [dbu 1]}]
+    if {$margin > $reach} { flow_fail "no room for [format %.1f $area] um2 of cells within 50 um" }
+    set window {}
+    set freed 0.0
+    foreach inst $fillers {
+      set box [$inst getBBox]
+      if {[$box xMax] > $x0 - $margin && [$box xMin] < $x1 + $margin && [$box yMax] > $y0 - $margin && [$box yMin] < $y1 + $margin} {
+        lappend window $inst
+        set freed [expr {$freed + [flow_area $inst]}]
+      }
+    }
+  }
+  set removed {}
+  set taken [dict create]
+  foreach inst $window {
+    lappend removed [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set taken [$inst getName] 1
+  }
+  foreach inst $fillers {
+    if {![dict exists $taken [$inst getName]]} { lappend locked $inst }
+  }
+  foreach inst $window { odb::dbInst_destroy $inst }
+  puts [format "flow: %d fill cells (%.1f um2) taken out %.1f um around %d cells (%.1f um2)" \
+    [llength $removed] $freed [um $margin] [llength $insts] $area]
+
+  detailed_placement
+
+  set rows [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set restored 0
+  foreach filler $removed {
+    lassign $filler name master x y orient
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    set box [$inst getBBox]
+    set free 1
+    if {[dict exists $rows [$box yMin]]} {
+      foreach span [dict get $rows [$box yMin]] {
+        if {[lindex $span 0] < [$box xMax] && [$box xMin] < [lindex $span 1]} { set free 0; break }
+      }
+    }
+    if {$free} {
+      $inst setPlacementStatus PLACED
+      incr restored
+    } else {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  incr ::fill_displaced [expr {[llength $removed] - $restored}]
+  puts "flow: $restored fill cells put back, [expr {[llength $removed] - $restored}] displaced"
+}
+
+# incremental routing
+proc eco_route {nets} {
+  global block reports_dir
+  set destroyed 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "flow: wires of $destroyed nets removed, [llength $nets] nets to route"
+  global_route -end_incremental -congestion_report_file [file join $reports_dir congestion_eco.rpt]
+  detailed_route -output_drc [file join $reports_dir eco_drc.rpt]
+  set violations [detailed_route_num_drvs]
+  puts "flow: $violations violations left by the router"
+  return $violations
+}
+
+flow_hook eco
+set fill_displaced 0
+eco_place $created
+foreach inst $created {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
+  }
+}
+set router_violations [eco_route [dict keys $touched]]
+if {$router_violations} { flow_fail "$router_violations router violations after the change" }
+
+# Timing is repaired on the extracted change by steps that reach only the
+# changed endpoints. Hold repair of the whole design padded endpoints that
+# the change does not reach and moved 336 frozen cells, despite
+# set_dont_touch and -skip_cell_moves. repair_timing therefore runs only for
+# setup, only when a changed endpoint misses, and with every frozen cell held
+# and locked.
+extract_parasitics -for_timing -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules
+flow_slack_line "after the change, extracted"
+set changed_pins [get_pins [lmap point $changed { flow_plain_name $point }]]
+set unit_pins [get_pins $eco_scope/D]
+
+proc eco_slack {pins kind corner} {
+  set path [lindex [find_timing_paths -to $pins -path_delay $kind -scenes $corner] 0]
+  if {$path eq ""} { return Inf }
+  get_property $path slack
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} { dict set masters [$inst getName] [[$inst getMaster] getName] }
+}
+global_route -start_incremental
+
+set setup_slack [eco_slack $changed_pins max ss]
+if {$setup_slack < $setup_margin} {
+  set held {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $frozen [$inst getName]]} continue
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+  foreach inst $held { $inst setDoNotTouch 0 }
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+# hold buffers at the changed endpoints
+set hold_buffers 0
+foreach pin $changed_pins {
+  set added 0
+  while {min([eco_slack $pin min ff], [eco_slack $pin min ss]) < $hold_margin} {
+    if {[incr added] > $eco_hold_buffers_max} { flow_fail "hold at [get_full_name $pin] misses after $eco_hold_buffers_max buffers" }
+    set box [[[$block findInst [get_full_name [get_property $pin instance]]] findITerm [get_property $pin lib_pin_name]] getBBox]
+    insert_buffer -buffer_cell $eco_hold_buffer -load_pins $pin -location [list [um [$box xMin]] [um [$box yMin]]] \
+      -buffer_name ${eco_prefix}hold -net_name ${eco_prefix}hold_net
+    incr hold_buffers
+  }
+}
+puts [format "flow: setup %.1f ps at the changed endpoints, %d hold buffers added" $setup_slack $hold_buffers]
+
+set repaired {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} { lappend repaired $inst }
+}
+puts "flow: [llength $repaired] cells added or resized by the repair"
+if {[llength $repaired]} {
+  eco_place $repaired
+  set touched [dict create]
+  foreach inst $repaired {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
+    }
+  }
+  set router_violations [eco_route [dict keys $touched]]
+  if {$router_violations} { flow_fail "$router_violations router violations after the repair" }
+} else {
+  global_route -end_incremental
+}
+
+# fill, supplies and rule check
+filler_placement -prefix ${eco_prefix}fill_ $filler_masters
+global_connect
+check_placement -verbose
+flow_check_supply
+set check [file join $reports_dir eco_check_drc.rpt]
+drt::check_drc -output_file $check
+set channel [open $check]
+set rule_violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+puts "flow: $rule_violations rule violations in the changed layout"
+if {$rule_violations} { flow_fail "$rule_violations rule violations in the changed layout, see $check" }
+
+extract_parasitics -for_timing -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules
+flow_slack_line "ECO layout, extracted"
+eco_path_report "ECO layout, changed endpoints" $changed_pins 3
+eco_path_report "ECO layout, $eco_scope" $unit_pins 1
+
+# changes against the frozen layout
+set counts [dict create added 0 removed 0 resized 0 moved 0 fill_removed 0 fill_added 0]
+set listed {}
+set present [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set type [[$inst getMaster] getType]
+  if {$type eq "CORE_SPACER"} {
+    if {[string match ${eco_prefix}fill_* $name]} { dict incr counts fill_added }
+    continue
+  }
+  dict set present $name 1
+  if {![dict exists $frozen $name]} {
+    dict incr counts added
+    lappend listed "added $name"
+    continue
+  }
+  lassign [dict get $frozen $name] master x y orient
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    puts "flow: [flow_plain_name $name] moved from $x $y $orient to [$inst getLocation] [$inst getOrient]"
+    dict incr counts moved
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    dict incr counts resized
+    lappend listed "resized $name"
+  }
+}
+dict for {name record} $frozen {
+  if {![dict exists $present $name]} {
+    dict incr counts removed
+    lappend listed "removed $name"
+  }
+}
+dict set counts fill_removed $fill_displaced
+foreach bterm [$block getBTerms] {
+  if {[lmap pin [$bterm getBPins] { [$pin getBBox] ll }] ne [dict get $frozen_pins [$bterm getName]]} {
+    flow_fail "pin [$bterm getName] moved"
+  }
+}
+
+set changed_cells [expr {[dict get $counts added] + [dict get $counts removed] + [dict get $counts resized] + [dict get $counts moved]}]
+set changed_pct [expr {100.0 * $changed_cells / $frozen_placed}]
+set channel [open [file join $reports_dir summary_eco.txt] w]
+puts $channel "changed_endpoints [llength $changed]"
+puts $channel "cone_cells [dict size $cone_cells]"
+dict for {key value} $counts { puts $channel "cells_$key $value" }
+puts $channel "frozen_placed_cells $frozen_placed"
+puts $channel [format "changed_pct %.3f" $changed_pct]
+puts $channel "router_violations $router_violations"
+puts $channel "rule_violations $rule_violations"
+close $channel
+set channel [open [file join $reports_dir eco_cells.txt] w]
+puts $channel [join $listed \n]
+close $channel
+puts [format "flow: %d added, %d removed, %d resized, %d moved: %d of %d placed cells (%.2f%%)" \
+  [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved] \
+  $changed_cells $frozen_placed $changed_pct]
+
+if {[dict get $counts moved]} { flow_fail "[dict get $counts moved] frozen cells moved" }
+if {$changed_pct >= $eco_changed_max_pct} {
+  flow_fail [format "%d changed cells are %.2f%% of the frozen layout's %d, not under %.1f%%" $changed_cells $changed_pct $frozen_placed $eco_changed_max_pct]
+}
+
+write_db [file join $results_dir 10_eco.odb]
+write_def [file join $results_dir 10_eco.def]
+write_verilog -remove_cells [concat $filler_masters [list $tap_master TAPCELL*]] [file join $results_dir 10_eco.v]
+flow_finish
