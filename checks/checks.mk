@@ -5,6 +5,7 @@ PYTHON ?= python3
 # the routed layout by default, the placed one being 7_place_detail; a % in
 # CHECK_TREE_SPEF stands for the corner
 CHECK_NETLIST ?= $(RESULTS_DIR)/9_route.v
+CHECK_DESIGN_JSON ?= $(DESIGN_JSON)
 CHECK_DEF ?= $(RESULTS_DIR)/9_route.def
 CHECK_TREE_ODB ?= $(RESULTS_DIR)/9_route.odb
 CHECK_TREE_SPEF ?=
@@ -38,7 +39,7 @@ endef
 
 SCAN_SHIFT = $(PYTHON) checks/scan_shift.py --liberty $(CHECK_LIBERTY) --models $(MACRO_MODELS) \
   --make-models "$(CELL_MODELS)" --simulate "$(SIM_RUN)"
-RESET_X = $(PYTHON) checks/reset_x.py --design $(DESIGN_JSON) --models $(RTL_MODELS) --simulate "$(SIM_RUN)"
+RESET_X = $(PYTHON) checks/reset_x.py --design $(CHECK_DESIGN_JSON) --models $(RTL_MODELS) --simulate "$(SIM_RUN)"
 SLVT_SHARE = $(PYTHON) checks/slvt_share.py --max-pct $(SLVT_MAX_PCT)
 UTILIZATION = $(PYTHON) checks/utilization.py --lef $(CHECK_LEF) --settings flow/settings.tcl
 CLOCK_TREE = PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) checks/clock_tree.tcl < /dev/null
@@ -128,7 +129,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_BUILD ?= synth flow-final views eco-flow eco-views
 SIGNOFF_LAYOUT := CHECK_TREE_SPEF=$(VIEWS_DIR)/dpd_%.spef
 SIGNOFF_CHECKS := $(CHECKS) flow-check
-SIGNOFF_ECO_LAYOUT := DESIGN_JSON=build/eco/design.json CHECKS_DIR=build/checks/eco \
+SIGNOFF_ECO_LAYOUT := CHECK_DESIGN_JSON=build/eco/design.json CHECKS_DIR=build/checks/eco \
   CHECK_NETLIST=build/eco/flow/10_eco.v CHECK_DEF=build/eco/flow/10_eco.def \
   CHECK_TREE_ODB=build/eco/flow/10_eco.odb CHECK_TREE_SPEF=build/eco/views/dpd_%.spef
 SIGNOFF_ECO_CHECKS := $(CHECKS) eco-flow-check

@@ -5,6 +5,7 @@ Exit status: 0 when every rule passes, 1 when a rule fails, 2 when the check
 cannot run (a missing or unreadable input counts as a failure, never a pass).
 """
 import argparse
+import fnmatch
 import glob
 import json
 import os
@@ -236,9 +237,12 @@ def check_utilization(design, record, settings, masters, report):
     for channel in record.get("channels", []):
         if channel["density"] > limit + 1e-6:
             faults.append(f"channel of {channel['logic']} at {100 * channel['density']:.1f}% density at synthesis")
+    # fill and decap cells of a routed layout are not utilization
+    fill = settings["filler_masters"].split() + ["DECAP*"]
     placed = sum(
         masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
-        for c in design["components"].values() if c["status"] != "UNPLACED"
+        for c in design["components"].values()
+        if c["status"] != "UNPLACED" and not any(fnmatch.fnmatchcase(c["master"], pattern) for pattern in fill)
     )
     ceiling = float(settings["placed_utilization_max"])
     if placed / core > ceiling:

@@ -5,6 +5,83 @@ These notes give what the SoC must provide around ``dpd`` and what it can
 rely on. Ports and registers are in :doc:`interface`, and the plan in
 :doc:`specification`.
 
+Levels and views
+----------------
+
+The block is delivered as ``dpd_eco``, the signed-off block ``dpd`` changed
+by an ECO in its transient unit. The change starts the transient correction
+one sample before a rail switch (17 samples in place of 16). It adds no port,
+macro or pipeline stage, and it moves no macro or pin, so the outline, pins,
+latency and port budgets of the two levels are the same. The ECO level reads
+twelve more words of the transient table, which firmware must write before
+every swap, as the specification states. ``ID`` is the same in both levels.
+
+``make views`` writes the views of ``dpd`` into ``build/views`` and
+``make eco-views`` those of ``dpd_eco`` into ``build/eco/views``:
+
+==================  ==========================================================
+file                contents
+==================  ==========================================================
+``dpd.gds``         layout, cells and fill included, macros as their LEF
+``dpd.v``           netlist of the routed block, without fill and tap cells
+``dpd.lef``         abstract: outline, pins, supply straps and obstructions
+``dpd_SS.lib``      timing model at SS, and likewise ``dpd_TT.lib``,
+                    ``dpd_FF.lib``
+``dpd_SS.spef``     extracted parasitics, and likewise for TT and FF
+``dpd_func.sdc``    constraints of mission mode, and ``dpd_shift.sdc`` of
+                    scan shift
+==================  ==========================================================
+
+Each timing model was written in a session with its corner alone, because
+with several corners loaded every model takes the slow clock-to-output. The
+models are timed from the constraints without ``set_driving_cell``, so the
+SoC's own driver of each input is counted once, at the top.
+
+Pins and layers
+---------------
+
+Signal pins lie on M3 to M6 on the edges that :doc:`interface` gives, on
+tracks at least two tracks apart. The block's signals use M1 to M7, its supply
+straps are on M7, and nothing of the block lies on M8 or M9. Rows, pin
+positions and the power grid are given in the layout description of the
+repository (``doc/layout.rst``).
+
+Port budgets
+------------
+
+The budgets of :doc:`interface` are the delay allowed outside the block. They
+count from the mean clock arrival at the block's port registers, which the
+timing models include, so the SoC balances its clock to the block's clock
+pins and times its own side to those budgets. The ``clk`` tree of the block
+has a mean insertion delay of about 278 ps at SS and 164 ps at FF, and the
+``axi_clk`` tree is built to the same mean.
+
+Threshold voltages
+------------------
+
+The block uses the LVT, RVT and SLVT cells of ASAP7. The flops and clock
+buffers are LVT. SLVT is used only where a path needs it.
+
+=============  ================  ================
+flavour        ``dpd``           ``dpd_eco``
+=============  ================  ================
+LVT            13,463 (28.7%)    13,463 (28.6%)
+RVT            31,504 (67.1%)    31,548 (67.1%)
+SLVT           1,982 (4.2%)      1,984 (4.2%)
+=============  ================  ================
+
+The counts are those of the routed netlists (``make check-slvt-share``,
+without fill and tap cells).
+
+Estimates
+---------
+
+The SRAM macros have abstract views with a typical corner only. Every figure
+that rests on them is an estimate: the slack of paths into and out of the
+macros (derated by 10% at every corner), the power (99.6 mW of the 129.4 mW
+is the configured macro power) and the static drop, which follows from that
+power.
+
 Clocks
 ------
 
