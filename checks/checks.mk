@@ -121,11 +121,11 @@ check-clock-tree-bad: $(CHECK_TREE_BAD_BASE)
 
 # Sign-off rebuilds every result and stops at the first build step that
 # fails, since nothing after it would mean anything. The levels are then
-# signed off one at a time, because a whole run takes most of the machine,
-# and the own checks run on the routed layout of each level. All of these
-# run, and any failure fails.
+# signed off one at a time with the release bars, because a whole run takes
+# most of the machine, and the own checks run on the routed layout of each
+# level. All of these run, and any failure fails.
 SIGNOFF_CONFIGS ?= $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
-SIGNOFF_ARGS ?=
+SIGNOFF_ARGS ?= --release
 SIGNOFF_BUILD ?= synth flow-final views eco-flow eco-views
 SIGNOFF_LAYOUT := CHECK_TREE_SPEF=$(VIEWS_DIR)/dpd_%.spef
 SIGNOFF_CHECKS := $(CHECKS) flow-check

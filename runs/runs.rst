@@ -34,7 +34,13 @@ NUM_TAPS  netlist   stage                                  WNS (ps)  TNS (ps)  h
 5         9,286     route                                  74.5      0.0       8.7        0         0          29,811      ``clock_tree.rst``
 5         9,286     placement, merge by constant selects   -17.9     -313.7    -11.8      0.099     not run    29,601      none
 5         9,286     route, merge by constant selects       32.1      0.0       9.3        0         0          29,904      ``signoff_first.rst``
+5         9,286     ECO of the transient unit (dpd_eco)    32.1      0.0       9.3        0         0          29,908      ``eco_layout.rst``
 ========  ========  =====================================  ========  ========  =========  ========  =========  ==========  =======================
+
+The ECO row is the ECO stage on the routed layout of the row above it,
+rebuilt from commit a61fb06. Runs that changed no layout are recorded apart:
+``scan_en_timing.rst`` (``scan_en`` timed in ``shift``), ``ir_drop.rst``
+(supply fed at the M8 crossings) and the sign-off records.
 
 The three-tap row and the first five-tap row come from the netlists of the
 synthesis sweep, run with the settings of the last four-tap row. The later
