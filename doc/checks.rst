@@ -1,8 +1,8 @@
 Own checks, sign-off and hand-off
 =================================
 
-The sign-off command judges ``dpd`` on function, logic, timing, layout and
-the decks. It does not trace the scan chains, simulate the RTL in four
+The sign-off command judges ``dpd`` and ``dpd_eco`` on function, logic,
+timing, layout and the decks. It does not trace the scan chains, simulate the RTL in four
 states, count threshold voltages or bound the clock trees against each other,
 so five short scripts in ``checks/`` do that. Each prints its figures, ends
 with a ``PASS`` or ``FAIL`` line, and exits with 0 when it passes, 1 when a
@@ -178,28 +178,31 @@ run all their targets and fail if any fails.
 Sign-off
 --------
 
-``make signoff`` rebuilds synthesis, the layout through GDS (``flow-final``)
-and the hand-off views, and stops at the first build step that fails. It
-then runs ``signoff run`` on every configuration in ``signoff/`` in turn,
-the own checks on the routed layout (with the SS parasitics of the views for
-the clock trees), and the floorplan check. All of these run, and the
-target fails if any fails. A whole sign-off run takes up to 36 GB, so the
-levels never run side by side.
+``make signoff`` rebuilds synthesis, the layout through GDS (``flow-final``),
+the hand-off views, the ECO level (``eco-flow``) and its views, and stops at
+the first build step that fails. It then runs ``signoff run --release`` on
+every configuration in ``signoff/`` in turn (``dpd`` and ``dpd_eco``), the own
+checks and the floorplan check on the routed layout of ``dpd`` (with the SS
+parasitics of the views for the clock trees), and the same on the layout of
+``dpd_eco`` (``build/eco/flow/10_eco.*``, with the patched RTL for the reset
+check and the frozen floorplan record). All of these run, and the target
+fails if any fails. A whole sign-off run takes up to 36 GB, so the levels
+never run side by side.
 
 Power is taken from the bench's sustained workload run
-(``+test=workload +seed=1``) on the final netlist. The macros' power for the drop analysis is
-fixed in the locked limits (2.5 mW for every 256x64 macro and 4 mW for every
-2048x39 macro). The supplies are fed at the block's supply pins. In the DEF
-the ``VDD`` and ``VSS`` pins are the 22 M7 straps of each net, the layer on
-which the SoC's M8 grid lands, so no other sources are named. Each strap is
-then fed along its whole length, which gives a lower drop than the vias at
-the M8 crossings will.
+(``+test=workload +seed=1``) on the final netlist. The macros' power for the
+drop analysis is fixed in the locked limits (2.5 mW for every 256x64 macro
+and 4 mW for every 2048x39 macro). The supplies are fed only where the SoC's
+M8 stripes cross the block's M7 straps, 242 points a net, which
+``make power-sources`` computes from the routed DEF and writes into each
+configuration. The grid that the SoC must give is in :doc:`integration`.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into ``build/views``
-from ``build/flow/9_route.odb`` (``VIEWS_ODB``). Each view is written by
+from ``build/flow/9_route.odb`` (``VIEWS_ODB``), and ``make eco-views`` those
+of ``dpd_eco`` into ``build/eco/views`` from ``build/eco/flow/10_eco.odb``. Each view is written by
 ``flow/views.tcl`` in a router session of its own, with one step name, so
 that no session holds more than one corner. ``flow/views.mk`` holds the
 rules.

@@ -179,10 +179,47 @@ figure                      value       bound or note
 ``drc_violations``          0           49,525 stock markers not judged
 ==========================  ==========  ===================================
 
+Whole sign-off of the ECO level
+-------------------------------
+
+The whole run ``signoff run signoff/dpd_eco.toml --record`` on the layout
+rebuilt from commit a61fb06 (out folder ``build/signoff/dpd_eco-rec``), with
+the final patches and the supply fed at the 242 M8 crossings of each net,
+gave SIGNOFF PASS with 29 checks passed. The ``dpd`` column is the whole
+run of the same frozen layout in ``build/signoff/dpd-mid``, which failed only
+its record check before the figures were recorded again::
+
+    PASS  frozen       7 of 7 items passed, 368 s
+            note: placement: frozen.except allows 6 changes
+    PASS  ir           2 of 2 items passed, 1172 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS dpd_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+======================================  ==============================  ==============================
+figure                                  ``dpd``                         ``dpd_eco``
+======================================  ==============================  ==============================
+changed cells                           none                            58, 0.124% of 46,949
+latency, every sample                   45                              45
+setup at SS / hold at FF, ``func``      +36.9 / +8.9 ps                 +36.9 / +8.9 ps
+static drop, VDD                        1.00%, 7.01 mV                  1.00%, 7.01 mV
+static drop, VSS                        0.92%, 6.42 mV                  0.92%, 6.42 mV
+worst drop location                     ``clkbuf_leaf_1_clk``           ``clkbuf_leaf_1_clk``
+power (estimate)                        129.40 mW                       129.37 mW
+router violations, DRC violations       0, 0                            0, 0
+coverage, lines / branches              99.8% / 99.6%                   99.8% / 99.6%
+mutants, all / control                  30 of 30 / 19 of 20             30 of 30 / 19 of 20
+======================================  ==============================  ==============================
+
+The drop and power figures are estimates, because the SRAMs' power is the
+configured macro power. The surviving control mutant is the same at both
+levels: the load condition of ``fw_bank`` in ``dpd_transient`` inverted,
+which no port can see because the bit is read only after it has been
+loaded again.
+
 Not checked
 -----------
 
-Power, drop, LVS, gate-level simulation, RTL against the netlist, structure,
-crossings, coverage and mutants were not run on the ECO level, and its
-``[power]`` table has no sources yet. The bench result rests on testbench
-and model patches that may still change.
+The ECO stage places the copied logic between the ``rail_line`` and
+``address`` registers, about 45 um from the latter, and the setup repair of
+the changed endpoints has not been seen to change a cell, since no endpoint
+has needed it.
