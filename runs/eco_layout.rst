@@ -86,7 +86,16 @@ setup at SS into ``u_transient``                 37.2      37.2
 hold at FF into ``u_transient``                  16.2      16.2
 setup WNS at SS, whole design                    32.1      32.1
 hold WNS at FF, whole design                     9.3       9.3
+setup at SS into ``u_lookahead.rail*``           149.9     123.4
+setup at SS into ``rail_line[31]``               494.9     403.4
 ===============================================  ========  ========
+
+The rail register of the decision loop now also drives the copied priority
+logic (review row E5), so the loop and the registers that it feeds
+(``u_lookahead.rail*``: ``rail``, ``rail_cmd`` and ``rail_history``) lose
+26.5 ps of setup slack at SS and keep 123.4 ps. These two rows were read
+with a short timer session on each layout and its extracted SPEF, not by the
+stage's own reports.
 
 The worst path into ``u_transient`` is the same before and after
 (``total_sum_q[20]`` to ``rounded_q[24]``). The new worst path into the
