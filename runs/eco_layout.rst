@@ -162,7 +162,7 @@ of the nearest register on ``clk``, placed and routed, and the stage passed
 Equivalence and sign-off
 ------------------------
 
-``make eco-equiv`` proved ``10_eco.v`` equal to the patched RTL (eqcheck
+``make eco-equiv`` proved ``10_eco.v`` equal to the patched RTL (equivalence tool
 exit 0, 24 macros compared at their pins).
 
 ``signoff run signoff/dpd_eco.toml --only frozen,equiv,timing`` passed all
