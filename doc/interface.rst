@@ -83,18 +83,22 @@ the switch from rail f to rail t lies at a = {f, f, 2'b00, t}, which is byte
 address 0x08000 + 0x280·f + 8·t + 4·h. In a tap bank, r is the rail.
 Taps k of ``NUM_TAPS`` and above are unmapped. In a capture memory, e is the
 entry (0 to 2,047) and h selects bits 31:0 (0) or bits 38:32 in bits 6:0 of
-the word (1). Every other address is unmapped.
+the word (1). For the transmit capture the upper word holds the rail in bits
+1:0, the switch flag in bit 2 and the early mark in bit 3 (``dpd_metal``
+only). Every other address is unmapped.
 
 Registers
 ---------
 
 Unused bits read as 0 and ignore writes. Every register is reset by
-``rst_n``.
+``rst_n``. The level field of ``ID`` is 0x01 at ``dpd`` and ``dpd_eco`` and
+0x02 at ``dpd_metal``, whose transmit capture carries the early mark.
 
 =========  =============  ======  ===========  ===================================
 offset     register       access  reset        fields
 =========  =============  ======  ===========  ===================================
-0x00       ``ID``         R       0x445001NN   NN is ``NUM_TAPS``
+0x00       ``ID``         R       0x4450LLNN   0x4450 31:16, level LL 15:8,
+                                               ``NUM_TAPS`` NN 7:0
 0x04       ``RAIL_CFG``   RW      0x00002008   ``LEAD`` 3:0, ``MIN_DWELL`` 15:8
 0x08       ``RAIL_UP``    RW      0x00C09060   UP[0] 7:0, UP[1] 15:8, UP[2] 23:16
 0x0C       ``RAIL_DOWN``  RW      0x00B08050   DN[1] 7:0, DN[2] 15:8, DN[3] 23:16

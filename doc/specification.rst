@@ -11,9 +11,10 @@ feedback samples for firmware, which computes new tables and loads them over
 AXI4-Lite. A 256-bit CFR bus passes through the block in two register stages.
 
 The block is implemented flat in ASAP7 as the module ``dpd``. The sign-off
-levels are ``dpd`` (the frozen design) and ``dpd_eco`` (the transient change of
-the ECO). Ports, registers and the outcome of every access are given in
-:doc:`interface`.
+levels are ``dpd`` (the frozen design), ``dpd_eco`` (the transient change of
+the ECO) and ``dpd_metal`` (the early mark of the transmit capture, made in
+metal on the spare cells of the base). Ports, registers and the outcome of
+every access are given in :doc:`interface`.
 
 Parameters
 ----------
@@ -200,12 +201,13 @@ exactly ``LEAD`` cycles before the switch sample reaches the DAC, whatever the
 gap, so such a sample left the DAC at least 7.1 ns before the supply began to
 move, and it is not corrected.
 
-The switch flag of the transmit capture still marks the switch sample. The
-capture stores samples, not slots, so it cannot show whether the sample before
-a flag was within reach. Firmware that fits early words must therefore either
-know the valid pattern or leave out the sample before a flag when a run of
-seven empty slots may precede the switch, and it must leave out the last entry
-of a capture, whose switch sample may lie beyond it.
+The switch flag of the transmit capture still marks the switch sample. At
+``dpd_eco`` the capture stores samples, not slots, so it cannot show whether
+the sample before a flag was within reach. Firmware that fits early words
+there must either know the valid pattern or leave out the sample before a flag
+when a run of seven empty slots may precede the switch, and it must leave out
+the last entry of a capture, whose switch sample may lie beyond it.
+``dpd_metal`` marks the early samples in the capture (see Capture).
 
 Each sample reads the table of its own bank, so an early sample before a frame
 boundary with a swap takes the early word from the old bank and its switch
@@ -329,7 +331,8 @@ the first stored feedback sample is therefore presented at least
 ==========  ===========================================================
 word        bits
 ==========  ===========================================================
-transmit    I 15:0, Q 31:16, rail 33:32, switch flag 34, zero 38:35
+transmit    I 15:0, Q 31:16, rail 33:32, switch flag 34, early mark 35,
+            zero 38:36
 feedback    I 15:0, Q 31:16, zero 38:32
 ==========  ===========================================================
 
@@ -337,6 +340,52 @@ The switch flag marks the first sample on a new rail, as defined under
 transient correction, whether or not the tables are in use. Firmware finds the
 transient index of a sample by counting samples from the flag. The capture
 memories can be read only while no capture runs.
+
+Firmware starts a capture only while ``SWAP`` bit 0 reads 0, and arms no swap
+until ``CAPTURE`` reads done. ``SWAP`` bits 1 and 2, read when the capture is
+done, then hold for every entry, and no entry straddles a bank flip.
+
+Early mark
+~~~~~~~~~~
+
+The early mark exists at ``dpd_metal`` and reads 0 at ``dpd`` and
+``dpd_eco``, where ``ID`` bits 15:8 tell the levels apart (see
+:doc:`interface`). The mark of a stored sample is 1 when the sample is the
+early sample of a switch within reach, that is, when the next sample follows
+it after at most six empty slots and is a switch sample. These are exactly the
+samples that read an early word while the tables are in use. Like the switch
+flag, the mark is set whether or not the tables are in use.
+
+The memory takes a transmit word at the edge after the one that loads it into
+the write register, so a sample loaded at its cycle 45 is written at cycle 46.
+In the cycle between, the seven slots after the sample are in the transient
+unit's capture copy registers (cycle 44) and its slot registers (cycles 43 to
+38). The mark is the switch flag of the nearest valid one of these seven
+slots, or 0 if none is valid. It is formed from registers alone and drives
+bit 35 of the memory's write data, so the change adds no register.
+
+The following cases follow from the definition:
+
+* With switches on two consecutive samples, the first switch sample carries
+  both the flag and the mark, because it is the early sample of the second.
+* When the switch sample is sample 0, no sample precedes it and nothing is
+  marked. A later first switch after core reset has its early sample marked
+  like any other.
+* A bank flip does not change the mark.
+* A capture that starts at a switch sample has no entry for its early sample.
+  A capture whose last entry is an early sample marks it, while the switch
+  sample lies beyond the capture.
+
+Firmware reads ``ID`` bits 15:8 before it fits early words. At 1 (``dpd`` and
+``dpd_eco``) the rule of the section on ``dpd_eco`` applies. At 2
+(``dpd_metal``) a marked entry took the early word {f, f, 2'b00, t} of its
+bank if the tables were in use, where f is its own rail and t the rail of the
+next entry. A marked entry is used only in the fit of that early word and is
+left out of every window fit, although index counting from the flag is
+unchanged for the other entries. A marked last entry is left out, because the
+rail of its switch is unknown, unless its rail is 3, from which the only step
+is down to 2. An entry before a flag that has no mark was out of reach and
+was not corrected early.
 
 Pass-through bus
 ----------------
