@@ -1,6 +1,9 @@
 SYNTH = gatesyn tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
+# the cones of a metal-only change, on the spare functions
+CONE_SYNTH = gatesyn tools/cone_synth.tcl
+
 EQUIV = tools/equiv.sh
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
