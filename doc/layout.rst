@@ -19,6 +19,7 @@ stage                   what it does                                      databa
 ``pins``                every port on its edge                            ``3_pins.odb``
 ``pdn``                 power grid from M1 to M7                          ``4_pdn.odb``
 ``place_global``        taps, scan flops, global placement                ``5_place_global.odb``
+``spares``              spare cells along the data flow                   ``5_spares.odb``
 ``scan``                16 chains by location, ``scan_en`` buffer tree    ``6_scan.odb``
 ``place_detail``        port buffers, repair, detailed placement          ``7_place_detail.odb``
 ``timing``              placed timing at SS in ``func``                   ``reports/timing_place.txt``
@@ -185,8 +186,8 @@ estimate:
 The run record ``runs/place_start.rst`` gives the figures behind these
 choices.
 
-After global placement the scan flops are stitched by location into 16
-chains. Each flop's clock is traced through buffers and clock gates to its
+After global placement the spare cells are added (see below), and the scan
+flops, spare flops among them, are stitched by location into 16 chains. Each flop's clock is traced through buffers and clock gates to its
 port. Chains 0 to 14 hold the ``clk`` flops, cut into 15 stripes of equal
 count from west to east, and chain 15 holds the ``axi_clk`` flops. Within a
 stripe the chain runs north through the western half and back south through
@@ -200,6 +201,131 @@ level up to one buffer at the port.
 
 Ports are then buffered, the design is repaired for slew, capacitance and
 fanout, and detailed placement legalizes every cell.
+
+Spare cells
+-----------
+
+From release 1.1 the layout carries spare cells, so that a later fix can be
+made in metal only, by reconnecting spares and routing the changed nets.
+The spares stage (``flow/spares.tcl``) adds them to the globally placed
+database, before the scan chains are stitched, and writes ``5_spares.odb``
+and a record of every spare, ``build/flow/spares.txt``. Its settings are the
+spare group of ``flow/settings.tcl``.
+
+The mix of a group follows from the fixes that the spares must serve:
+
+* the early mark of ``dpd_metal``: a priority chain of about seven gates
+  over the capture copy and slot registers of ``u_transient``, driving bit 35
+  of the TX capture macro's write data, and a few gates in the read path of
+  ``ID``, whose bits 15:8 go from 0x01 to 0x02. The plan first held the mark
+  in a register on ``clk`` beside the capture write word, so a group keeps
+  one flop for a fix of that kind;
+* a change of the transient unit as large as that of ``dpd_eco``, whose
+  52 added cells are listed below;
+* hold and slew repair on the rewired nets, which takes buffers. The ECO
+  stage allows up to four hold buffers a pin, and the mark runs about 100 um
+  from the transient unit to the TX capture macro.
+
+======================  =====  ==============================================
+kind                    cells  added by the ``dpd_eco`` change
+======================  =====  ==============================================
+``INVx1``               20
+``INVx8`` (SLVT)        2      drivers of wide fanout
+``OR2x2``               7
+``AND2x2``              1
+``AND3x1``              3
+``AND4x1``              1
+``OA331x1``             7
+``AO32x1``              6
+``AO331x1``             1
+``AO221x1``             1
+``OAI21x1``             1
+``OAI22x1``             1
+``XOR2x2``              1
+all                     52     22 inverters, 12 two- to four-input AND or OR,
+                               17 AND-OR or OR-AND, 1 XOR
+======================  =====  ==============================================
+
+A group holds one cell of each kind that these fixes use, and more of those
+used most. Logic cells are RVT, as synthesis chose for the change, and the
+flop is the design's own scan flop. The 19 cells of a group take 1.85 um².
+
+=============================  =====  ===========================================
+cell                           count  serves
+=============================  =====  ===========================================
+``SDFHx1_ASAP7_75t_L``         1      a register on ``clk``, such as the mark
+``INVx1_ASAP7_75t_R``          4      inverters, the most common kind
+``INVx4_ASAP7_75t_R``          1      a driver of wide fanout
+``NAND2x1_ASAP7_75t_R``        1      any function of two inputs
+``NOR2x1_ASAP7_75t_R``         1      any function of two inputs
+``AND2x2_ASAP7_75t_R``         1      AND and OR terms
+``OR2x2_ASAP7_75t_R``          1      AND and OR terms
+``AND3x1_ASAP7_75t_R``         1      wider AND terms
+``AO21x1_ASAP7_75t_R``         2      a stage of a priority chain
+``AO32x1_ASAP7_75t_R``         1      AND-OR terms
+``OA331x1_ASAP7_75t_R``        1      OR-AND terms
+``XOR2x2_ASAP7_75t_R``         1      XOR, constant bits
+``BUFx2_ASAP7_75t_R``          2      hold and slew
+``TIELOx1_ASAP7_75t_L``        1      ties every input of the group
+=============================  =====  ===========================================
+
+The groups are found and spread by query. The macro columns come from the
+macros and their halos, a channel is a gap between two columns that is wider
+than a row piece (2.16 um), the strips lie between the core edges and the
+outer columns, and the bands between the core edges and the stacks. Each of
+these regions gets one group for every 60 um (``spare_pitch``) of its long
+side, centred along its middle, so that a cell anywhere lies within about
+30 um of a group along its region. The ``dpd_eco`` cells stand up to 50 um
+from the registers that they feed and keep over 90 ps of setup slack, so
+such a distance costs a fix no timing that matters. At five taps a stack of
+168.29 um gives three groups to each channel and strip, and a core width of
+233.28 um four to each band: 4 x 3 + 2 x 3 + 2 x 4 = 26 groups.
+
+Groups are added where late changes land, each at the mean place of the
+objects that the settings name, with the objects split along their wider
+spread when a place takes more than one group:
+
+==================  ======  ====================================================  ===========================
+place               groups  found from                                            reason
+==================  ======  ====================================================  ===========================
+transient unit      4       ``u_transient.slot*``, ``rail_line*``, ``address*``   52 cells at 15 gates a
+                                                                                  group, and 16 AND-OR or
+                                                                                  OR-AND gates against 17
+capture word        1       ``u_capture.tx_ram_word*``                            a register beside the word
+TX data pins        1       the ``wd_in`` pins of ``u_capture.u_ram_tx``          bit 35, tied low at ``dpd``
+look-ahead loop     1       ``u_lookahead.rail``, ``dwell*``, ``target*``,        the one-cycle rail loop
+                            ``below_down*``
+``ID`` read path    1       ``u_regs.rsp_rdata*``                                 bits 15:8 of ``ID``
+==================  ======  ====================================================  ===========================
+
+A point that falls in a macro halo moves to the nearer side of the halos at
+that height, so that the legalizer does not carry the group along a column.
+The layout thus holds 34 groups, 646 cells and 62.96 um², 1.05% of the
+synthesized cell area (``runs/spares.rst``). Detailed placement keeps each
+group within about 3 um.
+
+Every input of a spare gate is tied to its group's tie cell, and the outputs
+are left open. Gates, tie cells and tie nets carry ``dont_touch``, so that
+no repair removes, resizes or rebuffers them. A later metal change must lift
+``dont_touch`` from the cells and nets that it reconnects, because the
+database refuses to take a pin off a held net (ODB-0372). The spare flop has
+``D`` on the tie, ``SE`` on ``scan_en`` and its clock pin on the ``clk`` net
+from the start, so that the tree builder takes it as one more sink and using
+it changes no clock wire. The flop is not held, because the tree builder
+stops on a held instance whose clock pin it must reconnect (ODB-0370).
+
+Spare flops are scan flops of the design's own kind, so the scan stage
+stitches them by location with the other ``clk`` flops into chains 0 to 14.
+A spare flop that a fix uses stays where it is on its chain: its ``SI`` and
+``SE`` keep their nets, and its ``QN`` drives the new logic as well as the
+next ``SI``. The chain lengths and the shift check are the same whether
+spares are used or not.
+
+The flow stops when a spare of the record is gone or resized, a gate has
+lost ``dont_touch``, an input has left its group's tie net, an output of a
+gate drives a net, or a tie net reaches any pin besides the inputs of its
+own group. This is checked after the spares stage, detailed placement, the
+clock stage and routing, and at the start and end of the ECO stage.
 
 Clock trees
 -----------
@@ -315,10 +441,11 @@ The flow stops, with a ``FLOW-FAIL`` line and a non-zero status, when:
   lies outside 3 to 5;
 * a buffer at the root of ``axi_clk`` does not delay it;
 * global routing leaves overflow, or setup misses by more than 44 ps on the
-  global routes.
+  global routes;
+* a spare cell is gone, resized, rewired or no longer held.
 
-``make flow-stops-bad`` shows each of the first four stopping the flow on a
-broken input from ``tests/cases/flow_bad``.
+``make flow-stops-bad`` shows each of the first four and the last stopping
+the flow on a broken input from ``tests/cases/flow_bad``.
 
 ``checks/floorplan_check.py`` then holds the placed DEF and the settings to
 the floorplan and scan targets. It exits 0 when every rule passes, 1 when one
@@ -353,13 +480,13 @@ Make targets
 target                  result
 ======================  ===========================================================
 ``flow-setup``          ``build/flow/1_setup.odb``, and so on for ``flow-floorplan``,
-                        ``flow-pins`` and ``flow-pdn``
+                        ``flow-pins``, ``flow-pdn`` and ``flow-spares``
 ``flow-place``          the placed database, DEF and netlist
 ``flow-timing``         ``build/flow/reports/timing_place.txt``
 ``flow-images``         ``runs/place_layout.png`` and ``runs/place_density.png``
 ``flow-check``          the floorplan and scan check on the placed DEF
 ``flow-check-bad``      the floorplan check seen to fail on its bad case
-``flow-stops-bad``      the flow seen to stop on each of its four faults
+``flow-stops-bad``      the flow seen to stop on each of its five faults
 ``flow``                timing, pictures and the check
 ``flow-cts``            ``build/flow/8_clock.odb``
 ``flow-route``          the routed database, DEF and final netlist
@@ -394,6 +521,14 @@ input port takes a hash of its name, which is the same in both netlists (a
 endpoint whose patterns differ has changed. For the transient change these
 are ``address[0..3]``, ``address[6..7]`` and ``correct_38`` of
 ``u_transient``, since ``address[5:4]`` holds the sample rail in both cases.
+
+The spares are in no synthesized netlist. The comparison leaves out every
+cell named ``spare_`` whose inputs, clock and scan pins aside, are all tied,
+and a spare flop is recognized by its tied ``D`` rather than by its output,
+which stays on its scan chain and may drive a hold buffer there. The stage
+holds every spare by ``dont_touch`` and locks it until its end, then
+returns the flops to their former state and checks the spares as the flow
+does.
 
 The fan-in cone of each changed endpoint is copied from the new netlist down
 to registers, macros and ports. A copied cell is named ``eco_`` and its
@@ -432,7 +567,8 @@ The stage stops with ``FLOW-FAIL`` when:
   finds one;
 * a frozen cell or a pin moved;
 * the added, removed, resized and moved cells reach 3% of the placed cells of
-  the frozen layout (46,949, taps, fill and macros not counted).
+  the frozen layout (46,519 with the spares, taps, fill and macros not
+  counted).
 
 Each of these was seen to stop the stage on a bad input (``runs/eco_layout.rst``).
 

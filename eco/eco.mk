@@ -44,7 +44,7 @@ ECO_REPORT_FILES := $(foreach mode,$(FLOW_MODES),$(ECO_REPORTS)/timing_eco_$(mod
 ECO_FOLDERS = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS)
 
 $(ECO_RESULTS)/inputs.sha256: $(ECO_NETLIST) $(FLOW_ROUTED) FORCE
-	$(call refresh_stamp,flow/eco.tcl $(FLOW_COMMON) $(ECO_NETLIST) $(FLOW_ROUTED) $(SDC_FILE),"eco")
+	$(call refresh_stamp,flow/eco.tcl flow/eco_lib.tcl $(FLOW_COMMON) $(ECO_NETLIST) $(FLOW_ROUTED) $(RESULTS_DIR)/spares.txt $(SDC_FILE),"eco")
 
 $(ECO_LAYOUT) &: $(ECO_RESULTS)/inputs.sha256
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)

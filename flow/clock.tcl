@@ -53,5 +53,6 @@ estimate_parasitics -placement
 flow_slack_line "placed again"
 
 flow_check_macros
+flow_check_spares [file join $results_dir spares.txt]
 flow_check_supply
 flow_finish 8_clock.odb

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
 flow_start eco
 set ::clock_tree_built 1
 flow_read_corner_libraries
@@ -9,186 +10,19 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
-# netlists as dictionaries
-
-# A name of the synthesized netlist in the database's form, in which an
-# escaped identifier loses its backslash and keeps its brackets escaped.
-proc eco_db_name {name} {
-  if {[string index $name 0] eq "\\"} { return [string map {\[ \\\[ \] \\\]} [string range $name 1 end]] }
-  return $name
+# The comparison leaves the spares out by name, since no synthesized netlist
+# has them. They are held and locked through the stage and freed again at
+# its end, so that their flops stay open to a later clock tree.
+set spare_record [file join [file dirname [flow_env ECO_START]] spares.txt]
+flow_check_spares $spare_record
+set spares {}
+foreach inst [$block getInsts] {
+  if {![string match $spare_prefix* [$inst getName]]} continue
+  lappend spares [list $inst [$inst isDoNotTouch] [$inst getPlacementStatus]]
+  $inst setDoNotTouch 1
+  $inst setPlacementStatus LOCKED
 }
-
-proc eco_read_netlist {path} {
-  set channel [open $path]
-  set lines [split [read $channel] \n]
-  close $channel
-  set cells [dict create]
-  set inputs {}
-  set outputs {}
-  set cell ""
-  foreach line $lines {
-    if {$cell ne ""} {
-      if {[regexp {^\s*\.(\w+)\((.*)\),?$} $line -> pin net]} {
-        set net [string trim $net]
-        if {[string index $net 0] eq "\{"} {
-          set bits [lreverse [split [string trim $net "{} "] ,]]
-          for {set bit 0} {$bit < [llength $bits]} {incr bit} {
-            dict set cells $cell pins "$pin\[$bit\]" [eco_db_name [string trim [lindex $bits $bit]]]
-          }
-        } elseif {$net ne ""} {
-          dict set cells $cell pins $pin [eco_db_name $net]
-        }
-      } elseif {[regexp {^\s*\);} $line]} {
-        set cell ""
-      } else {
-        flow_fail "line of $path not read: $line"
-      }
-    } elseif {[regexp {^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);} $line -> direction high low port]} {
-      if {$high eq ""} {
-        lappend ${direction}s $port
-      } else {
-        for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} { lappend ${direction}s "$port\[$bit\]" }
-      }
-    } elseif {[regexp {^\s*(\w+)\s+(\\\S+|\S+)\s+\($} $line -> master name]} {
-      set cell [eco_db_name $name]
-      dict set cells $cell [dict create master $master pins [dict create]]
-    }
-  }
-  return [dict create cells $cells inputs $inputs outputs $outputs]
-}
-
-proc eco_db_netlist {} {
-  set cells [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
-    set pins [dict create]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set pins [[$iterm getMTerm] getName] [$net getName]
-    }
-    dict set cells [$inst getName] [dict create master [$master getName] pins $pins]
-  }
-  set inputs {}
-  set outputs {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-    lappend [expr {[$bterm getIoType] eq "OUTPUT" ? "outputs" : "inputs"}] [$bterm getName]
-  }
-  return [dict create cells $cells inputs $inputs outputs $outputs]
-}
-
-# Pins, sequential flag and output functions of a master. Each function of
-# Liberty becomes a procedure on whole words, one bit for each pattern.
-namespace eval eco_function {}
-proc eco_master {name} {
-  global eco_masters
-  if {[info exists eco_masters($name)]} { return $eco_masters($name) }
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} { flow_fail "no LEF master $name" }
-  set info [dict create inputs {} outputs {} sequential 0 functions {}]
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} continue
-    dict lappend info [expr {[$mterm getIoType] eq "OUTPUT" ? "outputs" : "inputs"}] [$mterm getName]
-  }
-  set cell [lindex [get_lib_cells -quiet */$name] 0]
-  if {[$master getType] eq "BLOCK" || $cell eq "" || [get_property $cell is_sequential]} {
-    dict set info sequential 1
-  } else {
-    foreach pin [dict get $info outputs] {
-      set function [get_property [get_lib_pins -of_objects $cell -filter "name == $pin"] function]
-      set body [string map {! ~ * & + |} [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$&}]]
-      if {$body eq "1"} { set body -1 }
-      if {$body ni {0 -1} && (![regexp {^[~&|^()$ A-Za-z0-9_]+$} $body] || [regexp {(^|[^A-Za-z0-9_$])[0-9]} $body])} {
-        flow_fail "function of $name/$pin not read: '$function'"
-      }
-      proc ::eco_function::$name.$pin [dict get $info inputs] "expr {$body}"
-      dict set info functions $pin ::eco_function::$name.$pin
-    }
-  }
-  set eco_masters($name) $info
-  return $info
-}
-
-proc eco_index {side netlist} {
-  global eco_driver eco_cells
-  set eco_cells($side) [dict get $netlist cells]
-  dict for {name cell} $eco_cells($side) {
-    set outputs [dict get [eco_master [dict get $cell master]] outputs]
-    dict for {pin net} [dict get $cell pins] {
-      if {$pin in $outputs} { set eco_driver($side,$net) [list $name $pin] }
-    }
-  }
-  foreach port [dict get $netlist inputs] { set eco_driver($side,$port) [list "" $port] }
-}
-
-# Each net gets a word of 256 random patterns. A register, macro output or
-# input port takes a hash of its name, the same in both netlists, and QN
-# the inverse of its register's word. A gate computes its function.
-proc eco_hash {name} {
-  expr {srand([zlib crc32 $name])}
-  set value 0
-  for {set word 0} {$word < 8} {incr word} { set value [expr {($value << 32) | int(rand() * 4294967296.0)}] }
-  return $value
-}
-
-proc eco_value {side net} {
-  global eco_memo eco_driver eco_cells
-  if {[info exists eco_memo($side,$net)]} { return $eco_memo($side,$net) }
-  if {![info exists eco_driver($side,$net)]} { return [set eco_memo($side,$net) 0] }
-  lassign $eco_driver($side,$net) name pin
-  if {$name eq ""} { return [set eco_memo($side,$net) [eco_hash $pin]] }
-  set cell [dict get $eco_cells($side) $name]
-  set info [eco_master [dict get $cell master]]
-  if {[dict get $info sequential]} {
-    switch -- $pin {
-      QN { set value [expr {~[eco_hash $name]}] }
-      Q { set value [eco_hash $name] }
-      default { set value [eco_hash $name/$pin] }
-    }
-    return [set eco_memo($side,$net) $value]
-  }
-  set pins [dict get $cell pins]
-  set arguments {}
-  foreach input [dict get $info inputs] {
-    lappend arguments [expr {[dict exists $pins $input] ? [eco_value $side [dict get $pins $input]] : 0}]
-  }
-  return [set eco_memo($side,$net) [[dict get $info functions $pin] {*}$arguments]]
-}
-
-# Words at the points that logic feeds: register D, clock-gate enable, macro
-# inputs but the clock, and output ports but the scan outputs.
-proc eco_endpoints {side netlist} {
-  set values [dict create]
-  set mask [expr {(1 << 256) - 1}]
-  dict for {name cell} [dict get $netlist cells] {
-    set master [dict get $cell master]
-    set info [eco_master $master]
-    if {![dict get $info sequential]} continue
-    if {[string match ICG* $master]} {
-      set pins {ENA}
-    } elseif {"D" in [dict get $info inputs]} {
-      set pins {D}
-    } else {
-      set pins [lsearch -all -inline -not -exact [dict get $info inputs] clk]
-    }
-    foreach pin $pins {
-      set value [expr {[dict exists $cell pins $pin] ? [eco_value $side [dict get $cell pins $pin]] : 0}]
-      dict set values $name/$pin [expr {$value & $mask}]
-    }
-  }
-  foreach port [dict get $netlist outputs] {
-    if {![string match scan_out* $port]} { dict set values $port [expr {[eco_value $side $port] & $mask}] }
-  }
-  return $values
-}
-
-# endpoint as cell and pin
-proc eco_split {point} {
-  if {[regexp {^(.*)/([^/]+)$} $point -> cell pin]} { return [list $cell $pin] }
-  return [list "" $point]
-}
+puts "flow: [llength $spares] spare cells held"
 
 # changed endpoints
 interp recursionlimit {} 20000
@@ -198,7 +32,7 @@ eco_index new $new_netlist
 eco_index old $old_netlist
 set new_values [eco_endpoints new $new_netlist]
 set old_values [eco_endpoints old $old_netlist]
-puts "flow: [dict size $new_values] endpoints compared over 256 random patterns"
+puts "flow: [dict size $new_values] endpoints compared over $eco_patterns random patterns"
 
 set changed {}
 set added_registers {}
@@ -269,24 +103,13 @@ foreach bterm [$block getBTerms] {
 puts "flow: $frozen_placed placed cells in the frozen layout"
 
 # paths before and after
-proc eco_path_report {title pins count} {
-  set report [file join $::reports_dir eco_paths.txt]
-  sta::with_output_to_variable text {
-    report_checks -to $pins -path_delay max -scenes ss -group_path_count $count -format full_clock_expanded -digits 1
-    report_checks -to $pins -path_delay min -scenes ff -group_path_count $count -format full_clock_expanded -digits 1
-  }
-  set channel [open $report a]
-  puts $channel "== $title\n$text"
-  close $channel
-}
-
 set changed_pins [get_pins -quiet [lmap point $changed { flow_plain_name $point }]]
 set unit_pins [get_pins $eco_scope/D]
 file delete [file join $reports_dir eco_paths.txt]
 extract_parasitics -for_timing -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules
 flow_slack_line "frozen layout, extracted"
-eco_path_report "frozen layout, changed endpoints" $changed_pins 3
-eco_path_report "frozen layout, $eco_scope" $unit_pins 1
+eco_path_report eco_paths.txt "frozen layout, changed endpoints" $changed_pins 3
+eco_path_report eco_paths.txt "frozen layout, $eco_scope" $unit_pins 1
 
 # new cells
 global_route -start_incremental
@@ -548,27 +371,6 @@ proc eco_place {insts} {
   puts "flow: $restored fill cells put back, [expr {[llength $removed] - $restored}] displaced"
 }
 
-# incremental routing
-proc eco_route {nets} {
-  global block reports_dir
-  set destroyed 0
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "flow: wires of $destroyed nets removed, [llength $nets] nets to route"
-  global_route -end_incremental -congestion_report_file [file join $reports_dir congestion_eco.rpt]
-  detailed_route -output_drc [file join $reports_dir eco_drc.rpt]
-  set violations [detailed_route_num_drvs]
-  puts "flow: $violations violations left by the router"
-  return $violations
-}
-
 flow_hook eco
 set fill_displaced 0
 eco_place $created
@@ -591,12 +393,6 @@ extract_parasitics -for_timing -ext_model_file [flow_env PLATFORM_DIR]/rcx_patte
 flow_slack_line "after the change, extracted"
 set changed_pins [get_pins [lmap point $changed { flow_plain_name $point }]]
 set unit_pins [get_pins $eco_scope/D]
-
-proc eco_slack {pins kind corner} {
-  set path [lindex [find_timing_paths -to $pins -path_delay $kind -scenes $corner] 0]
-  if {$path eq ""} { return Inf }
-  get_property $path slack
-}
 
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -675,8 +471,8 @@ if {$rule_violations} { flow_fail "$rule_violations rule violations in the chang
 
 extract_parasitics -for_timing -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules
 flow_slack_line "ECO layout, extracted"
-eco_path_report "ECO layout, changed endpoints" $changed_pins 3
-eco_path_report "ECO layout, $eco_scope" $unit_pins 1
+eco_path_report eco_paths.txt "ECO layout, changed endpoints" $changed_pins 3
+eco_path_report eco_paths.txt "ECO layout, $eco_scope" $unit_pins 1
 
 # changes against the frozen layout
 set counts [dict create added 0 removed 0 resized 0 moved 0 fill_removed 0 fill_added 0]
@@ -740,6 +536,13 @@ if {[dict get $counts moved]} { flow_fail "[dict get $counts moved] frozen cells
 if {$changed_pct >= $eco_changed_max_pct} {
   flow_fail [format "%d changed cells are %.2f%% of the frozen layout's %d, not under %.1f%%" $changed_cells $changed_pct $frozen_placed $eco_changed_max_pct]
 }
+
+foreach entry $spares {
+  lassign $entry inst held status
+  $inst setDoNotTouch $held
+  $inst setPlacementStatus $status
+}
+flow_check_spares $spare_record
 
 write_db [file join $results_dir 10_eco.odb]
 write_def [file join $results_dir 10_eco.def]

@@ -36,7 +36,10 @@ $(RESULTS_DIR)/4_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(RESULTS_DIR)/3_pins.odb
 $(RESULTS_DIR)/5_place_global.odb: flow/place_global.tcl flow/dft.tcl $(FLOW_COMMON) $(RESULTS_DIR)/4_pdn.odb
 	$(call flow_stage,place_global,5_place_global)
 
-$(RESULTS_DIR)/6_scan.odb: flow/scan.tcl flow/dft.tcl $(FLOW_COMMON) $(RESULTS_DIR)/5_place_global.odb
+$(RESULTS_DIR)/5_spares.odb $(RESULTS_DIR)/spares.txt &: flow/spares.tcl flow/dft.tcl $(FLOW_COMMON) $(RESULTS_DIR)/5_place_global.odb
+	$(call flow_stage,spares,5_spares)
+
+$(RESULTS_DIR)/6_scan.odb: flow/scan.tcl flow/dft.tcl $(FLOW_COMMON) $(RESULTS_DIR)/5_spares.odb
 	$(call flow_stage,scan,6_scan)
 
 $(FLOW_PLACED) $(RESULTS_DIR)/7_place_detail.def $(RESULTS_DIR)/7_place_detail.v &: flow/place_detail.tcl $(FLOW_COMMON) $(RESULTS_DIR)/6_scan.odb
@@ -100,11 +103,12 @@ flow-gds: $(FLOW_GDS)
 flow-route-image: $(IMAGE_DIR)/route_layout.png
 flow-final: flow-reports flow-gds flow-route-image
 
-.PHONY: flow flow-setup flow-floorplan flow-pins flow-pdn flow-place flow-timing flow-images flow-check flow-check-bad flow-stops-bad flow-clean
+.PHONY: flow flow-setup flow-floorplan flow-pins flow-pdn flow-spares flow-place flow-timing flow-images flow-check flow-check-bad flow-stops-bad flow-clean
 flow-setup: $(RESULTS_DIR)/1_setup.odb
 flow-floorplan: $(RESULTS_DIR)/2_floorplan.odb
 flow-pins: $(RESULTS_DIR)/3_pins.odb
 flow-pdn: $(RESULTS_DIR)/4_pdn.odb
+flow-spares: $(RESULTS_DIR)/5_spares.odb
 flow-place: $(FLOW_PLACED)
 flow-timing: $(REPORTS_DIR)/timing_place.txt
 flow-images: $(IMAGE_DIR)/place_layout.png
@@ -134,13 +138,32 @@ define flow_must_stop
 	  || { tail -n 5 $(FLOW_BAD_DIR)/$(3).log; echo "flow-stops-bad: $(3) did not stop the flow"; exit 1; }
 endef
 
-flow-stops-bad: $(RESULTS_DIR)/4_pdn.odb
+flow-stops-bad: $(RESULTS_DIR)/4_pdn.odb $(RESULTS_DIR)/5_spares.odb
 	@mkdir -p $(FLOW_BAD_DIR)
-	@cp $(RESULTS_DIR)/4_pdn.odb $(FLOW_BAD_DIR)/4_pdn.odb
+	@cp $(RESULTS_DIR)/4_pdn.odb $(RESULTS_DIR)/5_spares.odb $(RESULTS_DIR)/spares.txt $(FLOW_BAD_DIR)/
 	$(call flow_must_stop,FLOW_STAGE=setup RESULTS_DIR=$(FLOW_BAD_DIR) REPORTS_DIR=$(FLOW_BAD_DIR) SDC_FILE=tests/cases/flow_bad/unmatched.sdc,flow/run.tcl,unmatched,match nothing)
 	$(call flow_must_stop,FLOW_STAGE=setup RESULTS_DIR=$(FLOW_BAD_DIR) REPORTS_DIR=$(FLOW_BAD_DIR) SDC_FILE=tests/cases/flow_bad/unconstrained.sdc,flow/run.tcl,unconstrained,untimed)
 	$(call flow_must_stop,FLOW_FAULT=macro RESULTS_DIR=$(FLOW_BAD_DIR) REPORTS_DIR=$(FLOW_BAD_DIR),tests/cases/flow_bad/broken_layout.tcl,macro,overlap)
 	$(call flow_must_stop,FLOW_FAULT=supply RESULTS_DIR=$(FLOW_BAD_DIR) REPORTS_DIR=$(FLOW_BAD_DIR),tests/cases/flow_bad/broken_layout.tcl,supply,supply pins)
+	$(call flow_must_stop,FLOW_FAULT=spare RESULTS_DIR=$(FLOW_BAD_DIR) REPORTS_DIR=$(FLOW_BAD_DIR),tests/cases/flow_bad/broken_layout.tcl,spare,spare)
 
 flow-clean:
-	rm -rf $(RESULTS_DIR)/*.odb $(RESULTS_DIR)/7_place_detail.* $(RESULTS_DIR)/9_route.* $(FLOW_GDS) $(RESULTS_DIR)/floorplan.json $(REPORTS_DIR) $(LOG_DIR)
+	rm -rf $(RESULTS_DIR)/*.odb $(RESULTS_DIR)/spares.txt $(RESULTS_DIR)/7_place_detail.* $(RESULTS_DIR)/9_route.* $(FLOW_GDS) $(RESULTS_DIR)/floorplan.json $(REPORTS_DIR) $(LOG_DIR)
+
+# the floorplan of the routed layout for the README: macros named, cells as
+# outlines, pins marked and no wiring. The DEF is copied first, so that a new
+# route written meanwhile cannot change it halfway through the drawing.
+PICTURE_DIR ?= build/picture
+
+$(IMAGE_DIR)/floorplan_routed.png: flow/floorplan_image.tcl flow/settings.tcl flow/picture.py $(RESULTS_DIR)/9_route.def
+	@mkdir -p $(PICTURE_DIR) $(IMAGE_DIR)
+	@echo "flow: floorplan picture"
+	@cp $(RESULTS_DIR)/9_route.def $(PICTURE_DIR)/9_route.def
+	@rm -f $(PICTURE_DIR)/floorplan_routed.png
+	@PICTURE_DIR=$(PICTURE_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init flow/floorplan_image.tcl < /dev/null \
+	  > $(PICTURE_DIR)/floorplan_image.log 2>&1 || { tail -n 25 $(PICTURE_DIR)/floorplan_image.log; exit 1; }
+	@test -f $(PICTURE_DIR)/floorplan_routed.png || { tail -n 5 $(PICTURE_DIR)/floorplan_image.log; exit 1; }
+	$(PYTHON) flow/picture.py $(PICTURE_DIR)/floorplan_routed.png $@
+
+.PHONY: flow-floorplan-image
+flow-floorplan-image: $(IMAGE_DIR)/floorplan_routed.png

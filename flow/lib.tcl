@@ -579,3 +579,58 @@ proc flow_check_constrained {} {
   }
   puts "flow: every endpoint is constrained"
 }
+
+# The spares of the record must stand as the spares stage left them: each on
+# its own master, gates held with their inputs on their group's tie cell and
+# their outputs open, flops with D on that tie and a clock, and each tie net
+# reaching its own group alone. Repairs that buffered or split a tie net
+# would leave a later metal change without its spares.
+proc flow_check_spares {record} {
+  if {![file exists $record]} { flow_fail "spare record $record is missing" }
+  set block [ord::get_db_block]
+  set channel [open $record]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set inputs [dict create]
+  set ties [dict create]
+  foreach line $lines {
+    lassign $line name master group
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { flow_fail "spare $name is gone" }
+    if {[[$inst getMaster] getName] ne $master} { flow_fail "spare $name is now [[$inst getMaster] getName], not $master" }
+    if {[[$inst getMaster] getType] eq "CORE_TIELOW"} {
+      dict set ties $group [[$inst findITerm L] getNet]
+      continue
+    }
+    if {![$inst isPlaced]} { flow_fail "spare $name is not placed" }
+    set flop [regexp {^SDF} $master]
+    if {!$flop && ![$inst isDoNotTouch]} { flow_fail "spare $name is not held by dont_touch" }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$flop} {
+        if {$pin eq "CLK" && $net eq "NULL"} { flow_fail "spare flop $name has no clock" }
+        if {$pin eq "D"} { dict lappend inputs $group [list $name $pin $net] }
+      } elseif {[$iterm getIoType] eq "INPUT"} {
+        dict lappend inputs $group [list $name $pin $net]
+      } elseif {$net ne "NULL"} {
+        flow_fail "spare $name drives [$net getName]"
+      }
+    }
+  }
+  dict for {group pins} $inputs {
+    if {![dict exists $ties $group]} { flow_fail "spare group $group has no tie cell" }
+    set low [dict get $ties $group]
+    if {$low eq "NULL"} { flow_fail "tie cell of spare group $group drives nothing" }
+    foreach entry $pins {
+      lassign $entry name pin net
+      if {$net eq "NULL" || [$net getName] ne [$low getName]} { flow_fail "input $pin of spare $name is not on [$low getName]" }
+    }
+    set loads [expr {[llength [$low getITerms]] - 1}]
+    if {$loads != [llength $pins] || [llength [$low getBTerms]]} {
+      flow_fail "[$low getName] reaches $loads pins, not the [llength $pins] inputs of spare group $group"
+    }
+  }
+  puts "flow: [llength $lines] spare cells in [dict size $ties] groups as placed, held and tied"
+}

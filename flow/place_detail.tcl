@@ -13,6 +13,7 @@ check_placement -verbose
 global_connect
 
 flow_check_macros
+flow_check_spares [file join $results_dir spares.txt]
 flow_check_supply
 flow_check_constrained
 write_def [file join $results_dir 7_place_detail.def]

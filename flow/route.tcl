@@ -39,6 +39,7 @@ filler_placement $filler_masters
 global_connect
 check_placement -verbose
 flow_check_supply
+flow_check_spares [file join $results_dir spares.txt]
 
 # rule check of the finished layout, cells and fill included
 set check [file join $reports_dir route_check_drc.rpt]

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] dft.tcl]
 flow_start scan
-flow_load 5_place_global.odb
+flow_load 5_spares.odb
 flow_release_passthru
 
 flow_scan_stitch

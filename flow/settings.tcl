@@ -61,6 +61,18 @@ set scan_chains 16
 set scan_en_fanout 24
 set scan_en_buffer BUFx4_ASAP7_75t_L
 
+# spares
+set spare_prefix spare_
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_group {SDFHx1_ASAP7_75t_L 1 INVx1_ASAP7_75t_R 4 INVx4_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 AND3x1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 2 AO32x1_ASAP7_75t_R 1 OA331x1_ASAP7_75t_R 1 XOR2x2_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 2}
+set spare_pitch 60
+set spare_focus {transient capture_word capture_pins lookahead regs}
+set spare_focus_transient {4 u_transient.slot* u_transient.rail_line* u_transient.address*}
+set spare_focus_capture_word {1 u_capture.tx_ram_word*}
+set spare_focus_capture_pins {1 u_capture.u_ram_tx.u_macro/wd_in*}
+set spare_focus_lookahead {1 u_lookahead.rail[[]* u_lookahead.dwell* u_lookahead.target* u_lookahead.below_down*}
+set spare_focus_regs {1 u_regs.rsp_rdata*}
+
 # clock tree and repair
 set timing_corners {ss SS ff FF}
 set clock_buffer BUFx12_ASAP7_75t_L
@@ -78,6 +90,7 @@ set image_resolution 0.22
 set route_image_resolution 0.44
 
 # eco
+set eco_patterns 256
 set eco_scope u_transient.*
 set eco_registers {u_transient.address* u_transient.correct_38*}
 set eco_prefix eco_
@@ -87,3 +100,16 @@ set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_buffers_max 4
 set eco_image_margin 8.0
 set eco_image_resolution 0.02
+
+# metal eco
+set metal_patterns 2048
+set metal_weights {1 3 -3 5}
+set metal_ones_min 16
+set metal_scope {u_capture.u_ram_tx.u_macro/wd_in* u_regs.rsp_rdata*}
+set metal_proof_rounds 3
+set metal_patch_gates {or OR2x2_ASAP7_75t_R and AND2x2_ASAP7_75t_R xor XOR2x2_ASAP7_75t_R}
+set metal_passes 2
+set metal_prefix metal_
+set metal_hold_buffer BUFx2_ASAP7_75t_R
+set metal_hold_rounds 3
+set metal_image_resolution 0.08

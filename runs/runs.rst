@@ -35,10 +35,16 @@ NUM_TAPS  netlist   stage                                  WNS (ps)  TNS (ps)  h
 5         9,286     placement, merge by constant selects   -17.9     -313.7    -11.8      0.099     not run    29,601      none
 5         9,286     route, merge by constant selects       32.1      0.0       9.3        0         0          29,904      ``signoff_first.rst``
 5         9,286     ECO of the transient unit (dpd_eco)    32.1      0.0       9.3        0         0          29,908      ``eco_layout.rst``
+5         9,286     placement, 646 spare cells             -19.3     -323.8    -11.8      0.099     not run    29,663      ``spares.rst``
+5         9,286     route, 646 spare cells                 21.2      0.0       8.6        0         0          29,877      ``spares.rst``
+5         9,286     ECO on the base with spares (dpd_eco)  21.3      0.0       8.6        0         0          29,881      ``spares.rst``
+5         9,286     metal change on spares (dpd_metal)     21.3      0.0       8.6        0         0          29,881      ``metal_eco.rst``
 ========  ========  =====================================  ========  ========  =========  ========  =========  ==========  =======================
 
-The ECO row is the ECO stage on the routed layout of the row above it,
-rebuilt from commit a61fb06. Runs that changed no layout are recorded apart:
+The first ECO row is the ECO stage on the routed layout of the row above
+it, rebuilt from commit a61fb06. The three rows after it are the base with
+its spare cells, of release 1.1, and the ECO stage on it, and the last row
+is the metal stage on that ECO layout. Runs that changed no layout are recorded apart:
 ``scan_en_timing.rst`` (``scan_en`` timed in ``shift``), ``ir_drop.rst``
 (supply fed at the M8 crossings) and the sign-off records.
 

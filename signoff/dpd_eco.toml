@@ -94,11 +94,12 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every access is a 32-bit word, so address bits 1:0 are ignored as the interface states"
 
-# The bound is 3% of the 46,949 placed cells (placed_cells) that sign-off
-# counted in the routed layout of dpd, the run recorded in runs/signoff_pass.rst.
+# The bound is 3% of the 46,519 placed cells (placed_cells), spares included,
+# that sign-off counted in the routed layout of dpd with its spare cells, the
+# run recorded in runs/spares.rst.
 [[goal]]
 figure = "eco_changed_pct"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 46949"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 46519"
 max = 3.0
 
 [[goal]]

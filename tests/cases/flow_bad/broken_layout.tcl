@@ -1,6 +1,6 @@
 source flow/lib.tcl
 flow_start broken_layout
-flow_load 4_pdn.odb
+flow_load [expr {$::env(FLOW_FAULT) eq "spare" ? "5_spares.odb" : "4_pdn.odb"}]
 set block [ord::get_db_block]
 
 switch $::env(FLOW_FAULT) {
@@ -20,5 +20,15 @@ switch $::env(FLOW_FAULT) {
       }
     }
     flow_check_supply
+  }
+  spare {
+    set inst [$block findInst ${spare_prefix}north_0_nand2x1_0]
+    $inst setDoNotTouch 0
+    set iterm [$inst findITerm A]
+    [$iterm getNet] setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect [[[$block findInst ${spare_prefix}north_0_sdfhx1_0] findITerm CLK] getNet]
+    $inst setDoNotTouch 1
+    flow_check_spares [file join $results_dir spares.txt]
   }
 }
