@@ -73,14 +73,26 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	@tail -1 $(EQUIV_DIR)/equiv.log
 	@cp $< $@
 
+# the routed netlist of dpd against the rtl. The proof reads a copy, so that
+# a new layout written meanwhile cannot change its input halfway.
+ROUTE_EQUIV_DIR ?= build/eq_route
+
+.PHONY: route-equiv
+route-equiv: flow-route
+	@mkdir -p $(ROUTE_EQUIV_DIR)
+	@cp $(RESULTS_DIR)/9_route.v $(ROUTE_EQUIV_DIR)/9_route.v
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ROUTE_EQUIV_DIR)/9_route.v EQUIV_DIR=$(ROUTE_EQUIV_DIR)
+
 # filled in by the testbench and sign-off makefiles
 signoff:
 
 # continuous integration: the function checks, synthesis, the flow through
 # placement with its own checks, equivalence of the placed netlist and the
-# early sign-off of the placed layout, then the ECO level's function checks
-# and early sign-off; every step runs, and any failure fails
-CI_STEPS := ci-function ci-synth ci-layout ci-equiv ci-early ci-eco-function ci-eco-early
+# early sign-off of the placed layout, then the function checks and early
+# sign-off of the ECO level and of the metal level; every step runs, and any
+# failure fails
+CI_STEPS := ci-function ci-synth ci-layout ci-equiv ci-early ci-eco-function ci-eco-early \
+  ci-metal-function ci-metal-early
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_OUT := build/signoff
 
@@ -115,12 +127,20 @@ ci-eco-function: eco-tree
 ci-eco-early: eco-synth
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --early build/eco/synth/$(DESIGN).v --out $(CI_OUT)/ci-eco-early
 
+# the metal level, likewise on its own patched copy
+ci-metal-function: metal-tree
+	$(SIGNOFF) run signoff/$(DESIGN)_metal.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/ci-metal-function
+
+ci-metal-early: metal-synth
+	$(SIGNOFF) run signoff/$(DESIGN)_metal.toml --early build/metal/synth/$(DESIGN).v --out $(CI_OUT)/ci-metal-early
+
 -include flow/flow.mk
 -include flow/power.mk
 -include tb/tb.mk
 -include flow/views.mk
 -include checks/checks.mk
 -include eco/eco.mk
+-include eco/metal.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)

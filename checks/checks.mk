@@ -126,20 +126,28 @@ check-clock-tree-bad: $(CHECK_TREE_BAD_BASE)
 # level. All of these run, and any failure fails.
 SIGNOFF_CONFIGS ?= $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
 SIGNOFF_ARGS ?= --release
-SIGNOFF_BUILD ?= synth flow-final views eco-flow eco-views
+SIGNOFF_BUILD ?= synth flow-final views eco-flow eco-views metal-flow metal-views
 SIGNOFF_LAYOUT := CHECK_TREE_SPEF=$(VIEWS_DIR)/dpd_%.spef
 SIGNOFF_CHECKS := $(CHECKS) flow-check
 SIGNOFF_ECO_LAYOUT := CHECK_DESIGN_JSON=build/eco/design.json CHECKS_DIR=build/checks/eco \
   CHECK_NETLIST=build/eco/flow/10_eco.v CHECK_DEF=build/eco/flow/10_eco.def \
   CHECK_TREE_ODB=build/eco/flow/10_eco.odb CHECK_TREE_SPEF=build/eco/views/dpd_%.spef
 SIGNOFF_ECO_CHECKS := $(CHECKS) eco-flow-check
+SIGNOFF_METAL_LAYOUT := CHECK_DESIGN_JSON=build/metal/design.json CHECKS_DIR=build/checks/metal \
+  CHECK_NETLIST=build/metal/flow/11_metal.v CHECK_DEF=build/metal/flow/11_metal.def \
+  CHECK_TREE_ODB=build/metal/flow/11_metal.odb CHECK_TREE_SPEF=build/metal/views/dpd_%.spef
+SIGNOFF_METAL_CHECKS := $(CHECKS) metal-flow-check
 
-.PHONY: signoff-all eco-flow-check
+.PHONY: signoff-all eco-flow-check metal-flow-check
 signoff: signoff-all
 
 # the floorplan and scan targets on the changed layout, against the frozen record
 eco-flow-check: build/eco/flow/10_eco.def
 	$(PYTHON) checks/floorplan_check.py --def build/eco/flow/10_eco.def \
+	  --record $(RESULTS_DIR)/floorplan.json --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+
+metal-flow-check: build/metal/flow/11_metal.def
+	$(PYTHON) checks/floorplan_check.py --def build/metal/flow/11_metal.def \
 	  --record $(RESULTS_DIR)/floorplan.json --settings flow/settings.tcl --platform $(PLATFORM_DIR)
 
 signoff-all:
@@ -154,6 +162,9 @@ signoff-all:
 	done; \
 	for check in $(SIGNOFF_ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_ECO_LAYOUT) || { failed=$$((failed + 1)); echo "signoff: $$check FAILED on dpd_eco"; }; \
+	done; \
+	for check in $(SIGNOFF_METAL_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_METAL_LAYOUT) || { failed=$$((failed + 1)); echo "signoff: $$check FAILED on dpd_metal"; }; \
 	done; \
 	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0

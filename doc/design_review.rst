@@ -236,10 +236,14 @@ requirements, the specification and the change's plan.
        whether the sample before a switch flag took the early word, and the
        last entry of a capture may be the early sample of a switch beyond it.
      - medium
-     - No flag is added, because the capture lies outside the transient unit.
-       The specification tells firmware which samples to leave out of a fit.
-     - none (firmware rule); ``test=capture`` and ``test=chain`` check that
-       the flag stays on the switch sample
+     - No flag is added at ``dpd_eco``, because the capture lies outside the
+       transient unit, and the specification tells firmware which samples to
+       leave out of a fit. Fixed at ``dpd_metal``: bit 35 of the transmit word
+       is the early mark, made in metal on spare cells (row E4 of the metal
+       change below).
+     - ``dpd_eco``: none (firmware rule); ``test=capture`` and
+       ``test=chain`` check that the flag stays on the switch sample.
+       ``dpd_metal``: the mark of every entry read is compared with the model
    * - E5
      - A reach of six empty slots needs the rail of the slot seven behind in
        the same cycle, which only the loop's own rail register holds.
@@ -255,3 +259,231 @@ requirements, the specification and the change's plan.
      - medium
      - The specification now states the count. The RTL is unchanged.
      - bench ``test=traffic``
+
+Review of the metal change
+--------------------------
+
+The early mark of the transmit capture at ``dpd_metal`` was reviewed in the
+same way, by a pass that had only the requirements, the specification and the
+change's plan. The bench cases named below are parts of the capture run
+(``test=capture``), which at ``dpd_metal`` ends with the mark cases, and each
+is printed in its log with the number of entries read and marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - M1
+     - The change is planned as metal-only on spare cells, but the
+       specification of ``dpd`` and ``dpd_eco`` names none. Adding them to
+       the base re-places the frozen level and voids the ``dpd_eco``
+       database that the change starts from.
+     - high
+     - Spare cells are placed in the base layout of ``dpd``, and the metal
+       change is made on that base. The layout record lists the spare
+       instances used, and the frozen comparison shows that no instance is
+       added, removed, moved or resized.
+     - ``runs/spares.rst`` (spares in the base), ``runs/metal_eco.rst``
+       (spares used) and the ``frozen`` check of ``dpd_metal`` with
+       ``base_layers`` kept
+   * - M2
+     - The plan said that the first switch after core reset has no early
+       sample. That holds only for a switch at sample 0. A first switch at
+       sample 500 after two empty slots has sample 499 as its early sample.
+     - medium
+     - The specification now says that only a switch at sample 0 has no
+       early sample.
+     - bench ``test=capture``: first switch at sample 500 after two empty
+       slots (entry 499 marked), and a switch at sample 0 with
+       ``MIN_DWELL`` 0 (entry 0 flagged and not marked)
+   * - M3
+     - The plan let firmware fit early words from every marked entry, the
+       last one included, whose switch lies beyond the capture and whose
+       word is therefore unknown.
+     - medium
+     - A marked last entry is left out of the fit unless its rail is 3,
+       from which the only step is down to 2.
+     - bench ``test=capture``: captures ending on an early sample whose
+       switch is in the first slot after it, after six and after seven
+       empty slots (entry 2047 marked, marked, not marked)
+   * - M4
+     - A marked entry can lie inside a window (index 9 of a running
+       window, or the first of two switches on consecutive samples), and
+       firmware that counts indices from the flag fits it into a window
+       word although it took an early word.
+     - medium
+     - A marked entry is used only in the fit of its early word and is left
+       out of every window fit.
+     - bench ``test=capture``: switches 1 to 2 to 3 on consecutive samples
+       and an early sample at index 9, with the tables in use, the marks
+       read and the corrected samples compared with the model at the DAC
+       port
+   * - M5
+     - ``SWAP`` bit 2 read at the end of a capture does not tell whether a
+       swap took place during it, so entries before the first swap are
+       taken as corrected.
+     - medium
+     - Firmware starts a capture only while ``SWAP`` bit 0 reads 0 and arms
+       no swap until the capture is done. A bank flip does not change the
+       mark.
+     - bench ``test=capture``: the first swap inside a running capture,
+       with the early sample the last of the old frame and its switch
+       sample the first of the new one
+   * - M6
+     - The planned register after the switch bit at cycle 37 adds a path
+       through the rail compare that the ECO had just closed, and a path
+       from a register on ``clk`` to data pin 35 of the gated capture macro
+       with no hold budget.
+     - medium
+     - No register is added. The memory takes a word one edge after the
+       write register loads it, when the seven slots after its sample are
+       in the capture copy (cycle 44) and the slot registers of cycles 43 to
+       38. The mark is formed from those registers alone, as a chain of
+       seven gates, and drives data pin 35 directly. The rail compare gains
+       no load.
+     - early sign-off of the synthesized netlist
+       (``build/signoff_metal_early``); the path reports at SS setup and
+       FF hold are open until the metal layout is timed
+   * - M7
+     - The seventh slot of the planned chain was the switch bit at cycle
+       37, not qualified by its valid bit.
+     - low
+     - With no register the seventh slot is the capture copy, whose flag is
+       registered from a valid slot only. Each step of the chain passes an
+       empty slot by its valid bit.
+     - bench ``test=capture``: steps 1 to 3 and 3 to 2 after 0 to 8 empty
+       slots before the first swap, and after six and seven with the
+       tables in use; ``test=early``: a capture over gaps 4 to 7 whose
+       marks are compared with the samples that took an early word
+   * - M8
+     - The planned register had no stated reset, scan chain or edge.
+     - low
+     - No register is added. The mark is formed from registers that core
+       reset clears, and the memory takes it at the edge after the write
+       register loads the word.
+     - bench ``test=capture``: core reset in mid-capture, then a capture
+       armed in the first access after the reset
+   * - M9
+     - The ``ID`` change alters read bits 8 and 9, and the interface did
+       not define the fields of ``ID``.
+     - low
+     - ``ID`` is 0x445002NN at ``dpd_metal``, with 0x4450 in bits 31:16,
+       the level in 15:8 and ``NUM_TAPS`` in 7:0. The gates of the change
+       are counted in the spare budget of M1.
+     - bench ``test=regs`` (reset value, a write changes nothing),
+       ``test=resets`` (after each reset), ``test=capture`` (read in the
+       first access after a core reset: 0x44500205)
+   * - M10
+     - The plan did not say whether the read path carries memory bit 35 to
+       read bit 3 of the upper half.
+     - low
+     - The read path returns bits 38:32 of the macro word in bits 6:0 of
+       the upper half, so the mark reaches bit 3 with no change there. The
+       interface gives the layout of the upper half.
+     - bench ``test=capture``: both halves of all 2,048 entries read after
+       a capture that contains marks, and bit 3 of the upper feedback half
+       read as 0
+   * - M11
+     - The plan named no sign-off configuration for ``dpd_metal``.
+     - low
+     - ``signoff/dpd_metal.toml`` with the specification's limits. Its
+       ``frozen`` table and power sources follow the metal layout.
+     - function checks (``build/signoff_metal_function``) and early
+       sign-off (``build/signoff_metal_early``); the whole run is open
+   * - M12
+     - Cases whose expected mark is 0 cannot fail on ``dpd_eco``, which
+       writes 0.
+     - low
+     - Each case is held against a planted fault of the mark as well as
+       against ``dpd_eco``. The results are in the table below.
+     - planted faults, table below
+   * - E4
+     - (at ``dpd_metal``) Firmware could not tell whether the sample before
+       a flag took the early word.
+     - medium
+     - Bit 35 of the transmit word carries the early mark. Firmware reads
+       ``ID`` bits 15:8 first and, at 2, fits early words from the marked
+       entries as the specification states.
+     - bench ``test=capture``, ``test=chain`` and ``test=early`` compare
+       the mark of every entry read with the model
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each fault was planted in a copy of the ``dpd_metal`` RTL, and the capture,
+chain, early, regs and resets runs were repeated. The mark cases were also run
+alone after the tables were loaded, with no limit on the error count, to see
+which of them fail. Every fault fails at least one run, and the faulty
+``dpd_eco`` behaviour fails every run that reads a capture or ``ID``. A case
+whose expected mark is 0 is held by the faults that set a mark there: a gap of
+seven empty slots by the extended reach, and the first entries of the starts
+around an early sample by the slipped and late marks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 10 10 10
+
+   * - planted fault
+     - ``test=capture``, captures of the frozen bench
+     - mark cases of ``test=capture`` that fail (errors)
+     - ``test=chain``
+     - ``test=early``
+     - ``test=regs``, ``test=resets``
+   * - ``dpd_eco``: bit 35 tied to 0 and ``ID`` level 1
+     - fail
+     - core reset and gaps (8), swap in a capture (9), starts around an
+       early sample (23, at offsets -1 to 3), ends on an early sample (gaps
+       0 and 6), switch at sample 0 (1, the ``ID`` read)
+     - fail
+     - fail
+     - fail (``ID`` reads 0x44500105)
+   * - reach extended one slot (switch bit at cycle 37 added)
+     - pass
+     - core reset and gaps (3), swap in a capture (3), ends on an early
+       sample (gap 7)
+     - pass
+     - fail
+     - pass
+   * - reach cut by one (cycle 38 dropped)
+     - pass
+     - core reset and gaps (3), swap in a capture (3), ends on an early
+       sample (gap 6)
+     - pass
+     - fail
+     - pass
+   * - valid ignored (flags of the seven slots ORed)
+     - fail
+     - all five (89 in all)
+     - fail
+     - fail
+     - pass
+   * - mark gated by the tables-in-use bit
+     - pass
+     - core reset and gaps (7), swap in a capture (7)
+     - pass
+     - pass
+     - pass
+   * - mark of the following sample (slots s+2 to s+8)
+     - fail
+     - all but the switch at sample 0 (54 in all)
+     - fail
+     - fail
+     - pass
+   * - mark one write late (entry e takes the mark of entry e-1)
+     - fail
+     - all but the switch at sample 0 (71 in all)
+     - fail
+     - fail
+     - pass
+   * - mark one cycle late (a register on ``clk``, so each entry takes its
+       own flag)
+     - fail
+     - all five (86 in all)
+     - fail
+     - fail
+     - pass

@@ -8,16 +8,36 @@ rely on. Ports and registers are in :doc:`interface`, and the plan in
 Levels and views
 ----------------
 
-The block is delivered as ``dpd_eco``, the signed-off block ``dpd`` changed
-by an ECO in its transient unit. The change starts the transient correction
-one sample before a rail switch (17 samples in place of 16). It adds no port,
-macro or pipeline stage, and it moves no macro or pin, so the outline, pins,
-latency and port budgets of the two levels are the same. The ECO level reads
-twelve more words of the transient table, which firmware must write before
-every swap, as the specification states. ``ID`` is the same in both levels.
+The block is delivered as ``dpd_metal``. It is the signed-off block ``dpd``
+changed twice on its routed database. ``dpd_eco`` starts the transient
+correction one sample before a rail switch (17 samples in place of 16) by new
+cells in the transient unit. ``dpd_metal`` then marks those early samples in
+the transmit capture by reconnecting spare cells and rerouting nets only, so
+its base layers are those of ``dpd_eco``. Neither change adds a port, macro or
+pipeline stage or moves a macro or pin, so the outline, pins, latency and port
+budgets of the three levels are the same.
 
-``make views`` writes the views of ``dpd`` into ``build/views`` and
-``make eco-views`` those of ``dpd_eco`` into ``build/eco/views``:
+The levels differ as firmware sees them:
+
+===============  ===================  =======================================
+level            ``ID``               transmit capture word
+===============  ===================  =======================================
+``dpd``          0x445001NN           bit 35 reads 0
+``dpd_eco``      0x445001NN           bit 35 reads 0; twelve early words of
+                                      the transient table must be written
+                                      before every swap
+``dpd_metal``    0x445002NN           bit 35 is the early mark; the early
+                                      words as at ``dpd_eco``
+===============  ===================  =======================================
+
+The early mark is bit 35 of a transmit capture entry, read as bit 3 of the
+entry's upper word. It is set on a sample that took, or with the tables not
+in use would have taken, the early word of the switch at the next sample
+(:doc:`specification`, section Early mark).
+
+``make views`` writes the views of ``dpd`` into ``build/views``,
+``make eco-views`` those of ``dpd_eco`` into ``build/eco/views`` and
+``make metal-views`` those of ``dpd_metal`` into ``build/metal/views``:
 
 ==================  ==========================================================
 file                contents
@@ -72,6 +92,35 @@ SLVT           1,982 (4.2%)      1,984 (4.2%)
 
 The counts are those of the routed netlists (``make check-slvt-share``,
 without fill and tap cells).
+
+Spare cells
+-----------
+
+From release 1.1 the block carries 646 spare cells in 34 groups, placed with
+the base layout so that later fixes can be made in metal only. Each group
+holds 19 cells: one scan flop (``SDFHx1_ASAP7_75t_L``), six inverters
+(four ``INVx1``, one ``INVx4``), ``NAND2x1``, ``NOR2x1``, ``AND2x2``,
+``OR2x2``, ``AND3x1``, two ``AO21x1``, ``AO32x1``, ``OA331x1``, ``XOR2x2``,
+two ``BUFx2`` and the ``TIELOx1`` that ties every input of the group. The
+logic cells are RVT. The spares take 62.96 um², about 1% of the cell area.
+
+Groups stand in every channel between the macro stacks, in the west and
+east strips (three each) and in the north and south bands (four each). Eight
+more sit at the logic that late changes reach: four at the transient unit,
+one at the capture write word registers, one at the TX capture macro's data
+pins, one at the look-ahead decision loop and one at the read path of
+``ID``.
+
+Spare gates keep their outputs open and carry ``dont_touch``, as do the tie
+cells and tie nets. Every spare flop is a sink of the ``clk`` tree and is
+stitched by location into one of the scan chains 0 to 14, like every other
+``clk`` flop. A spare flop used by a metal change keeps its clock, its
+``SE`` and its place on the chain, and its ``QN`` drives the next ``SI`` as
+before, so the chain lengths and the scan outputs seen by the SoC do not
+change. Unused spares add no function: their inputs are tied low and, in
+shift mode, the spare flops shift like any other chain flop. ``dpd_metal``
+uses spare gates only (``runs/metal_eco.rst``), and the places and kinds of
+every spare are in ``doc/layout.rst``.
 
 Estimates
 ---------

@@ -7,13 +7,23 @@ if {[catch {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavour $vt_flavours { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
   foreach master $macro_masters { read_lef $platform/lef/$master.lef }
-  read_def $::env(RESULTS_DIR)/10_eco.def
+
+  # the ECO stages name their layout and list of changes
+  set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "eco"}]
+  set layout [dict get {eco 10_eco.def metal 11_metal.def} $stage]
+  read_def $::env(RESULTS_DIR)/$layout
   set block [ord::get_db_block]
 
-  # the added and resized cells, highlighted over the region that holds them
-  set channel [open $::env(REPORTS_DIR)/eco_cells.txt]
-  set lines [lsearch -all -inline -regexp [split [read $channel] \n] {^(added|resized) }]
+  # the added, resized or reconnected cells, highlighted over the region that
+  # holds them, with the new nets of a metal change
+  set channel [open $::env(REPORTS_DIR)/${stage}_cells.txt]
+  set lines [split [read $channel] \n]
   close $channel
+  foreach line [lsearch -all -inline -regexp $lines {^net }] {
+    if {[$block findNet [lindex $line 1]] eq "NULL"} { error "net [lindex $line 1] is not in the layout" }
+    gui::highlight_net [lindex $line 1] 1
+  }
+  set lines [lsearch -all -inline -regexp $lines {^(added|resized|spare) }]
   set x0 Inf
   set y0 Inf
   set x1 -Inf
@@ -36,7 +46,7 @@ if {[catch {
   file mkdir $folder
   gui::set_display_controls {Nets/*} visible false
   gui::set_display_controls {Instances/Physical/*} visible false
-  save_image -area $area -resolution $eco_image_resolution $folder/eco_region.png
+  save_image -area $area -resolution [set ${stage}_image_resolution] $folder/${stage}_region.png
 } message]} {
   puts "eco_image: $message"
   exit 1

@@ -3,14 +3,14 @@ set report_stage [flow_env FLOW_REPORT]
 set mode [flow_env FLOW_MODE]
 flow_start report_${report_stage}_$mode
 
-set databases {clock 8_clock.odb route 9_route.odb eco 10_eco.odb}
+set databases {clock 8_clock.odb route 9_route.odb eco 10_eco.odb metal 11_metal.odb}
 if {![dict exists $databases $report_stage]} { flow_fail "no database for stage $report_stage" }
 set database [dict get $databases $report_stage]
 set ::clock_tree_built 1
 flow_load_corners $database
 set_propagated_clock [all_clocks]
 
-if {$report_stage in {route eco}} {
+if {$report_stage in {route eco metal}} {
   set wires "extracted wires"
   set spef [file join $results_dir [file rootname $database].spef]
   extract_parasitics -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules
@@ -92,6 +92,22 @@ section "worst setup paths, ss" {report_checks -path_delay max -scenes ss -group
 section "worst hold paths, ff" {report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -digits 1}
 section "setup endpoints by slack, ss" {report_checks -path_delay max -scenes ss -group_path_count 30 -endpoint_path_count 1 -format end -digits 1}
 section "hold endpoints by slack, ff" {report_checks -path_delay min -scenes ff -group_path_count 30 -endpoint_path_count 1 -format end -digits 1}
+
+# paths into the endpoints that a change reached
+set endpoints [flow_env FLOW_REPORT_PINS none]
+if {$endpoints ne "none"} {
+  set channel [open $endpoints]
+  set pins [get_pins [split [string trim [read $channel]] \n]]
+  close $channel
+  section "changed endpoints, worst setup, ss" {report_checks -to $pins -path_delay max -scenes ss -group_path_count 3 -format full_clock_expanded -digits 1}
+  section "changed endpoints, worst hold, ff" {report_checks -to $pins -path_delay min -scenes ff -group_path_count 3 -format full_clock_expanded -digits 1}
+  set summary [open [file join $reports_dir summary_${report_stage}_$mode.txt] a]
+  foreach {key kind corner} {changed_setup_ss max ss changed_hold_ff min ff} {
+    set path [lindex [find_timing_paths -to $pins -path_delay $kind -scenes $corner] 0]
+    puts $summary [format "%s %s" $key [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]]
+  }
+  close $summary
+}
 
 flow_hook report
 

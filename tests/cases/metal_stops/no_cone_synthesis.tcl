@@ -1,0 +1,1 @@
+set ::env(METAL_CONE_SYNTH) none
