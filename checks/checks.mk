@@ -126,7 +126,7 @@ check-clock-tree-bad: $(CHECK_TREE_BAD_BASE)
 # level. All of these run, and any failure fails.
 SIGNOFF_CONFIGS ?= $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
 SIGNOFF_ARGS ?= --release
-SIGNOFF_BUILD ?= synth flow-final views eco-flow eco-views metal-flow metal-views
+SIGNOFF_BUILD ?= synth flow-final views route-equiv eco-flow eco-views eco-equiv metal-flow metal-views metal-equiv
 SIGNOFF_LAYOUT := CHECK_TREE_SPEF=$(VIEWS_DIR)/dpd_%.spef
 SIGNOFF_CHECKS := $(CHECKS) flow-check
 SIGNOFF_ECO_LAYOUT := CHECK_DESIGN_JSON=build/eco/design.json CHECKS_DIR=build/checks/eco \
