@@ -1,7 +1,7 @@
 Own checks, sign-off and hand-off
 =================================
 
-The sign-off command judges ``dpd`` and ``dpd_eco`` on function, logic,
+The sign-off command judges ``dpd``, ``dpd_eco`` and ``dpd_metal`` on function, logic,
 timing, layout and the decks. It does not trace the scan chains, simulate the RTL in four
 states, count threshold voltages or bound the clock trees against each other,
 so five short scripts in ``checks/`` do that. Each prints its figures, ends
@@ -179,13 +179,17 @@ Sign-off
 --------
 
 ``make signoff`` rebuilds synthesis, the layout through GDS (``flow-final``),
-the hand-off views, the ECO level (``eco-flow``) and its views, and stops at
-the first build step that fails. It then runs ``signoff run --release`` on
-every configuration in ``signoff/`` in turn (``dpd`` and ``dpd_eco``), the own
-checks and the floorplan check on the routed layout of ``dpd`` (with the SS
-parasitics of the views for the clock trees), and the same on the layout of
-``dpd_eco`` (``build/eco/flow/10_eco.*``, with the patched RTL for the reset
-check and the frozen floorplan record). All of these run, and the target
+the hand-off views, the ECO level (``eco-flow``), the metal level
+(``metal-flow``), the views of both and the project's equivalence run on the
+routed netlist of each level (``route-equiv``, ``eco-equiv``,
+``metal-equiv``), and stops at the first build step that fails. It then runs
+``signoff run --release`` on every configuration in ``signoff/`` in turn
+(``dpd``, ``dpd_eco`` and ``dpd_metal``), the own checks and the floorplan
+check on the routed layout of ``dpd`` (with the SS parasitics of the views
+for the clock trees), and the same on the layouts of ``dpd_eco``
+(``build/eco/flow/10_eco.*``) and ``dpd_metal``
+(``build/metal/flow/11_metal.*``), each with its patched RTL for the reset
+check and the frozen floorplan record. All of these run, and the target
 fails if any fails. A whole sign-off run takes up to 36 GB, so the levels
 never run side by side.
 
@@ -201,8 +205,10 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into ``build/views``
-from ``build/flow/9_route.odb`` (``VIEWS_ODB``), and ``make eco-views`` those
-of ``dpd_eco`` into ``build/eco/views`` from ``build/eco/flow/10_eco.odb``. Each view is written by
+from ``build/flow/9_route.odb`` (``VIEWS_ODB``), ``make eco-views`` those
+of ``dpd_eco`` into ``build/eco/views`` from ``build/eco/flow/10_eco.odb``,
+and ``make metal-views`` those of ``dpd_metal`` into ``build/metal/views``
+from ``build/metal/flow/11_metal.odb``. Each view is written by
 ``flow/views.tcl`` in a router session of its own, with one step name, so
 that no session holds more than one corner. ``flow/views.mk`` holds the
 rules.

@@ -597,3 +597,70 @@ target                  result
 ``eco-flow``            the ECO database, DEF, netlist, GDS, timing reports and picture
 ``eco-equiv``           the ECO netlist proved equal to the patched RTL
 ======================  ===========================================================
+
+Metal-only stage
+----------------
+
+The metal level ``dpd_metal`` is made on the routed database of ``dpd_eco``
+(``build/eco/flow/10_eco.odb``) by ``flow/metal.tcl``, which shares the
+netlist and comparison procedures of the ECO stage (``flow/eco_lib.tcl``). It
+reads the synthesized netlist of the copy patched with ``eco/`` and then
+``eco/metal/`` (``build/metal/synth/dpd.v``) and writes
+``build/metal/flow/11_metal.odb`` with its DEF and netlist. Its settings are
+in the metal section of ``flow/settings.tcl``. Every instance keeps its
+master and place, fill and taps included, so only wiring changes.
+
+The changed endpoints are found as in the ECO stage, with 2,048 patterns of
+which each quarter has ones at 1/2, 1/8, 7/8 or 1/32, because a read select
+that decodes a dozen register bits is met by no uniform pattern. Each new
+cone is walked down to nets of the layout with the same word. A word with
+few ones or few zeros can match by chance, so it never serves as a key, and
+a cut inside the logic is used only once synthesis proves the two nets
+equal. An endpoint that was tied off takes its new cone. Any other keeps its
+old net behind one spare gate: OR where the new logic only adds ones, AND
+where it only removes them, XOR otherwise. Synthesis of both cones down to
+the registers tells which.
+
+The cones are synthesized on the functions of the spare group
+(``tools/README.rst`` names the step), because the synthesized netlist uses
+cells that no spare has. Each cell then goes to the nearest free spare of
+the same logic function, of any drive or threshold voltage, from the mean
+place of the pins it joins. A second pass chooses again with all neighbours
+known. ``dont_touch`` is lifted only from the spares and tie nets that are
+reconnected, an unused input stays on its tie net, and a spare that the
+change leaves unused stays as placed.
+
+The wires of every net that gained or lost a pin are removed, and the
+routes are brought up to date by an incremental global route and completed
+by the router. Hold is met with spare buffers in front of an endpoint that
+misses at SS or FF, chosen like the other cells, and setup is reported at
+the changed endpoints on extracted wires. Fill is never touched, because no
+cell moves.
+
+The stage stops with ``FLOW-FAIL`` when a changed endpoint lies outside
+``metal_scope``, when no free spare has a function that the cones need,
+when any instance is added, removed, resized or moved against the start,
+or when the router or its rule check leaves a violation. Each of these was
+seen to stop the stage on a bad input (``make metal-stops-bad``,
+``runs/metal_eco.rst``).
+
+=====================================  ==============================================================
+file in ``build/metal/flow``           contents
+=====================================  ==============================================================
+``11_metal.odb``, ``.def``, ``.v``     the changed layout and its netlist
+``dpd.gds``                            the GDS, streamed by ``flow/gds.py``
+``reports/metal_spares.txt``           each spare used, its role, place and distance to its pins
+``reports/metal_paths.txt``            paths to the changed endpoints before and after
+``reports/timing_metal_MODE.txt``      ``flow/report.tcl`` on ``11_metal.odb``
+=====================================  ==============================================================
+
+======================  ===========================================================
+target                  result
+======================  ===========================================================
+``metal-tree``          the copy patched twice in ``build/metal/src`` and its design JSON
+``metal-synth``         ``build/metal/synth/dpd.v``
+``metal-flow``          the metal database, DEF, netlist, GDS, timing reports and picture
+``metal-equiv``         the project's equivalence run on ``11_metal.v`` against the patched RTL
+``metal-views``         the views of ``dpd_metal`` in ``build/metal/views``
+``metal-stops-bad``     the stage run on each planted fault, which must stop it
+======================  ===========================================================
