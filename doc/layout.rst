@@ -595,7 +595,7 @@ target                  result
 ``eco-tree``            the patched copy in ``build/eco/src`` and its design JSON
 ``eco-synth``           ``build/eco/synth/dpd.v``, by the ``synth`` rule
 ``eco-flow``            the ECO database, DEF, netlist, GDS, timing reports and picture
-``eco-equiv``           the ECO netlist proved equal to the patched RTL
+``eco-equiv``           the equivalence run on the ECO netlist against the patched RTL
 ======================  ===========================================================
 
 Metal-only stage

@@ -162,8 +162,10 @@ of the nearest register on ``clk``, placed and routed, and the stage passed
 Equivalence and sign-off
 ------------------------
 
-``make eco-equiv`` proved ``10_eco.v`` equal to the patched RTL (equivalence tool
-exit 0, 24 macros compared at their pins).
+``make eco-equiv`` proved ``10_eco.v`` equal to the patched RTL at its 332
+output bits and the 1,756 input pins of its 24 macros, with ``scan_en`` at 0
+and no open point (equivalence tool exit 0). It does not compare the
+registers one by one.
 
 ``signoff run signoff/dpd_eco.toml --only frozen,equiv,timing`` passed all
 10 checks: ``frozen`` (ports, pins, pin order, outline, clock tree and

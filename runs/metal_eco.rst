@@ -179,7 +179,9 @@ registers for the correction settled it.
 Equivalence and sign-off
 ------------------------
 
-``make metal-equiv`` proved ``11_metal.v`` equal to the patched RTL
+``make metal-equiv`` proved ``11_metal.v`` equal to the patched RTL at its
+outputs and the input pins of its 24 macros, with ``scan_en`` at 0 and no
+open point, without pairing the registers
 (equivalence tool exit 0, 24 macros compared at their pins).
 
 ``signoff run signoff/dpd_metal.toml --only

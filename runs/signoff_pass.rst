@@ -95,3 +95,8 @@ hand-off views, and gave::
 
 with every own check passing, in 18.0 minutes. The rebuilt layout's figures
 lie within 2% of ``runs/signoff.csv``, so the flow repeats.
+
+The notes of this run's ``rtl`` check were not kept. Later runs of the same
+design note that 39 of 29,970 compare points, of the envelope unit's squaring
+registers, rest on 20,000 random cycles rather than on a proof
+(``runs/signoff_release.rst``).

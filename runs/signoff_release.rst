@@ -35,6 +35,7 @@ within 2% of ``runs/signoff.csv``.
     PASS  slack        36 of 36 items passed, 420 s
     PASS  gatesim      20 of 20 items passed, 440 s
     PASS  rtl          7 of 7 items passed, 500 s
+            note: not a full proof: 39 of 29970 compare points rest on 20000 random cycles (u_envelope.i_high_product[10], u_envelope.i_high_product[11], u_envelope.i_high_product[12] and 36 more)
     PASS  power        4 of 4 items passed, 614 s
     PASS  routing      6 of 6 items passed, 620 s
     PASS  mutants      2 of 2 items passed, 838 s
@@ -74,6 +75,7 @@ within 2% of ``runs/signoff.csv``.
     PASS  lvs          7 of 7 items passed, 513 s
     PASS  routing      6 of 6 items passed, 602 s
     PASS  rtl          7 of 7 items passed, 628 s
+            note: not a full proof: 39 of 29970 compare points rest on 20000 random cycles (u_envelope.i_high_product[10], u_envelope.i_high_product[11], u_envelope.i_high_product[12] and 36 more)
     PASS  mutants      2 of 2 items passed, 646 s
     PASS  power        4 of 4 items passed, 648 s
     PASS  exceptions   3 of 3 items passed, 883 s
@@ -115,3 +117,10 @@ SLVT share, routed                         4.2%                    4.2%
 
 The drop and power rest on the configured macro power, and every path that
 touches an SRAM on its typical-only view, so those figures are estimates.
+
+The ``rtl`` notes above are quoted from runs of the same tree kept on disk
+(``dpd-rec`` and ``dpd_eco-rec``), since the release run's own log was not
+kept. The ``rtl`` check proves 9,271 of 9,310 register next states, and the
+other 39, of the envelope unit's squaring registers, rest on random cycles.
+The project's equivalence run proves the routed netlists at their outputs
+and macro pins, without pairing registers.

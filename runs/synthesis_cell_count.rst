@@ -10,7 +10,8 @@ kept as written. The runs were made with::
     make synth-sweep
 
 which runs ``make synth NUM_TAPS=N SYNTH_DIR=build/synth/num_taps_N`` for N of
-3, 4 and 5. Each netlist was then proved equal to the RTL with
+3, 4 and 5. Each netlist was then proved equal to the RTL at its outputs and
+macro pins with
 ``make equiv NUM_TAPS=N SYNTH_DIR=build/synth/num_taps_N
 EQUIV_DIR=build/eq/num_taps_N``.
 
