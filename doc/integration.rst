@@ -73,8 +73,9 @@ The budgets of :doc:`interface` are the delay allowed outside the block. They
 count from the mean clock arrival at the block's port registers, which the
 timing models include, so the SoC balances its clock to the block's clock
 pins and times its own side to those budgets. The ``clk`` tree of the block
-has a mean insertion delay of about 278 ps at SS and 164 ps at FF, and the
-``axi_clk`` tree is built to the same mean.
+has a mean insertion delay at its flops of about 256 ps at SS and 152 ps at
+FF, and the ``axi_clk`` tree is built to the same mean, within 13 ps at SS
+and 6 ps at FF (``make check-clock-tree`` on the layout of ``dpd_metal``).
 
 Threshold voltages
 ------------------
@@ -82,16 +83,17 @@ Threshold voltages
 The block uses the LVT, RVT and SLVT cells of ASAP7. The flops and clock
 buffers are LVT. SLVT is used only where a path needs it.
 
-=============  ================  ================
-flavour        ``dpd``           ``dpd_eco``
-=============  ================  ================
-LVT            13,463 (28.7%)    13,463 (28.6%)
-RVT            31,504 (67.1%)    31,548 (67.1%)
-SLVT           1,982 (4.2%)      1,984 (4.2%)
-=============  ================  ================
+=============  ================  ================  ================
+flavour        ``dpd``           ``dpd_eco``       ``dpd_metal``
+=============  ================  ================  ================
+LVT            13,350 (28.7%)    13,350 (28.7%)    13,350 (28.7%)
+RVT            31,775 (68.3%)    31,819 (68.3%)    31,819 (68.3%)
+SLVT           1,394 (3.0%)      1,396 (3.0%)      1,396 (3.0%)
+=============  ================  ================  ================
 
-The counts are those of the routed netlists (``make check-slvt-share``,
-without fill and tap cells).
+The counts are those of the routed netlists in the release run of 1.1
+(``make check-slvt-share``, without fill and tap cells, spare cells
+included).
 
 Spare cells
 -----------
@@ -127,8 +129,8 @@ Estimates
 
 The SRAM macros have abstract views with a typical corner only. Every figure
 that rests on them is an estimate: the slack of paths into and out of the
-macros (derated by 10% at every corner), the power (99.6 mW of the 129.4 mW
-is the configured macro power) and the static drop, which follows from that
+macros (derated by 10% at every corner), the power (99.7 mW of the 128.4 mW
+of ``dpd_metal`` is the configured macro power) and the static drop, which follows from that
 power.
 
 Clocks
@@ -217,8 +219,9 @@ positions from the routed DEF and the grid from ``soc_m8_stripe`` and
 ``soc_v7_cut`` in ``flow/settings.tcl``. Sign-off holds each point at the
 supply on M7, so the block's figure counts from the M7 side of the cuts.
 The drop in the cuts, the M8 and M9 grid and the bumps belongs to the SoC's
-share of the budget and adds to the block's. On this grid the block reads
-1.00% of the supply (7.0 mV on VDD), and 1.53% with every second stripe pair
-left out. Both figures are estimates, because the SRAMs' power is a
+share of the budget and adds to the block's. On this grid ``dpd_metal`` reads
+0.83% of the supply (5.8 mV on VDD) and 0.70% on VSS in the release run of
+1.1. Release 1.0, without spare cells, read 1.00% (7.0 mV on VDD), and 1.53%
+with every second stripe pair left out. Both figures are estimates, because the SRAMs' power is a
 configured figure. ``runs/ir_drop.rst`` has the runs. Another placement of
 the grid changes the points, and the drop must then be analysed again.

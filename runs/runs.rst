@@ -46,7 +46,9 @@ it, rebuilt from commit a61fb06. The three rows after it are the base with
 its spare cells, of release 1.1, and the ECO stage on it, and the last row
 is the metal stage on that ECO layout. Runs that changed no layout are recorded apart:
 ``scan_en_timing.rst`` (``scan_en`` timed in ``shift``), ``ir_drop.rst``
-(supply fed at the M8 crossings) and the sign-off records.
+(supply fed at the M8 crossings) and the sign-off records, the last of
+which are ``signoff_release.rst`` (release 1.0) and
+``signoff_release_1_1.rst`` (release 1.1, the three levels).
 
 The three-tap row and the first five-tap row come from the netlists of the
 synthesis sweep, run with the settings of the last four-tap row. The later

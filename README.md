@@ -7,91 +7,177 @@ crest-factor reduction, picks one of four supply rails per sample from a
 SRAM tables, corrects the samples around a rail switch, and drives the DAC and
 the supply modulator. Firmware captures transmitted and feedback samples and
 loads new tables over AXI4-Lite. The block is built flat in ASAP7 with five
-memory taps and 24 SRAM macros. It exists at two levels: `dpd`, the signed-off
-design, and `dpd_eco`, the block handed over, in which an ECO on the routed
-database of `dpd` starts the transient correction one sample before a rail
-switch.
+memory taps and 24 SRAM macros, and carries 646 spare cells for fixes in
+metal.
 
-![routed layout](runs/route_layout.png)
+It exists at three levels, each made on the routed database of the one
+before:
+
+| level | what it is |
+|---|---|
+| `dpd` | the frozen design, with spare cells in its base from release 1.1 |
+| `dpd_eco` | an ECO that starts the transient correction one sample before a rail switch, by new cells in the transient unit |
+| `dpd_metal` | a metal-only change on spare cells that marks those early samples in bit 35 of the transmit capture and sets the level field of `ID` to 2; the level handed over |
+
+![routed floorplan](runs/floorplan_routed.png)
+
+The picture shows the routed block without its wiring: the tap, transient
+and capture macros with their names, the standard cells in the channels
+between the stacks, in the west and east strips and in the north and south
+bands, and the pin edges (CFR input and pass-through west, DAC, rail command
+and pass-through east, AXI, clocks and reset north, feedback and scan south).
+`make flow-floorplan-image` draws it from the routed DEF of `dpd`, whose
+floorplan the other levels keep.
+
+## Releases
+
+| release | commit | levels | record |
+|---|---|---|---|
+| 1.1 | 03c26be | `dpd`, `dpd_eco` and `dpd_metal` on the base with spare cells | `runs/signoff_release_1_1.rst` |
+| 1.0 | a60be43 | `dpd` and `dpd_eco` | `runs/signoff_release.rst` |
+
+Each release is built by `make signoff` from a clean checkout of its commit.
+The commits after a release's commit change only documents and records
+(this README, `doc/` and `runs/`), so they build the same layouts.
 
 ## Targets and results
 
-The figures come from `make signoff` in a fresh clone of commit a60be43,
-which rebuilt both levels and ran `signoff run --release` on each
-(`runs/signoff_release.rst`), unless the row names another run. Figures that
-rest on the SRAM macros' abstract, typical-only views are estimates.
+The figures come from `make signoff` in a fresh clone of commit 03c26be
+(release 1.1), which rebuilt the three levels and ran `signoff run --release`
+and the own checks on each (`runs/signoff_release_1_1.rst`), unless the row
+names another run. Figures that rest on the SRAM macros' abstract,
+typical-only views are estimates.
 
-| target | limit | `dpd` | `dpd_eco` | run |
-|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | sign-off |
-| setup at SS, `func` (888.889 ps, 5% OCV) | 0 ps | +36.9 ps | +36.9 ps | sign-off (estimate at macro paths) |
-| hold at FF, `func` | 0 ps | +8.9 ps | +8.9 ps | sign-off |
-| setup at FF / hold at SS, `func` | 0 ps | +236.1 / +28.7 ps | +235.9 / +28.7 ps | sign-off |
-| scan shift at 100 MHz, setup at SS / FF | 0 ps | +5,042.7 / +5,447.3 ps | +5,042.7 / +5,447.4 ps | sign-off; the worst path is `scan_en` (`runs/scan_en_timing.rst`) |
-| scan shift, hold at SS / FF | 0 ps | +28.7 / +8.9 ps | +28.7 / +8.9 ps | sign-off |
-| placed WNS at SS, `func` | at least -44 ps | -17.9 ps (TNS -313.7 ps) | not placed again | `runs/runs.rst` |
-| throughput | at least 1.0 sample per cycle | 1.000 | 1.000 | bench `test=workload` |
-| latency, port to port | at most 46 cycles, same for every sample; exactly 45 at `dpd_eco` | 45 for every sample | 45 for every sample | bench `test=workload` |
-| changed instances of the ECO | under 3% of 46,949 placed cells | | 58 (52 added, 6 removed, 0 resized, 0 moved), 0.12% | sign-off `frozen`, `runs/eco_layout.rst` |
-| macros and pins of the ECO | no move | | none moved | sign-off `frozen` (pins, pin order, outline, placement, clock tree) |
-| outline | at most 55,433 um² | 235.44 um side, 55,432 um² | the same | sign-off goal `die_area_um2` |
-| utilization | 52% at synthesis, at most 65% placed | 51.9% at synthesis, 55.0% routed | 55.0% routed | `make check-utilization` |
-| SLVT share | at most 28% of cells | 4.2% (1,982 of 46,949) | 4.2% (1,984 of 46,995) | `make check-slvt-share` |
-| registers at ports | within 5% of the period of the mean | 13.1 ps | 13.4 ps | sign-off `port_skew_ns` |
-| clock insertion at SS / skew | one mean for both trees | 286 ps / 22.3 ps | 286 ps / 22.8 ps | sign-off |
-| static IR drop, fed at the SoC's 242 M8 crossings a net | at most 3% per rail | VDD 1.00%, VSS 0.92% (estimate) | VDD 1.00%, VSS 0.92% (estimate) | sign-off, `runs/ir_drop.rst` |
-| power, workload | none | 129.4 mW, 99.6 of it macros (estimate) | 129.4 mW (estimate) | sign-off |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | sign-off `routing` |
-| router violations, DRC, LVS | none beyond a stock block's classes | 0, pass, pass | 0, pass, pass | sign-off |
-| coverage, lines and branches | 90% | 99.8%, 99.6% | 99.8%, 99.6% | sign-off |
-| mutants, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off |
-| own checks | pass | scan shift, four-state reset, SLVT, utilization, clock trees, floorplan: pass | the same: pass | `make signoff` |
+| target | limit | `dpd` | `dpd_eco` | `dpd_metal` | run |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | sign-off, `--release` |
+| setup at SS, `func` (888.889 ps) | 0 ps | +26.2 ps | +26.2 ps | +26.2 ps | sign-off (estimate at macro paths) |
+| hold at FF, `func` | 0 ps | +8.5 ps | +8.5 ps | +8.5 ps | sign-off |
+| setup at FF / hold at SS, `func` | 0 ps | +235.2 ps / +27.9 ps | +235.5 ps / +27.9 ps | +235.4 ps / +27.9 ps | sign-off |
+| scan shift at 100 MHz, setup at SS / FF | 0 ps | +4,973.8 ps / +5,419.5 ps | +4,973.9 ps / +5,419.7 ps | +4,974.0 ps / +5,419.8 ps | sign-off; the worst path is `scan_en` |
+| scan shift, hold at SS / FF | 0 ps | +27.9 ps / +8.5 ps | +27.9 ps / +8.5 ps | +27.9 ps / +8.5 ps | sign-off |
+| throughput | at least 1.0 sample per cycle | 1.000 | 1.000 | 1.000 | bench `test=workload` |
+| latency, port to port | at most 46 cycles; exactly 45 at `dpd_eco` and `dpd_metal` | 45 for every sample | 45 for every sample | 45 for every sample | bench `test=workload` |
+| changed cells against the start | `dpd_eco`: under 3% of 46,519; `dpd_metal`: none | | 58 (52 added, 6 removed, 0 resized, 0 moved), 0.12% | 0 added, removed, resized or moved; 64 nets rerouted; 22 spare gates and 2 spare buffers used | sign-off `frozen` and goals, `runs/metal_eco.rst` |
+| frozen against the start | ports, pins, pin order, outline, placement, clock tree; base layers at `dpd_metal` | | kept (6 swept gates excepted) | kept, base layers too | sign-off `frozen` |
+| outline | at most 55,433 um² | 235.44 um side, 55,432 um² | the same | the same | sign-off goal `die_area_um2` |
+| utilization | 52% at synthesis, at most 65% placed | 54.9% routed | 54.9% routed | 54.9% routed | sign-off `utilisation_pct`, `make check-utilization` |
+| SLVT share | at most 28% of cells | 3.0% (1,394 of 46,519) | 3.0% (1,396 of 46,565) | 3.0% (1,396 of 46,565) | `make check-slvt-share` |
+| spare cells | derived from the fixes they serve (`doc/layout.rst`) | 646 in 34 groups, 62.96 um² | the same | 622 left unused | `runs/spares.rst`, `runs/metal_eco.rst` |
+| registers at ports | within 5% of the period of the mean | 13.5 ps | 13.5 ps | 13.5 ps | sign-off `port_skew_ns` |
+| clock insertion at SS / skew | one mean for both trees | 264 ps / 25.6 ps | 264 ps / 25.5 ps | 264 ps / 25.5 ps | sign-off |
+| static IR drop, fed at the SoC's 242 M8 crossings a net | at most 3% per rail | VDD 0.83% (5.78 mV), VSS 0.70% (estimate) | VDD 0.83% (5.78 mV), VSS 0.70% (estimate) | VDD 0.83% (5.78 mV), VSS 0.70% (estimate) | sign-off, `runs/ir_drop.rst` |
+| power, workload | none | 128.4 mW, 99.6 of it macros (estimate) | 128.4 mW, 99.7 of it macros (estimate) | 128.4 mW, 99.7 of it macros (estimate) | sign-off |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off `routing` |
+| router violations, DRC, LVS | none beyond a stock block's classes | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
+| equivalence with the RTL | proved | see Equivalence | see Equivalence | see Equivalence | `make route-equiv`, `eco-equiv`, `metal-equiv`; sign-off `equiv`, `rtl` |
+| coverage, lines and branches | 90% | 99.8%, 99.6% | 99.8%, 99.6% | 99.8%, 99.6% | sign-off |
+| mutants, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off |
+| own checks | pass | scan shift, four-state reset, SLVT, utilization, clock trees, floorplan: pass | the same: pass | the same: pass | `make signoff` |
+
+## Equivalence
+
+The project's equivalence run proves each routed netlist equal to its RTL at
+every output port and every input pin of the 24 macros, with `scan_en` at 0
+and the scan outputs left out. It does not pair registers one to one, and it
+does not look for glitches on clocks and resets. Within those terms each run
+is a full proof, with no open or undecided point:
+
+| level | netlist | run | result |
+|---|---|---|---|
+| `dpd` | `build/flow/9_route.v` | `make route-equiv` | proved: 2,184 points (332 outputs, 1,756 macro inputs, 96 sequential inputs), 0 open |
+| `dpd_eco` | `build/eco/flow/10_eco.v` | `make eco-equiv` | proved: 2,184 points, 0 open |
+| `dpd_metal` | `build/metal/flow/11_metal.v` | `make metal-equiv` | proved: 2,184 points, 0 open |
+
+These runs are part of `make signoff` and ran in the release run of 1.1.
+
+The sign-off command's `equiv` check proves the routed netlist equal to the
+synthesized one, register by register, at every level. Its `rtl` check,
+which compares the routed netlist with the RTL register by register, is not
+a full proof at any level. In the release run it notes at `dpd` and at
+`dpd_eco`:
+
+    not a full proof: 40 of 30004 compare points rest on 20000 random cycles (u_envelope.i_high_product[10], u_envelope.i_high_product[11], u_envelope.i_high_product[12] and 37 more)
+
+and at `dpd_metal`:
+
+    not a full proof: 38 of 30004 compare points rest on 20000 random cycles (u_envelope.i_high_product[10], u_envelope.i_high_product[11], u_envelope.i_high_product[12] and 35 more)
+
+Release 1.0 had 39 of 29,970 such points at both of its levels.
+
+These points are next states of the envelope unit's squaring registers
+(`i_high_product`, `i_low_product`, `q_high_product`, `q_low_product`). They
+pass on 64 random runs of 20,000 cycles, which is not a proof. The
+project's own proof covers what those registers feed, the envelope bin and
+through it the macro addresses and outputs, but it does not compare the
+registers themselves.
 
 ## Status
 
 Closed:
 
-- Both levels give SIGNOFF PASS in whole release runs (`runs/signoff_release.rst`),
-  with the outline goal of the locked limits, the supply fed only at the
-  crossings of the SoC's M8 stripes with the block's M7 straps, and
-  `scan_en` timed in `shift`. The project's own checks pass on both routed
+- The three levels give SIGNOFF PASS in one release run from a clean
+  checkout (`runs/signoff_release_1_1.rst`), with the outline goal, the
+  supply fed only at the SoC's M8 crossings, `scan_en` timed in `shift`, and
+  `base_layers` kept at `dpd_metal`. The own checks pass on the three routed
   layouts.
-- The ECO is a patch in `eco/` on a copy of the tree and a scripted stage on
-  the routed database of `dpd` (`flow/eco.tcl`). Its equivalence with the
-  patched RTL is proved. `runs/eco_layout.rst` has the record.
-- The RTL of `dpd` is frozen at commit 27281d6. `dpd_eco` changes only the
-  transient unit, by `eco/transient.patch`.
+- Spare cells: a stage after global placement (`flow/spares.tcl`) places 34
+  groups of 19 by query along the data flow, ties their inputs, holds the
+  gates against optimization and puts the spare flops on the `clk` tree and
+  the scan chains (`doc/layout.rst`, `runs/spares.rst`).
+- `dpd_metal`: the change was reviewed before design (rows M1 to M12 of
+  `doc/design_review.rst`), is a second patch set in `eco/metal/`, is checked
+  by the bench against the model in every capture, and is made by the metal
+  stage (`flow/metal.tcl`) on 24 spares with 64 nets rerouted and no cell
+  added, removed, resized or moved (`runs/metal_eco.rst`).
+- The RTL of `dpd` is frozen at commit 27281d6.
 
 Open, and noticed but left alone:
 
-- One mutant survives in control logic at both levels (19 of 20): it inverts
-  the load condition of a copy of the firmware bank bit, which no port can
-  see.
+- The sign-off `rtl` check leaves 38 to 40 points of the envelope unit on
+  random cycles at every level (see Equivalence).
+- One mutant survives in control logic at every level (19 of 20): it
+  inverts the load condition of a copy of the firmware bank bit, which no
+  port can see.
 - The bench does not run scan shift mode (the own scan shift check does).
   The slot of a configuration write is known only to within three cycles at
-  the ports, so a threshold taken one slot late would pass (review row T3).
-  The AXI accepts always fall on the same `clk` phase, and a decision on a
-  half-written `RAIL_DOWN` set can hardly be seen at the ports, since each
-  decision reads only the current rail's down threshold.
-- The transmit capture cannot show whether the sample before a switch flag
-  took the early word (review row E4), so firmware must leave such samples
-  out of its fit when long gaps may occur.
+  the ports (review row T3). The AXI accepts fall on one `clk` phase.
+- At `dpd_metal` the two `ID` read bits lose about 95 ps of setup (to 85.4
+  ps at SS in the metal stage's report) because the read select spreads over
+  five spare groups up to 45 um away. No spare flop has been used, so a
+  reconnected spare flop has not been exercised.
+- The metal stage finds a changed endpoint by random patterns; an endpoint
+  that no pattern reaches would keep its old logic, and only the equivalence
+  proof would show it.
+- The rebuilt base has about 1,000 fewer cells besides the spares than
+  release 1.0 (fewer clock, hold and rebuffer cells); the cause was not
+  traced (`runs/spares.rst`).
 - The static drop is the block's share from the M7 side of the crossings.
   The V7 cuts, the SoC's M8 and M9 grid and the bumps come on top.
 - The bench's route queue in `test=rails` sends each earlier route again, so
   that run is longer than it needs to be.
 
+## Release 1.1
+
+Release 1.1 takes its figures from commit 03c26be. `make signoff` from a
+clean checkout of that commit builds the three levels to GDS and views, runs
+`signoff run --release` on `dpd`, `dpd_eco` and `dpd_metal`, and the own
+checks on each routed layout, and everything passes
+(`runs/signoff_release_1_1.rst`). The block handed over is `dpd_metal`. `make
+metal-views` writes its views into `build/metal/views`: GDS, netlist, LEF,
+Liberty at SS, TT and FF, SPEF, and SDC for `func` and `shift`
+([doc/integration.rst](doc/integration.rst)). Nothing stands in
+`signoff/pending`.
+
 ## Release 1.0
 
-Release 1.0 takes its figures from commit a60be43. The commits after it add
-only this README and the records in `runs/`. `make signoff` from a clean
-checkout of a60be43 gives SIGNOFF PASS with the release bars at both levels, `dpd`
-and `dpd_eco`, and every own check passes on both routed layouts
-(`runs/signoff_release.rst`). The hand-off views of the changed block are
-written by `make eco-views` into `build/eco/views`: GDS, netlist, LEF,
-Liberty at SS, TT and FF, SPEF, and SDC for `func` and `shift`
-([doc/integration.rst](doc/integration.rst)). The figures above come from
-that run. Nothing stands in `signoff/pending`.
+Release 1.0 is built by `make signoff` from a clean checkout of commit
+a60be43. It has the levels `dpd` and `dpd_eco` on a base without spare
+cells, both with SIGNOFF PASS under the release bars: setup at SS in `func`
++36.9 ps and hold at FF +8.9 ps at both levels, 46,949 placed cells at `dpd`,
+58 changed cells (0.12%) at `dpd_eco`, SLVT 4.2% and a static drop of 1.00%
+on VDD (estimate). `runs/signoff_release.rst` has its record, and
+`runs/signoff.csv` of that commit its figures.
 
 ## Using the repository
 
@@ -99,15 +185,17 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, mutants,
-coverage) at both levels, the synthesis, the layout flow through detailed
-placement with the floorplan and scan check (and its check on a bad input),
-the equivalence of the placed netlist with the RTL, and the early sign-off of
-the placed layout of `dpd` and of the synthesized netlist of `dpd_eco`.
+It runs the sign-off command's function checks (lock, design, bench,
+mutants, coverage) at the three levels, the synthesis, the layout flow
+through detailed placement with the floorplan and scan check (and its check
+on a bad input), the equivalence of the placed netlist with the RTL, and the
+early sign-off of the placed layout of `dpd` and of the synthesized netlists
+of `dpd_eco` and `dpd_metal`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and views,
-runs the sign-off command on both with the release bars, and runs the
-project's own checks on both routed layouts.
+`make signoff` rebuilds the three levels from a clean checkout to GDS and
+views, proves each routed netlist against its RTL, runs the sign-off command
+on each with the release bars, and runs the project's own checks on each
+routed layout.
 
 | target | result |
 |---|---|
@@ -115,28 +203,29 @@ project's own checks on both routed layouts.
 | `make bench` | every testbench run in the simulator |
 | `make flow` | the layout through placement, its timing, pictures and check |
 | `make flow-final` | clock trees, repair, routing, fill and GDS |
-| `make equiv` | proof that a netlist equals the RTL |
+| `make flow-floorplan-image` | the routed floorplan picture of this README |
+| `make equiv` | the equivalence run on the synthesized netlist (or `EQUIV_NETLIST`) against the RTL |
+| `make route-equiv` | the equivalence run on the routed netlist of `dpd` |
 | `make checks` | scan shift, four-state reset, SLVT share, utilization, clock trees |
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of `dpd` |
-| `make eco-tree` | the patched copy of the tree for `dpd_eco` in `build/eco/src` |
-| `make eco-flow` | the ECO on the routed database, its timing, GDS and picture |
-| `make eco-equiv` | proof that the ECO netlist equals the patched RTL |
-| `make eco-views` | the views of `dpd_eco` in `build/eco/views` |
+| `make eco-tree`, `eco-flow`, `eco-equiv`, `eco-views` | the patched copy, the ECO on the routed database, its equivalence run and views of `dpd_eco` |
+| `make metal-tree`, `metal-flow`, `metal-equiv`, `metal-views` | the same for `dpd_metal`, made on spares on the database of `dpd_eco` |
 | `make power-sources` | the feed points at the M8 crossings, written into a sign-off configuration |
-| `make signoff` | all of the above and the whole sign-off of both levels |
+| `make signoff` | all of the above and the whole sign-off of the three levels |
 
 Required tools: the installed `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), and the synthesis, layout, simulation and
-equivalence tools listed with their versions in [tools/README.rst](tools/README.rst).
-OpenROAD draws the pictures and KLayout merges the GDS. The PDK is ASAP7 as
-installed under `$FLOW_HOME/platforms/asap7`.
+equivalence tools listed with their versions in
+[tools/README.rst](tools/README.rst). OpenROAD draws the pictures and
+KLayout merges the GDS. The PDK is ASAP7 as installed under
+`$FLOW_HOME/platforms/asap7`.
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): function, pipeline, memories, clocks and resets, and the ECO's transient rule
+- [doc/specification.rst](doc/specification.rst): function, pipeline, memories, clocks and resets, the ECO's transient rule and the early mark
 - [doc/interface.rst](doc/interface.rst): ports, registers, address map and the outcome of every access
-- [doc/integration.rst](doc/integration.rst): what the SoC must provide, the views, the supply grid it must give, Vt mix and estimates
-- [doc/layout.rst](doc/layout.rst): floorplan, grid, placement, scan and the ECO stage
-- [doc/checks.rst](doc/checks.rst): the project's own checks and the hand-off views
-- [doc/design_review.rst](doc/design_review.rst): review findings, of the plan and of the ECO, and what covers them
+- [doc/integration.rst](doc/integration.rst): levels and views, what the SoC must provide, the supply grid, Vt mix, spare cells and estimates
+- [doc/layout.rst](doc/layout.rst): floorplan, grid, placement, spare cells, scan, the ECO stage and the metal-only stage
+- [doc/checks.rst](doc/checks.rst): the project's own checks, sign-off and the hand-off views
+- [doc/design_review.rst](doc/design_review.rst): review findings, of the plan, the ECO and the metal change, and what covers them
 - [runs/runs.rst](runs/runs.rst): the table of runs and a record of each run that decided something
