@@ -346,9 +346,10 @@ is printed in its log with the number of entries read and marked.
        38. The mark is formed from those registers alone, as a chain of
        seven gates, and drives data pin 35 directly. The rail compare gains
        no load.
-     - early sign-off of the synthesized netlist
-       (``build/signoff_metal_early``); the path reports at SS setup and
-       FF hold are open until the metal layout is timed
+     - ``runs/metal_eco.rst``: the mark's path to data pin 35 meets setup
+       by 152.1 ps at SS and hold by 14.4 ps at FF after two spare buffers,
+       on extracted wires; sign-off timing of ``dpd_metal`` in
+       ``runs/signoff_release_1_1.rst``
    * - M7
      - The seventh slot of the planned chain was the switch bit at cycle
        37, not qualified by its valid bit.
@@ -393,8 +394,8 @@ is printed in its log with the number of entries read and marked.
      - low
      - ``signoff/dpd_metal.toml`` with the specification's limits. Its
        ``frozen`` table and power sources follow the metal layout.
-     - function checks (``build/signoff_metal_function``) and early
-       sign-off (``build/signoff_metal_early``); the whole run is open
+     - the release run of 1.1 (``runs/signoff_release_1_1.rst``):
+       SIGNOFF PASS at ``dpd_metal`` with the release bars
    * - M12
      - Cases whose expected mark is 0 cannot fail on ``dpd_eco``, which
        writes 0.
