@@ -246,6 +246,24 @@ all                     52     22 inverters, 12 two- to four-input AND or OR,
                                17 AND-OR or OR-AND, 1 XOR
 ======================  =====  ==============================================
 
+The mark and the ``ID`` change, synthesized from the patched RTL, take
+these cells:
+
+=============================  =====================================================
+fix                            cells
+=============================  =====================================================
+early mark                     10: one ``AO21``, one ``OAI21``, two ``OA331`` and
+                               six inverters (the flops have ``QN`` only)
+``ID`` bits 15:8               a read select of offset 0x00 over a dozen register
+                               bits, one AND term for bit 8 and one OR term for
+                               bit 9
+=============================  =====================================================
+
+Mapped onto spares by the metal stage, the mark took four ``INVx1``, five
+``AO21``, one ``OR2`` and one ``NAND2``, and two ``BUFx2`` for hold, and the
+``ID`` change eight ``AND2`` or ``AND3``, one ``INVx4``, one ``AND2`` and one
+``OR2`` (``runs/metal_eco.rst``).
+
 A group holds one cell of each kind that these fixes use, and more of those
 used most. Logic cells are RVT, as synthesis chose for the change, and the
 flop is the design's own scan flop. The 19 cells of a group take 1.85 um².
