@@ -264,8 +264,10 @@ Mapped onto spares by the metal stage, the mark took four ``INVx1``, five
 ``ID`` change eight ``AND2`` or ``AND3``, one ``INVx4``, one ``AND2`` and one
 ``OR2`` (``runs/metal_eco.rst``).
 
-A group holds one cell of each kind that these fixes use, and more of those
-used most. Logic cells are RVT, as synthesis chose for the change, and the
+A group holds the kinds that these fixes use most, and more of those used
+most often. Rarer kinds (``OAI21``, ``OAI22``, ``AO221``, ``AO331``,
+``AND4``) are left out, because the metal stage resynthesizes a cone onto the
+functions of the group. Logic cells are RVT, as synthesis chose for the change, and the
 flop is the design's own scan flop. The 19 cells of a group take 1.85 um².
 
 =============================  =====  ===========================================
