@@ -416,6 +416,14 @@ is printed in its log with the number of entries read and marked.
 Planted faults
 ~~~~~~~~~~~~~~
 
+The bench of ``dpd_metal`` was also run on the RTL of ``dpd_eco`` itself: a
+copy of ``build/metal/src`` with the RTL files of ``build/eco/src``, so that
+the patched bench and model meet the unpatched design. ``test=capture``,
+``test=early``, ``test=chain`` and ``test=regs`` all fail on it, the first
+three on marks that read 0 where 1 is expected (``TX entry 38 (slot 19504):
+early mark 0, expected 1``) and ``test=regs`` on ``ID`` (``reads 44500105,
+expected 44500205``).
+
 Each fault was planted in a copy of the ``dpd_metal`` RTL, and the capture,
 chain, early, regs and resets runs were repeated. The mark cases were also run
 alone after the tables were loaded, with no limit on the error count, to see
