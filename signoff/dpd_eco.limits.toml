@@ -87,6 +87,7 @@ top_layer = "M7"
 top_supply_layer = "M7"
 
 [power]
+workload = "+test=workload +seed=1"
 macro_mw = { fakeram_256x64 = 2.5, fakeram7_2048x39 = 4.0 }
 
 [[goal]]
@@ -100,3 +101,7 @@ max = 46
 [[goal]]
 figure = "die_area_um2"
 max = 55433
+
+[[goal]]
+figure = "power_mw"
+max = 115.0
