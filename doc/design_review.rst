@@ -496,3 +496,97 @@ around an early sample by the slipped and late marks.
      - fail
      - fail
      - pass
+
+Review of the power change
+--------------------------
+
+Release 1.2 clocks only the macro reads that a slot uses (a tap reads at edge
+31 the one macro of its rail MSB, and the transient unit reads its active
+table only for a correction). The plan was reviewed by a pass that had only
+the requirements, the specification and the change's plan, before the RTL
+was changed. The pass worked slot by slot a bank flip at a frame boundary,
+rail switches across the MSB on consecutive samples, empty slots, the first
+slot after core reset, firmware at the flip and on the active bank, scan
+shift and the capture cycle after it, the early sample of ``dpd_eco`` after 1
+to 7 empty slots, the early mark of ``dpd_metal``, and the new timing
+budgets. Findings P1 and P2 were known before the pass. The bench is locked
+in this release, so each row names the bench runs that exercise the case, or
+the check that stands in for one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - P1
+     - At ``dpd_eco`` the early sample is the last sample before the
+       switch, up to six empty slots before it. With slot m valid on rail
+       1, m+1 and m+2 empty and m+3 valid on rail 2, a transient gate by
+       slot position is high for empty slot m+2, slot m is not read at edge
+       39 and leaves the DAC with a stale correction (and at ``dpd_metal``
+       is marked as having taken the early word).
+     - high
+     - The transient enable is the registered correction bit of the read
+       stage (``correct_38``), which the ECO patch already extends to the
+       early sample.
+     - bench ``test=early``, ``test=early_swap`` and both ``test=rails``
+       runs at ``dpd_eco`` and ``dpd_metal`` (gaps of 0 to 8 empty slots)
+   * - P2
+     - An enable for the edge-31 read taken from the rail copy registered
+       at 31 is a slot late. With slot n-1 on rail 1 and slot n on rail 2,
+       it clocks the MSB-0 macro for slot n, and the select at 32 takes the
+       MSB-1 macro's old word.
+     - medium
+     - The enable is formed in cycle 30 from the decision loop's own rail
+       register. Only the select at 32 uses the copy registered at 31.
+     - both ``test=rails`` runs (switches across the MSB on consecutive
+       samples) at every level, and the placed timing of the enable paths
+       in ``runs/power_recovery.rst``
+   * - P3
+     - The plan also gated the transient output registers, loading them
+       only after a datapath read. Those registers give the firmware word of
+       the transient tables, so a read-modify-write of one half of a shadow
+       word while the tables are not in use would merge a stale other half.
+     - high
+     - That part of the plan was not built. The transient output registers
+       load in every cycle as in release 1.1, so the firmware word path of
+       the transient unit is unchanged (it saved about 0.3 mW).
+     - bench ``test=swap`` (transient words written half by half and read
+       back) and ``test=regs`` (random table accesses)
+   * - P4
+     - Three sentences of the specification became false (every macro
+       output registered before logic, the datapath not gated, the flip at
+       29), and the operands of an empty or tables-off slot were not
+       specified.
+     - low
+     - The specification states the new read, select and gating (Tables and
+       banks, Pipeline, Frames and swaps, Modes and test).
+     - the specification
+   * - P5
+     - The rail select now lies between the tap macros and the operand
+       registers. In the scan capture cycle the 320 operand registers take
+       the macro outputs, which are unknown after a shift with chip enable
+       low, and about 640 select cells can no longer be set from a scan
+       flop.
+     - low
+     - No coverage target is set for scan. The cells are named here so that
+       a test program can reach them by a macro write and a read through
+       the select.
+     - none, listed as open
+
+The pass found that the other cases hold. At the bank flip the datapath
+enable, the address select and the write enable all use the bank of the slot
+at 30, and a firmware access that waited for cycle 39 clocks the old bank
+ten edges after its last datapath read. Across an MSB switch each select at
+32 finds the word of the macro read at 31, because the other macro is not
+clocked. An empty slot reads nothing, and its product is discarded. After
+core reset the tables are not in use, so the gain of one masks the outputs of
+macros never clocked. The early mark of ``dpd_metal`` is formed from the
+capture copy and slot registers and does not depend on the change. Latency
+stays 45 and throughput 1.0. The pass estimated about 280 ps of slack on the
+macro-to-operand paths and about 390 ps on the enable paths, the second with
+one more load on the loop's rail register.

@@ -242,12 +242,17 @@ the macros by depth and width as described in the reference document on SRAM
 mapping ("SRAM mapping", sections on width and depth tiling): a tap bank of
 256 bins x 4 rails x 32 bits is two macros wide in rails and one deep in bins.
 
-One bank of every table is active and the other is the shadow. The datapath
-reads both macros of the active tap bank and the active transient table in
-every slot, with the bin or the transient address as the macro address. The
-rail selects one of the four gains once it is known. Firmware reads and writes
-only the shadow bank, so no firmware access ever meets a datapath access on
-one macro. Shadow macros and idle capture macros have their clocks gated.
+One bank of every table is active and the other is the shadow. A tap reads
+one macro of its active bank in each slot that carries a sample while the
+tables are in use, the macro that the rail MSB of the slot selects, with the
+bin as the macro address. The transient unit reads its active table only for
+a sample that takes a correction, with the transient address as the macro
+address. Every other macro keeps its clock gated and holds its last output
+word. An empty slot, or a slot while the tables are not in use, reads no tap
+macro. Its tap operands then take a stale word or the gain of one, and the
+result is discarded (empty slot) or computed with the gains of the tables not
+in use. Firmware reads and writes only the shadow bank, so no firmware access
+ever meets a datapath access on one macro.
 
 Tables in use
 ~~~~~~~~~~~~~
@@ -272,14 +277,14 @@ Firmware arms a swap by writing ``SWAP``. The swap takes place at the first
 sample that starts a frame in a slot after the arming write. The bank bit and
 the tables-in-use bit are assigned to each slot at the input and travel down
 the pipeline with it. Each table group is switched by the bits of the slot at
-its own read stage, so the taps flip at cycle 29 and the transient tables at
+its own read stage, so the taps flip at cycle 30 and the transient tables at
 cycle 38 of the first sample of the frame. Every sample is computed from one
 bank.
 
 Firmware table accesses that have not started by cycle 1 of that first
 sample wait until its cycle 39, when the last flip is done. A
 read-modify-write takes five cycles, so one that started earlier has
-finished long before the flip at 29, and one that waited goes to the new
+finished long before the flip at 30, and one that waited goes to the new
 shadow bank. The swap stays armed
 (``SWAP`` bit 0 reads 1) until the wait ends.
 
@@ -296,10 +301,10 @@ bin of slot n+23 enters the window                            27
 maxima of six groups of four slots                            28
 six threshold compares on the group maxima                    29
 rail[n] from the one-cycle loop                               30
-tap table address registered, bank bit applied                29
-tap macro read                                                30
-tap macro data captured                                       31
-rail select                                                   32
+tap table address registered                                  29
+tap table address registered again, bank bit applied          30
+tap macro read (the macro of the rail MSB)                    31
+rail select into the operand registers                        32
 complex multiply (three stages)                               35
 tap sum with guard bits (two stages)                          37
 transient address registered, bank bit applied                38
@@ -310,8 +315,13 @@ rounding and saturation into the DAC port register            44
 earliest ``rail_cmd`` (``LEAD`` = 12)                         32
 ============================================================  ========
 
-The SRAM clock-to-output is 218 ps typical, about 240 ps derated, so every
-macro output is registered before any logic. Every 16 x 16 product has at
+The SRAM clock-to-output is 218 ps typical, about 240 ps derated. The
+transient and capture macro outputs are registered before any logic. A tap
+macro output passes the rail select (a macro of the bank by the rail MSB and
+a half by the rail LSB, both from the rail copy registered at 31) and the
+select of the gain of one into the operand registers at 32. The clock gate of
+the read at 31 takes the rail MSB from the decision loop's own rail register,
+which holds the rail of the slot during cycle 30. Every 16 x 16 product has at
 least two stages, and so has the window compare.
 
 Capture
@@ -448,8 +458,10 @@ because ASAP7 scan flops have no asynchronous reset. There are 16 chains.
 Chains 0 to 14 hold ``clk`` flops and chain 15 holds ``axi_clk`` flops, so no
 chain mixes clocks. The SRAM wrappers hold chip enable low while ``scan_en``
 is high, and every clock gate takes ``scan_en`` as its test enable. Clock gates
-sit on the configuration registers, the capture write path and the firmware
-table-access path. The datapath runs in every slot and is not gated.
+sit on the configuration registers, the capture write path, the firmware
+table-access path and every table macro. The tap macros are clocked for the
+reads of the datapath and of firmware only, and the transient tables for a
+correction or a firmware access. The registers of the datapath are not gated.
 
 Hierarchy
 ---------
