@@ -6,13 +6,15 @@ module dpd_tap #(
   input  logic               scan_en,
 
   // slot at cycle 28
+  input  logic               valid,
   input  logic [7:0]         bin,
   input  logic signed [15:0] sample_i,
   input  logic signed [15:0] sample_q,
   input  logic               bank,
   input  logic               tables_on,
 
-  // rail of the same slot at cycle 31
+  // rail of the same slot, MSB at cycle 30 from the loop register, both bits at cycle 31
+  input  logic               rail_msb,
   input  logic [1:0]         rail,
 
   // firmware table port
@@ -24,7 +26,7 @@ module dpd_tap #(
   input  logic               tbl_msb,
   input  logic               tbl_bank,
 
-  // word read two edges after tbl_ce, taken from the macro output registers
+  // word read two edges after tbl_ce
   output logic [63:0]        fw_rdata,
 
   // product at cycle 35, unit 2^-14 sample LSB
@@ -41,7 +43,10 @@ module dpd_tap #(
   localparam int IQ = 2;
   localparam int QI = 3;
 
-  logic [7:0]         address;
+  logic [7:0]         address_29;
+  logic [7:0]         address_30;
+  logic               valid_29;
+  logic               valid_30;
   logic               bank_29;
   logic               bank_30;
   logic               bank_31;
@@ -55,6 +60,7 @@ module dpd_tap #(
   logic signed [15:0] sample_i_31;
   logic signed [15:0] sample_q_31;
 
+  logic               read_30;
   logic               fw_access;
   logic               bank_a_we;
   logic               bank_b_we;
@@ -65,10 +71,6 @@ module dpd_tap #(
   logic [63:0]        rdata_a1;
   logic [63:0]        rdata_b0;
   logic [63:0]        rdata_b1;
-  logic [63:0]        word_a0;
-  logic [63:0]        word_a1;
-  logic [63:0]        word_b0;
-  logic [63:0]        word_b1;
   logic               fw_bank;
   logic               fw_msb;
 
@@ -105,7 +107,8 @@ module dpd_tap #(
 
   // table address and slot bits
   always_ff @(posedge clk) begin
-    address <= bin;
+    address_29 <= bin;
+    address_30 <= address_29;
     sample_i_29 <= sample_i;
     sample_q_29 <= sample_q;
     sample_i_30 <= sample_i_29;
@@ -116,6 +119,8 @@ module dpd_tap #(
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      valid_29 <= 1'b0;
+      valid_30 <= 1'b0;
       bank_29 <= 1'b0;
       bank_30 <= 1'b0;
       bank_31 <= 1'b0;
@@ -123,6 +128,8 @@ module dpd_tap #(
       tables_30 <= 1'b0;
       tables_31 <= 1'b0;
     end else begin
+      valid_29 <= valid;
+      valid_30 <= valid_29;
       bank_29 <= bank;
       bank_30 <= bank_29;
       bank_31 <= bank_30;
@@ -133,17 +140,20 @@ module dpd_tap #(
   end
 
   // macro ports
-  // The bank of the slot at 29 owns its two macros outright. A firmware request
-  // for that bank is dropped rather than allowed to write an active table.
+  // A slot reads at edge 31 only the macro that its rail selects, so the
+  // enable is formed in cycle 30 from the loop's own rail register. The copy
+  // registered at 31 is a cycle late for it. The bank of the slot at 30 owns
+  // its two macros outright, and a firmware write to that bank is dropped.
+  assign read_30 = valid_30 & tables_30;
   assign fw_access = tbl_ce & tbl_sel;
-  assign ram_ce[0] = ~bank_29 | (fw_access & ~tbl_bank & ~tbl_msb);
-  assign ram_ce[1] = ~bank_29 | (fw_access & ~tbl_bank & tbl_msb);
-  assign ram_ce[2] = bank_29 | (fw_access & tbl_bank & ~tbl_msb);
-  assign ram_ce[3] = bank_29 | (fw_access & tbl_bank & tbl_msb);
-  assign bank_a_we = bank_29 & tbl_we;
-  assign bank_b_we = ~bank_29 & tbl_we;
-  assign bank_a_addr = bank_29 ? tbl_addr : address;
-  assign bank_b_addr = bank_29 ? address : tbl_addr;
+  assign ram_ce[0] = (read_30 & ~bank_30 & ~rail_msb) | (fw_access & ~tbl_bank & ~tbl_msb);
+  assign ram_ce[1] = (read_30 & ~bank_30 & rail_msb) | (fw_access & ~tbl_bank & tbl_msb);
+  assign ram_ce[2] = (read_30 & bank_30 & ~rail_msb) | (fw_access & tbl_bank & ~tbl_msb);
+  assign ram_ce[3] = (read_30 & bank_30 & rail_msb) | (fw_access & tbl_bank & tbl_msb);
+  assign bank_a_we = bank_30 & tbl_we;
+  assign bank_b_we = ~bank_30 & tbl_we;
+  assign bank_a_addr = bank_30 ? tbl_addr : address_30;
+  assign bank_b_addr = bank_30 ? address_30 : tbl_addr;
 
   dpd_sram_256x64 u_ram_a0 (
     .clk     (clk),
@@ -185,17 +195,7 @@ module dpd_tap #(
     .rdata   (rdata_b1)
   );
 
-  // macro output registers
-  // Every macro output is registered with no logic in front, the shadow macros
-  // too, so the firmware read below is a select between registers.
-  always_ff @(posedge clk) begin
-    word_a0 <= rdata_a0;
-    word_a1 <= rdata_a1;
-    word_b0 <= rdata_b0;
-    word_b1 <= rdata_b1;
-  end
-
-  // firmware read select
+  // firmware read
   always_ff @(posedge clk) begin
     if (core_reset) begin
       fw_bank <= 1'b0;
@@ -206,22 +206,24 @@ module dpd_tap #(
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     case ({fw_bank, fw_msb})
-      2'b00:   fw_rdata = word_a0;
-      2'b01:   fw_rdata = word_a1;
-      2'b10:   fw_rdata = word_b0;
-      default: fw_rdata = word_b1;
+      2'b00:   fw_rdata <= rdata_a0;
+      2'b01:   fw_rdata <= rdata_a1;
+      2'b10:   fw_rdata <= rdata_b0;
+      default: fw_rdata <= rdata_b1;
     endcase
   end
 
   // rail select
+  // A macro that is not clocked keeps its output, so the select at 32 finds
+  // the word of the macro read at 31 whatever the other one holds.
   always_comb begin
     case ({bank_31, rail[1]})
-      2'b00:   rail_word = word_a0;
-      2'b01:   rail_word = word_a1;
-      2'b10:   rail_word = word_b0;
-      default: rail_word = word_b1;
+      2'b00:   rail_word = rdata_a0;
+      2'b01:   rail_word = rdata_a1;
+      2'b10:   rail_word = rdata_b0;
+      default: rail_word = rdata_b1;
     endcase
     rail_gain = rail[0] ? rail_word[63:32] : rail_word[31:0];
   end

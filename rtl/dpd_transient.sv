@@ -221,11 +221,12 @@ module dpd_transient (
   end
 
   // macro ports
-  // The bank of the slot at 38 owns its table outright. A firmware request for
-  // that table is dropped rather than allowed to write an active table.
+  // The active table is read only for a sample that takes a correction. The
+  // bank of the slot at 38 owns its table outright, and a firmware write to
+  // that table is dropped.
   assign fw_access = tbl_ce & tbl_transient_sel;
-  assign ping_ce = ~bank_38 | (fw_access & ~tbl_bank);
-  assign pong_ce = bank_38 | (fw_access & tbl_bank);
+  assign ping_ce = (correct_38 & ~bank_38) | (fw_access & ~tbl_bank);
+  assign pong_ce = (correct_38 & bank_38) | (fw_access & tbl_bank);
   assign ping_we = bank_38 & tbl_we;
   assign pong_we = ~bank_38 & tbl_we;
   assign ping_addr = bank_38 ? tbl_addr : address;
