@@ -167,3 +167,8 @@ $(IMAGE_DIR)/floorplan_routed.png: flow/floorplan_image.tcl flow/settings.tcl fl
 
 .PHONY: flow-floorplan-image
 flow-floorplan-image: $(IMAGE_DIR)/floorplan_routed.png
+
+# tap reads after placement: macro outputs into the operands, loop rail into the gates
+flow-read-paths: $(FLOW_PLACED)
+	$(call flow_stage,read_paths,8_read_paths)
+.PHONY: flow-read-paths
