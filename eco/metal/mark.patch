@@ -21,7 +21,7 @@ Early mark of the transmit capture and the ID of dpd_metal, made with diff -u ag
    logic [7:0]         address;
    logic               bank_38;
    logic               bank_39;
-@@ -423,4 +427,19 @@
+@@ -424,4 +428,19 @@
      out_rail <= slot[43].rail;
    end
  
