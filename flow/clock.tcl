@@ -41,7 +41,9 @@ flow_slack_line "after the trees"
 
 # repair, setup at SS and hold at both corners
 flow_repair_design
+flow_metal_reserve 1
 repair_timing -setup -setup_margin $setup_margin
+flow_metal_reserve 0
 flow_slack_line "after setup repair"
 repair_timing -hold -hold_margin $hold_margin
 flow_slack_line "after hold repair"

@@ -182,6 +182,22 @@ proc flow_repair_design {} {
   puts "flow: [llength $cells] buffers of scan_en held"
 }
 
+# setup reserve on the registers that the planned metal change reaches, set
+# as clock uncertainty on their clock pins for the setup repair only
+proc flow_metal_reserve {on} {
+  set pins {}
+  foreach pattern $::metal_reserve_cells {
+    set found [get_pins -quiet $pattern/CLK]
+    if {![llength $found]} { flow_fail "metal reserve $pattern matches no register" }
+    lappend pins {*}$found
+  }
+  if {$on} {
+    set_clock_uncertainty -setup [expr {$::metal_reserve_base + $::metal_reserve}] $pins
+  } else {
+    unset_clock_uncertainty -setup $pins
+  }
+}
+
 proc flow_slack_line {when} {
   puts [format "flow: %s: setup wns %.1f tns %.1f (ss), hold wns %.1f (ff) %.1f (ss)" $when \
     [worst_slack -max -scene ss] [total_negative_slack -max -scene ss] \

@@ -14,7 +14,9 @@ flow_slack_line "global routes"
 # repair on the global routes, then the routes of what changed
 global_route -start_incremental
 flow_repair_design
+flow_metal_reserve 1
 repair_timing -setup -setup_margin $setup_margin
+flow_metal_reserve 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -106,6 +106,9 @@ set metal_patterns 2048
 set metal_weights {1 3 -3 5}
 set metal_ones_min 16
 set metal_scope {u_capture.u_ram_tx.u_macro/wd_in* u_regs.rsp_rdata*}
+set metal_reserve_cells {u_regs.rsp_rdata*}
+set metal_reserve_base 25
+set metal_reserve 150
 set metal_proof_rounds 3
 set metal_patch_gates {or OR2x2_ASAP7_75t_R and AND2x2_ASAP7_75t_R xor XOR2x2_ASAP7_75t_R}
 set metal_passes 2
