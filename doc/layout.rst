@@ -402,6 +402,14 @@ corners, and the cells are legalized again. The same three repairs run on
 the global routes, with the routes of every changed net brought up to date
 before detailed routing.
 
+The read data registers of the register unit (``u_regs.rsp_rdata``) are
+repaired for setup with 100 ps more clock uncertainty than the constraints
+give (``metal_reserve``), and the uncertainty is taken off again before the
+hold repair. These registers end the ``ID`` read path, which the metal-only
+change of ``dpd_metal`` passes through one more spare gate up to a few tens of
+microns away. Without the reserve that change missed setup there by 13.3 ps
+on a base that had left 78.7 ps (``runs/power_recovery.rst``).
+
 Routing
 -------
 
@@ -553,7 +561,11 @@ does.
 The fan-in cone of each changed endpoint is copied from the new netlist down
 to registers, macros and ports. A copied cell is named ``eco_`` and its
 synthesized number, and each leaf of the cone joins the net that the same
-register pin, macro pin or port drives in the database. The endpoint is then
+register pin, macro pin or port drives in the database. Where a register's
+output is buffered, the leaf joins the copy behind buffers alone whose driver
+lies nearest the changed registers that read it. An inverter joined to the
+output of ``u_regs.core_reset`` itself, 60 um away, had put 9.5 fF on that
+x1 scan flop and cost every path from it 62 ps. The endpoint is then
 moved to its new cone, and the old cone is swept back towards the registers,
 so that every gate that drives nothing more is removed. A register that only
 the new netlist has is created under its own name and clocked from the leaf
@@ -585,6 +597,7 @@ The stage stops with ``FLOW-FAIL`` when:
 * a cone leaf has no counterpart in the database;
 * the router leaves a violation, or its rule check of the finished layout
   finds one;
+* setup misses anywhere in the finished layout on extracted wires;
 * a frozen cell or a pin moved;
 * the added, removed, resized and moved cells reach 3% of the placed cells of
   the frozen layout (46,519 with the spares, taps, fill and macros not
@@ -646,7 +659,9 @@ The cones are synthesized on the functions of the spare group
 cells that no spare has. Each cell then goes to the nearest free spare of
 the same logic function, of any drive or threshold voltage, from the mean
 place of the pins it joins. A second pass chooses again with all neighbours
-known. ``dont_touch`` is lifted only from the spares and tie nets that are
+known. The spare gate that stands in an endpoint's old net is chosen first,
+nearest the endpoint, and keeps its spare, because the old net is the path
+with the least slack. ``dont_touch`` is lifted only from the spares and tie nets that are
 reconnected, an unused input stays on its tie net, and a spare that the
 change leaves unused stays as placed.
 
@@ -660,9 +675,11 @@ cell moves.
 The stage stops with ``FLOW-FAIL`` when a changed endpoint lies outside
 ``metal_scope``, when no free spare has a function that the cones need,
 when any instance is added, removed, resized or moved against the start,
-or when the router or its rule check leaves a violation. Each of these was
-seen to stop the stage on a bad input (``make metal-stops-bad``,
-``runs/metal_eco.rst``).
+when the router or its rule check leaves a violation, or when setup misses
+anywhere in the finished layout. Each of these was seen to stop the stage on
+a bad input (``make metal-stops-bad``, ``runs/metal_eco.rst`` and
+``runs/power_recovery.rst``). The last was also seen to stop the ECO stage
+(``runs/power_recovery.rst``).
 
 =====================================  ==============================================================
 file in ``build/metal/flow``           contents

@@ -135,9 +135,55 @@ dict for {name points} $cone_cells {
   }
 }
 
+# changed registers that each leaf reaches
+set leaf_points [dict create]
+dict for {point root} $cone_roots {
+  foreach leaf [dict get $root leaves] { dict lappend leaf_points $leaf $point }
+}
+
+# A register's output can drive a long buffered net, and one more load far
+# away on the register itself slowed every path from it (u_regs.core_reset by
+# 62 ps). A leaf is therefore taken from the copy behind buffers alone whose
+# driver lies nearest the changed registers that read it.
+proc eco_nearest_copy {db_net points} {
+  global block
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    lassign [[$block findInst [lindex [eco_split $point] 0]] getLocation] px py
+    set x [expr {$x + $px / double([llength $points])}]
+    set y [expr {$y + $py / double([llength $points])}]
+  }
+  set best Inf
+  set nearest $db_net
+  set stack [list $db_net]
+  set seen [dict create]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        lassign [[$iterm getInst] getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $net
+        }
+      } elseif {[string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend stack [$output getNet] }
+        }
+      }
+    }
+  }
+  return $nearest
+}
+
 # leaves by their driver
 proc eco_leaf_net {net} {
-  global eco_driver block net_map touched
+  global eco_driver block net_map touched leaf_points
   if {[dict exists $net_map $net]} { return [dict get $net_map $net] }
   lassign $eco_driver(new,$net) name pin
   if {$name eq ""} {
@@ -153,6 +199,8 @@ proc eco_leaf_net {net} {
     if {$db_net eq "NULL"} {
       set db_net [odb::dbNet_create $block ${::eco_prefix}net_[string trim [flow_plain_name $net] _]]
       $iterm connect $db_net
+    } elseif {[dict exists $leaf_points $net]} {
+      set db_net [eco_nearest_copy $db_net [dict get $leaf_points $net]]
     }
   }
   dict set net_map $net $db_net
@@ -471,6 +519,9 @@ if {$rule_violations} { flow_fail "$rule_violations rule violations in the chang
 
 extract_parasitics -for_timing -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules
 flow_slack_line "ECO layout, extracted"
+if {[worst_slack -max -scene ss] < $setup_margin} {
+  flow_fail [format "setup misses by %.1f ps in the ECO layout" [expr {$setup_margin - [worst_slack -max -scene ss]}]]
+}
 eco_path_report eco_paths.txt "ECO layout, changed endpoints" $changed_pins 3
 eco_path_report eco_paths.txt "ECO layout, $eco_scope" $unit_pins 1
 

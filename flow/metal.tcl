@@ -595,6 +595,15 @@ set taken [dict create]
 proc metal_target {name} {
   global cone chosen drivers loads
   set points {}
+  if {[string match patch_* $name]} {
+    dict for {point net} [dict get $cone roots] {
+      if {$net eq [dict get $cone cells $name pins [lindex [dict get [eco_master [dict get $cone cells $name master]] outputs] 0]]} {
+        lappend points [metal_point_of_endpoint $point]
+      }
+    }
+    if {![llength $points]} { flow_fail "patch cell $name drives no changed endpoint" }
+    return [lindex $points 0]
+  }
   set cell [dict get $cone cells $name]
   set info [eco_master [dict get $cell master]]
   dict for {pin net} [dict get $cell pins] {
@@ -663,6 +672,12 @@ while {[llength $pending]} {
   set pending $next
 }
 
+# A patch gate stands in the old path of its endpoint, which has the least
+# slack, so it takes the free spare nearest the endpoint before the rest of
+# the cone is placed, and keeps it.
+set patches [lsearch -all -inline -glob $order patch_*]
+set order [lsearch -all -inline -not -glob $order patch_*]
+foreach name $patches { metal_choose $name }
 foreach name $order { metal_choose $name }
 for {set pass 0} {$pass < $metal_passes} {incr pass} {
   foreach name [concat [lreverse $order] $order] {
@@ -837,6 +852,9 @@ puts "flow: $rule_violations rule violations in the changed layout"
 if {$rule_violations} { flow_fail "$rule_violations rule violations in the changed layout, see $check" }
 
 flow_slack_line "metal layout, extracted"
+if {[worst_slack -max -scene ss] < $setup_margin} {
+  flow_fail [format "setup misses by %.1f ps in the metal layout" [expr {$setup_margin - [worst_slack -max -scene ss]}]]
+}
 eco_path_report metal_paths.txt "metal layout, changed endpoints" $changed_pins 3
 
 # records of the change

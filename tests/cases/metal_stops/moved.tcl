@@ -1,4 +1,7 @@
+# a filler one site over, so that no wire meets it
 set block [ord::get_db_block]
-set inst [$block findInst u_capture.u_ram_tx.u_macro_6378]
+foreach inst [$block getInsts] {
+  if {[string match FILLER_ASAP7_75t_* [[$inst getMaster] getName]]} break
+}
 lassign [$inst getLocation] x y
 $inst setLocation [expr {$x + [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
