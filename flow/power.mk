@@ -4,7 +4,7 @@ POWER_BAD_DIR := $(RESULTS_DIR)/bad/power_sources
 POWER_SOURCES = $(PYTHON) flow/power_sources.py --settings flow/settings.tcl
 IR_RUN ?= build/signoff/$(DESIGN)
 
-.PHONY: power-sources power-sources-bad power-map
+.PHONY: power-sources power-sources-bad power-map power-breakdown
 
 # the routed DEF is read as it stands, since a rule on it would rebuild the layout
 power-sources:
@@ -29,3 +29,11 @@ power-sources-bad:
 power-map:
 	$(PYTHON) flow/ir_map.py --ir $(IR_RUN)/ir --def $(POWER_DEF) --config $(POWER_CONFIG) \
 	  --platform $(PLATFORM_DIR) --out runs/ir_drop_$(notdir $(IR_RUN)).png
+
+# power of one sign-off run by unit and kind of cell, on the layout that it read
+POWER_TABLES ?= build/power
+power-breakdown:
+	@mkdir -p $(POWER_TABLES)
+	$(PYTHON) flow/power_breakdown.py --instances $(IR_RUN)/power/instances.tsv --def $(POWER_DEF) \
+	  --platform $(PLATFORM_DIR) --report $(IR_RUN)/report.json --label $(notdir $(IR_RUN)) --buffers \
+	  --out $(POWER_TABLES)/$(notdir $(IR_RUN)).rst --tsv $(POWER_TABLES)/$(notdir $(IR_RUN)).tsv
