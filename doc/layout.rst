@@ -52,12 +52,13 @@ NUM_TAPS     cell area   macro area   core side  die side  utilization
 ===========  ==========  ===========  =========  ========  ===========
 3            4,479       16,605       203.04     205.20    51.1%
 4            5,171       19,414       218.16     220.32    51.7%
-5            5,831       22,223       233.28     235.44    51.6%
+5            5,731       22,223       233.28     235.44    51.4%
 ===========  ==========  ===========  =========  ========  ===========
 
 The macro area is 16.72 x 42.0 um for each 256x64 macro and
 20.33 x 166.6 um for each 2048x39 macro. At five taps,
-sqrt(28,054.7 / 0.52) = 232.27 um, which rounds up to 233.28 um. Every run
+sqrt(27,954.5 / 0.52) = 231.86 um, which rounds up to 233.28 um (the
+synthesis of release 1.2; the three- and four-tap rows are of the synthesis sweep). Every run
 prints this arithmetic with its own figures in
 ``build/flow/reports/floorplan.txt``.
 
@@ -107,14 +108,15 @@ it stays at or below 50% density at synthesis::
 
 Cells are assigned to units by name. Combinational cells have no names after
 flat synthesis, so each joins the unit of the nearest named register or macro
-that it feeds. At five taps a pair of taps measures about 1,185 um², which
-gives a channel of about 20.2 um at 49.9%, and tap 4 alone measures 592 um²
-in an 11.178-um channel. The capture logic measures 97 um², so its channel
+that it feeds. At five taps a pair of taps measures about 1,235 um², which
+gives a channel of 20.736 um at 49.9%, and tap 4 alone measures 616 um² in
+an 11.448-um channel. The capture logic measures 96 um², so its channel
 takes the least width, 8.208 um. What remains of the core width after the
 columns is split between the west and east strips in proportion to the
 measured area of their units, with at least 10.8 um for each. At five taps
-26.10 um remain, and the west strip is held at its least width of 10.8 um,
-which leaves 15.30 um to the east strip.
+24.69 um remain, and the west strip is held at its least width of 10.8 um,
+which leaves 13.89 um to the east strip. These are the figures of release
+1.2, whose tap logic now holds the rail select in front of the operands.
 
 The height left above and below the stacks is split evenly between a
 south band (feedback input path, scan ports) and a north band (AXI slave,
@@ -600,10 +602,10 @@ The stage stops with ``FLOW-FAIL`` when:
 * setup misses anywhere in the finished layout on extracted wires;
 * a frozen cell or a pin moved;
 * the added, removed, resized and moved cells reach 3% of the placed cells of
-  the frozen layout (46,519 with the spares, taps, fill and macros not
+  the frozen layout (44,418 with the spares, taps, fill and macros not
   counted).
 
-Each of these was seen to stop the stage on a bad input (``runs/eco_layout.rst``).
+Each of these was seen to stop the stage on a bad input (``runs/eco_layout.rst``, and for the setup miss ``runs/power_recovery.rst``).
 
 =====================================  ==============================================================
 file in ``build/eco/flow``             contents

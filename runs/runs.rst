@@ -39,12 +39,26 @@ NUM_TAPS  netlist   stage                                  WNS (ps)  TNS (ps)  h
 5         9,286     route, 646 spare cells                 21.2      0.0       8.6        0         0          29,877      ``spares.rst``
 5         9,286     ECO on the base with spares (dpd_eco)  21.3      0.0       8.6        0         0          29,881      ``spares.rst``
 5         9,286     metal change on spares (dpd_metal)     21.3      0.0       8.6        0         0          29,881      ``metal_eco.rst``
+5         8,376     placement, one macro read a slot       -56.8     -1,006.8  -0.5       0.100     not run    29,281      ``power_recovery.rst``
+5         8,376     route, no read reserve                 22.4      0.0       8.8        0         0          29,486      ``power_recovery.rst``
+5         8,376     metal change, no read reserve          -13.3     -13.3     8.8        0         0          not kept    ``power_recovery.rst``
+5         8,376     metal change, patch gate first         -6.0      -6.0      8.8        0         0          not kept    ``power_recovery.rst``
+5         8,376     route, 100 ps read reserve             27.4      0.0       8.3        0         0          not kept    ``power_recovery.rst``
+5         8,376     metal change, 100 ps read reserve      -7.9      -7.9      8.3        0         0          not kept    ``power_recovery.rst``
+5         8,376     route, 150 ps read reserve (dpd)       22.7      0.0       8.5        0         0          29,480      ``power_recovery.rst``
+5         8,376     ECO, leaf on the register itself       -15.4     -104.2    8.5        0         0          not kept    ``power_recovery.rst``
+5         8,376     metal change on that ECO               -30.4     -299.8    8.5        0         0          not kept    ``power_recovery.rst``
+5         8,376     ECO, nearest buffered leaf (dpd_eco)   22.7      0.0       8.5        0         0          29,484      ``power_recovery.rst``
+5         8,376     metal change on spares (dpd_metal)     22.6      0.0       8.5        0         0          29,484      ``power_recovery.rst``
 ========  ========  =====================================  ========  ========  =========  ========  =========  ==========  =======================
 
 The first ECO row is the ECO stage on the routed layout of the row above
 it, rebuilt from commit a61fb06. The three rows after it are the base with
 its spare cells, of release 1.1, and the ECO stage on it, and the last row
-is the metal stage on that ECO layout. Runs that changed no layout are recorded apart:
+is the metal stage on that ECO layout. The last eleven rows are release 1.2,
+with one tap macro read a slot: its placement, three bases that differ in
+the setup reserve of the register unit's read data registers, and the ECO
+and metal stages on them. Runs that changed no layout are recorded apart:
 ``scan_en_timing.rst`` (``scan_en`` timed in ``shift``), ``ir_drop.rst``
 (supply fed at the M8 crossings) and the sign-off records, the last of
 which are ``signoff_release.rst`` (release 1.0) and
