@@ -201,6 +201,17 @@ M8 stripes cross the block's M7 straps, 242 points a net, which
 ``make power-sources`` computes from the routed DEF and writes into each
 configuration. The grid that the SoC must give is in :doc:`integration`.
 
+``make power-breakdown`` splits the power of one sign-off run (``IR_RUN``,
+default ``build/signoff/dpd``) by unit and by kind of cell, and traces the
+hold buffers and rebuffers to the endpoints they feed. It reads the run's
+``power/instances.tsv`` and the routed DEF (``POWER_DEF``), adds the
+specification's fixed macro figure, and fails when its total differs from
+the run's ``power_mw`` by more than 0.1 mW, when more than 2% of the power
+stays without a unit, or when a line or a component cannot be read. It was
+seen to fail on a report with another ``power_mw`` and on a cut-off table.
+``flow/power_compare.py`` sets such tables side by side
+(``runs/power_recovery.rst``).
+
 Hand-off views
 --------------
 

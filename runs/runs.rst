@@ -62,7 +62,9 @@ and metal stages on them. Runs that changed no layout are recorded apart:
 ``scan_en_timing.rst`` (``scan_en`` timed in ``shift``), ``ir_drop.rst``
 (supply fed at the M8 crossings) and the sign-off records, the last of
 which are ``signoff_release.rst`` (release 1.0) and
-``signoff_release_1_1.rst`` (release 1.1, the three levels).
+``signoff_release_1_1.rst`` (release 1.1, the three levels) and
+``signoff_release_1_2.rst`` (release 1.2, the three levels with one tap macro
+read a slot).
 
 The three-tap row and the first five-tap row come from the netlists of the
 synthesis sweep, run with the settings of the last four-tap row. The later

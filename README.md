@@ -8,7 +8,9 @@ SRAM tables, corrects the samples around a rail switch, and drives the DAC and
 the supply modulator. Firmware captures transmitted and feedback samples and
 loads new tables over AXI4-Lite. The block is built flat in ASAP7 with five
 memory taps and 24 SRAM macros, and carries 646 spare cells for fixes in
-metal.
+metal. Each tap clocks only the macro that a sample's rail selects, and the
+transient tables are clocked only for a correction, so the block draws
+96.6 mW on the specification's workload (estimate).
 
 It exists at three levels, each made on the routed database of the one
 before:
@@ -33,47 +35,57 @@ floorplan the other levels keep.
 
 | release | commit | levels | record |
 |---|---|---|---|
+| 1.2 | 7f13c10 | `dpd`, `dpd_eco` and `dpd_metal` with one tap macro read a slot | `runs/signoff_release_1_2.rst` |
 | 1.1 | 03c26be | `dpd`, `dpd_eco` and `dpd_metal` on the base with spare cells | `runs/signoff_release_1_1.rst` |
 | 1.0 | a60be43 | `dpd` and `dpd_eco` | `runs/signoff_release.rst` |
 
 Each release is built by `make signoff` from a clean checkout of its commit.
 The commits after a release's commit change only documents and records
-(this README, `doc/` and `runs/`), so they build the same layouts.
+(this README, `doc/` and `runs/`), so they build the same layouts. An older
+release rebuilt today is judged against the specification's lock as it now
+stands, which has since gained the power goal of at most 115 mW and the
+locked bench. Its `lock` check therefore fails there (seen on a clean
+rebuild of 03c26be: `LOCK FAIL`, the three limits files changed), and
+nothing else changes, because its own configuration still holds its own
+limits.
 
 ## Targets and results
 
-The figures come from `make signoff` in a fresh clone of commit 03c26be
-(release 1.1), which rebuilt the three levels and ran `signoff run --release`
-and the own checks on each (`runs/signoff_release_1_1.rst`), unless the row
+The figures come from `make signoff` in a fresh clone of commit 7f13c10
+(release 1.2), which rebuilt the three levels and ran `signoff run --release`
+and the own checks on each (`runs/signoff_release_1_2.rst`), unless the row
 names another run. Figures that rest on the SRAM macros' abstract,
 typical-only views are estimates.
 
 | target | limit | `dpd` | `dpd_eco` | `dpd_metal` | run |
 |---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | sign-off, `--release` |
-| setup at SS, `func` (888.889 ps) | 0 ps | +26.2 ps | +26.2 ps | +26.2 ps | sign-off (estimate at macro paths) |
-| hold at FF, `func` | 0 ps | +8.5 ps | +8.5 ps | +8.5 ps | sign-off |
-| setup at FF / hold at SS, `func` | 0 ps | +235.2 ps / +27.9 ps | +235.5 ps / +27.9 ps | +235.4 ps / +27.9 ps | sign-off |
-| scan shift at 100 MHz, setup at SS / FF | 0 ps | +4,973.8 ps / +5,419.5 ps | +4,973.9 ps / +5,419.7 ps | +4,974.0 ps / +5,419.8 ps | sign-off; the worst path is `scan_en` |
-| scan shift, hold at SS / FF | 0 ps | +27.9 ps / +8.5 ps | +27.9 ps / +8.5 ps | +27.9 ps / +8.5 ps | sign-off |
+| power, workload | at most 115.0 mW | 96.7 mW, 70.1 of it macros (estimate) | 96.6 mW, 70.0 of it macros (estimate) | 96.6 mW, 70.0 of it macros (estimate) | sign-off goal `power_mw`; 128.4 mW at each level in release 1.1 |
+| setup at SS, `func` (888.889 ps) | 0 ps | +38.4 ps | +38.4 ps | +32.7 ps | sign-off (estimate at macro paths) |
+| hold at FF, `func` | 0 ps | +7.8 ps | +7.8 ps | +7.8 ps | sign-off |
+| setup at FF / hold at SS, `func` | 0 ps | +230.0 ps / +28.0 ps | +230.0 ps / +28.0 ps | +230.0 ps / +28.0 ps | sign-off |
+| scan shift at 100 MHz, setup at SS / FF | 0 ps | +5,067.2 ps / +5,481.1 ps | +5,067.5 ps / +5,481.2 ps | +5,067.4 ps / +5,481.0 ps | sign-off; the worst path is `scan_en` |
+| scan shift, hold at SS / FF | 0 ps | +28.0 ps / +7.8 ps | +28.0 ps / +7.8 ps | +28.0 ps / +7.8 ps | sign-off |
 | throughput | at least 1.0 sample per cycle | 1.000 | 1.000 | 1.000 | bench `test=workload` |
 | latency, port to port | at most 46 cycles; exactly 45 at `dpd_eco` and `dpd_metal` | 45 for every sample | 45 for every sample | 45 for every sample | bench `test=workload` |
-| changed cells against the start | `dpd_eco`: under 3% of 46,519; `dpd_metal`: none | | 58 (52 added, 6 removed, 0 resized, 0 moved), 0.12% | 0 added, removed, resized or moved; 64 nets rerouted; 22 spare gates and 2 spare buffers used | sign-off `frozen` and goals, `runs/metal_eco.rst` |
+| changed cells against the start | `dpd_eco`: under 3% of 44,418; `dpd_metal`: none | | 58 (52 added, 6 removed, 0 resized, 0 moved), 0.12% | 0 added, removed, resized or moved; 68 nets rerouted; 23 spare gates used | sign-off `frozen` and goals, `runs/power_recovery.rst` |
 | frozen against the start | ports, pins, pin order, outline, placement, clock tree; base layers at `dpd_metal` | | kept (6 swept gates excepted) | kept, base layers too | sign-off `frozen` |
 | outline | at most 55,433 um² | 235.44 um side, 55,432 um² | the same | the same | sign-off goal `die_area_um2` |
-| utilization | 52% at synthesis, at most 65% placed | 54.9% routed | 54.9% routed | 54.9% routed | sign-off `utilisation_pct`, `make check-utilization` |
-| SLVT share | at most 28% of cells | 3.0% (1,394 of 46,519) | 3.0% (1,396 of 46,565) | 3.0% (1,396 of 46,565) | `make check-slvt-share` |
-| spare cells | derived from the fixes they serve (`doc/layout.rst`) | 646 in 34 groups, 62.96 um² | the same | 622 left unused | `runs/spares.rst`, `runs/metal_eco.rst` |
-| registers at ports | within 5% of the period of the mean | 13.5 ps | 13.5 ps | 13.5 ps | sign-off `port_skew_ns` |
-| clock insertion at SS / skew | one mean for both trees | 264 ps / 25.6 ps | 264 ps / 25.5 ps | 264 ps / 25.5 ps | sign-off |
-| static IR drop, fed at the SoC's 242 M8 crossings a net | at most 3% per rail | VDD 0.83% (5.78 mV), VSS 0.70% (estimate) | VDD 0.83% (5.78 mV), VSS 0.70% (estimate) | VDD 0.83% (5.78 mV), VSS 0.70% (estimate) | sign-off, `runs/ir_drop.rst` |
-| power, workload | none | 128.4 mW, 99.6 of it macros (estimate) | 128.4 mW, 99.7 of it macros (estimate) | 128.4 mW, 99.7 of it macros (estimate) | sign-off |
+| utilization | 52% at synthesis, at most 65% placed | 51.4% at synthesis, 54.2% routed | 54.2% routed | 54.2% routed | sign-off `utilisation_pct`, `make check-utilization` |
+| SLVT share | at most 28% of cells | 3.4% (1,513 of 44,418) | 3.4% (1,515 of 44,464) | 3.4% (1,515 of 44,464) | `make check-slvt-share` |
+| spare cells | derived from the fixes they serve (`doc/layout.rst`) | 646 in 34 groups, 62.96 um² | the same | 623 left unused | `runs/spares.rst`, `runs/power_recovery.rst` |
+| registers at ports | within 5% of the period of the mean | 17.6 ps | 17.6 ps | 17.6 ps | sign-off `port_skew_ns` |
+| clock insertion at SS / skew | one mean for both trees | 262 ps / 24.3 ps | 262 ps / 24.3 ps | 262 ps / 24.2 ps | sign-off |
+| static IR drop, fed at the SoC's 242 M8 crossings a net | at most 3% per rail | VDD 0.66% (4.65 mV), VSS 0.59% (estimate) | VDD 0.66% (4.65 mV), VSS 0.59% (estimate) | VDD 0.67% (4.65 mV), VSS 0.59% (estimate) | sign-off, `runs/ir_drop.rst` |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off `routing` |
 | router violations, DRC, LVS | none beyond a stock block's classes | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
 | equivalence with the RTL | proved | see Equivalence | see Equivalence | see Equivalence | `make route-equiv`, `eco-equiv`, `metal-equiv`; sign-off `equiv`, `rtl` |
 | coverage, lines and branches | 90% | 99.8%, 99.6% | 99.8%, 99.6% | 99.8%, 99.6% | sign-off |
 | mutants, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off |
 | own checks | pass | scan shift, four-state reset, SLVT, utilization, clock trees, floorplan: pass | the same: pass | the same: pass | `make signoff` |
+
+`runs/power_recovery.rst` gives the power of each level by unit and kind of
+cell before and after the change (`make power-breakdown`).
 
 ## Equivalence
 
@@ -89,21 +101,18 @@ is a full proof, with no open or undecided point:
 | `dpd_eco` | `build/eco/flow/10_eco.v` | `make eco-equiv` | proved: 2,184 points, 0 open |
 | `dpd_metal` | `build/metal/flow/11_metal.v` | `make metal-equiv` | proved: 2,184 points, 0 open |
 
-These runs are part of `make signoff` and ran in the release run of 1.1.
+These runs are part of `make signoff` and ran in the release run of 1.2.
 
 The sign-off command's `equiv` check proves the routed netlist equal to the
 synthesized one, register by register, at every level. Its `rtl` check,
 which compares the routed netlist with the RTL register by register, is not
-a full proof at any level. In the release run it notes at `dpd` and at
-`dpd_eco`:
+a full proof at any level. In the release run it notes at each of the three
+levels:
 
-    not a full proof: 40 of 30004 compare points rest on 20000 random cycles (u_envelope.i_high_product[10], u_envelope.i_high_product[11], u_envelope.i_high_product[12] and 37 more)
+    not a full proof: 37 of 27271 compare points rest on 20000 random cycles (u_envelope.i_high_product[10], u_envelope.i_high_product[11], u_envelope.i_high_product[12] and 34 more)
 
-and at `dpd_metal`:
-
-    not a full proof: 38 of 30004 compare points rest on 20000 random cycles (u_envelope.i_high_product[10], u_envelope.i_high_product[11], u_envelope.i_high_product[12] and 35 more)
-
-Release 1.0 had 39 of 29,970 such points at both of its levels.
+Release 1.1 had 40 of 30,004 such points at `dpd` and `dpd_eco` and 38 at
+`dpd_metal`, and release 1.0 39 of 29,970 at both of its levels.
 
 These points are next states of the envelope unit's squaring registers
 (`i_high_product`, `i_low_product`, `q_high_product`, `q_low_product`). They
@@ -117,10 +126,16 @@ registers themselves.
 Closed:
 
 - The three levels give SIGNOFF PASS in one release run from a clean
-  checkout (`runs/signoff_release_1_1.rst`), with the outline goal, the
-  supply fed only at the SoC's M8 crossings, `scan_en` timed in `shift`, and
-  `base_layers` kept at `dpd_metal`. The own checks pass on the three routed
-  layouts.
+  checkout (`runs/signoff_release_1_2.rst`), with the power goal of at most
+  115 mW on the workload, the outline goal, the supply fed only at the SoC's
+  M8 crossings, `scan_en` timed in `shift`, and `base_layers` kept at
+  `dpd_metal`. The own checks pass on the three routed layouts.
+- Power: each tap reads at edge 31 only the macro of the slot's rail MSB,
+  with the clock gate's enable from the decision loop's rail register, and
+  the transient table is read only for a correction. The plan was reviewed
+  before the RTL (rows P1 to P5 of `doc/design_review.rst`), every run of the
+  locked bench passes at every level, and the power fell from 128.4 to
+  96.6 mW (`runs/power_recovery.rst`).
 - Spare cells: a stage after global placement (`flow/spares.tcl`) places 34
   groups of 19 by query along the data flow, ties their inputs, holds the
   gates against optimization and puts the spare flops on the `clk` tree and
@@ -128,34 +143,59 @@ Closed:
 - `dpd_metal`: the change was reviewed before design (rows M1 to M12 of
   `doc/design_review.rst`), is a second patch set in `eco/metal/`, is checked
   by the bench against the model in every capture, and is made by the metal
-  stage (`flow/metal.tcl`) on 24 spares with 64 nets rerouted and no cell
-  added, removed, resized or moved (`runs/metal_eco.rst`).
-- The RTL of `dpd` is frozen at commit 27281d6.
+  stage (`flow/metal.tcl`) on 23 spares with 68 nets rerouted and no cell
+  added, removed, resized or moved.
+- The RTL of `dpd` is frozen at commit 3ad3e4c. The freeze of 27281d6 was
+  lifted for the power change of release 1.2 alone, on the power table of
+  `runs/power_recovery.rst`.
 
 Open, and noticed but left alone:
 
-- The sign-off `rtl` check leaves 38 to 40 points of the envelope unit on
-  random cycles at every level (see Equivalence).
+- The sign-off `rtl` check leaves 37 points of the envelope unit on random
+  cycles at every level (see Equivalence).
 - One mutant survives in control logic at every level (19 of 20): it
   inverts the load condition of a copy of the firmware bank bit, which no
-  port can see.
+  port can see. The bench is locked in this release, so it has no new test.
+- The rail select now lies between the tap macros and the operand
+  registers, so about 640 select cells cannot be set from a scan flop in the
+  capture cycle (review row P5). No scan coverage target is set.
+- The transient output registers still load in every cycle (review row P3,
+  about 0.3 mW).
+- The 567 rebuffers of the pass-through bus and the 768 hold buffers on
+  `thru_in` (1.3 mW together) were traced but left as they are
+  (`runs/power_recovery.rst`). Why the clock tree of release 1.1 came out
+  with 311 buffers against 394 in release 1.0 was traced to larger leaf
+  clusters, but not to a cause in the tree builder.
 - The bench does not run scan shift mode (the own scan shift check does).
   The slot of a configuration write is known only to within three cycles at
   the ports (review row T3). The AXI accepts fall on one `clk` phase.
-- At `dpd_metal` the two `ID` read bits lose about 95 ps of setup (to 85.4
-  ps at SS in the metal stage's report) because the read select spreads over
-  five spare groups up to 45 um away. No spare flop has been used, so a
-  reconnected spare flop has not been exercised.
+- The base reserves 150 ps of setup on the read data registers of the
+  register unit for the metal change, which then leaves 134.5 ps at the
+  changed endpoints. No spare flop has been used, so a reconnected spare
+  flop has not been exercised.
 - The metal stage finds a changed endpoint by random patterns; an endpoint
   that no pattern reaches would keep its old logic, and only the equivalence
   proof would show it.
-- The rebuilt base has about 1,000 fewer cells besides the spares than
-  release 1.0 (fewer clock, hold and rebuffer cells); the cause was not
-  traced (`runs/spares.rst`).
 - The static drop is the block's share from the M7 side of the crossings.
   The V7 cuts, the SoC's M8 and M9 grid and the bumps come on top.
 - The bench's route queue in `test=rails` sends each earlier route again, so
   that run is longer than it needs to be.
+- The layout stages rebuild by file date, not content, so a new checkout
+  rebuilds the layout (the results are the same).
+
+## Release 1.2
+
+Release 1.2 takes its figures from commit 7f13c10. `make signoff` from a
+clean checkout of that commit builds the three levels to GDS and views, runs
+`signoff run --release` on `dpd`, `dpd_eco` and `dpd_metal`, the project's
+equivalence run on each routed netlist, and the own checks on each routed
+layout, and everything passes (`runs/signoff_release_1_2.rst`). The power on
+the workload is 96.7 mW at `dpd` and 96.6 mW at `dpd_eco` and `dpd_metal`,
+against the goal of at most 115.0 mW, and the latency is 45 at each. The
+block handed over is `dpd_metal`. `make metal-views` writes its views into
+`build/metal/views`: GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, and
+SDC for `func` and `shift` ([doc/integration.rst](doc/integration.rst)).
+Nothing stands in `signoff/pending`.
 
 ## Release 1.1
 
@@ -163,11 +203,9 @@ Release 1.1 takes its figures from commit 03c26be. `make signoff` from a
 clean checkout of that commit builds the three levels to GDS and views, runs
 `signoff run --release` on `dpd`, `dpd_eco` and `dpd_metal`, and the own
 checks on each routed layout, and everything passes
-(`runs/signoff_release_1_1.rst`). The block handed over is `dpd_metal`. `make
-metal-views` writes its views into `build/metal/views`: GDS, netlist, LEF,
-Liberty at SS, TT and FF, SPEF, and SDC for `func` and `shift`
-([doc/integration.rst](doc/integration.rst)). Nothing stands in
-`signoff/pending`.
+(`runs/signoff_release_1_1.rst`): setup at SS in `func` +26.2 ps and hold
+at FF +8.5 ps at the three levels, 46,519 placed cells at `dpd`, 128.4 mW on
+the workload, and a static drop of 0.83% on VDD (estimate).
 
 ## Release 1.0
 
@@ -203,6 +241,7 @@ routed layout.
 | `make bench` | every testbench run in the simulator |
 | `make flow` | the layout through placement, its timing, pictures and check |
 | `make flow-final` | clock trees, repair, routing, fill and GDS |
+| `make flow-read-paths` | placed timing of the tap reads: macro outputs into the operands, the loop rail into the clock gates |
 | `make flow-floorplan-image` | the routed floorplan picture of this README |
 | `make equiv` | the equivalence run on the synthesized netlist (or `EQUIV_NETLIST`) against the RTL |
 | `make route-equiv` | the equivalence run on the routed netlist of `dpd` |
@@ -211,6 +250,7 @@ routed layout.
 | `make eco-tree`, `eco-flow`, `eco-equiv`, `eco-views` | the patched copy, the ECO on the routed database, its equivalence run and views of `dpd_eco` |
 | `make metal-tree`, `metal-flow`, `metal-equiv`, `metal-views` | the same for `dpd_metal`, made on spares on the database of `dpd_eco` |
 | `make power-sources` | the feed points at the M8 crossings, written into a sign-off configuration |
+| `make power-breakdown` | the power of a sign-off run (`IR_RUN`) by unit and kind of cell |
 | `make signoff` | all of the above and the whole sign-off of the three levels |
 
 Required tools: the installed `signoff` command (the project's sign-off;
@@ -227,5 +267,5 @@ KLayout merges the GDS. The PDK is ASAP7 as installed under
 - [doc/integration.rst](doc/integration.rst): levels and views, what the SoC must provide, the supply grid, Vt mix, spare cells and estimates
 - [doc/layout.rst](doc/layout.rst): floorplan, grid, placement, spare cells, scan, the ECO stage and the metal-only stage
 - [doc/checks.rst](doc/checks.rst): the project's own checks, sign-off and the hand-off views
-- [doc/design_review.rst](doc/design_review.rst): review findings, of the plan, the ECO and the metal change, and what covers them
+- [doc/design_review.rst](doc/design_review.rst): review findings, of the plan, the ECO, the metal change and the power change, and what covers them
 - [runs/runs.rst](runs/runs.rst): the table of runs and a record of each run that decided something
