@@ -20,7 +20,8 @@ which ``runs/signoff.csv`` was recorded (sha256 of ``9_route.odb``
 90183f742e4d), and the record check passed at each level. The power goal of
 the lock (at most 115.0 mW on ``+test=workload +seed=1``) is met with
 96.71 mW at ``dpd`` and 96.63 mW at ``dpd_eco`` and ``dpd_metal``
-(estimates).
+(estimates). CI (``.ci/run``) passed on the same commit in 13.6 minutes, run
+after this run in another fresh clone (9 steps passed, 0 failed).
 
 ``dpd``::
 
