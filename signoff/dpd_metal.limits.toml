@@ -88,6 +88,8 @@ top_supply_layer = "M7"
 
 [power]
 workload = "+test=workload +seed=1"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 macro_mw = { fakeram_256x64 = 2.5, fakeram7_2048x39 = 4.0 }
 
 [[goal]]
