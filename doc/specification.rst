@@ -463,6 +463,40 @@ table-access path and every table macro. The tap macros are clocked for the
 reads of the datapath and of firmware only, and the transient tables for a
 correction or a firmware access. The registers of the datapath are not gated.
 
+Workload and figures
+--------------------
+
+The bench's sustained workload (``+test=workload +seed=1``) powers the block
+up and loads the shadow bank of every table by AXI while samples pass with
+the tables not in use. It then arms a swap and drives a sample in every slot
+until the end of its traffic; the swap, at the next frame boundary, puts the
+new tables in use, and just under 5,000 samples follow it. The run prints four
+figures:
+
+``samples_per_cycle``
+  output samples over cycles, between the first and the last measured
+  output (at least 1.0).
+``latency_cycles``
+  cycles from the first measured input to the first measured output (45).
+``steady_from_ns``
+  the simulation time at which the swap's sample, the first on the new
+  tables, leaves at the DAC port. From then on every pipeline stage holds a
+  sample that is processed on the tables in use.
+``steady_to_ns``
+  the simulation time of the cycle in which the last sample of the sustained
+  traffic enters, one measured latency before the last measured output. Up
+  to then every slot holds a sample.
+
+The steady window runs from ``steady_from_ns`` to ``steady_to_ns``: the
+tables are in use, each tap clocks one macro in every cycle and a sample is
+in every slot and every stage. Both times come from the swap's sample and the
+measured outputs, and the run fails when the swap's sample is not measured
+before the last entry. Power is taken over this window, and its goal is at
+most 115 mW at ``dpd``, ``dpd_eco`` and ``dpd_metal``. At the signed-off
+period the window is about 4,900 cycles, a quarter of the run; the three
+quarters before it, with the shadow bank loaded and the tables not in use,
+do not count.
+
 Hierarchy
 ---------
 

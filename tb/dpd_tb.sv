@@ -191,6 +191,8 @@ module dpd_tb;
   longint       first_output = -1;
   longint       last_output = -1;
   longint       outputs = 0;
+  longint       swap_output = -1;
+  real          output_ns[longint];
 
   // register writes in traffic, with a candidate model for each cycle that a write may take effect in
   typedef enum int {
@@ -349,6 +351,9 @@ module dpd_tb;
       if (first_output < 0)
         first_output = cycle;
       last_output = cycle;
+      output_ns[cycle] = $realtime;
+      if (s == model.last_swap_slot)
+        swap_output = cycle;
       outputs++;
     end
   endfunction
@@ -1155,6 +1160,7 @@ module dpd_tb;
   // runs
 
   task automatic run_workload();
+    longint last_entry;
     power_up();
     frames_matter = 1;
     load_in_traffic(GAINS_NORMAL);
@@ -1172,6 +1178,16 @@ module dpd_tb;
     $display("FIGURE latency_cycles %0d", first_output - first_input);
     if (model.swaps != 1)
       fail("tables never came into use");
+    // The steady window, in which the tables are in use and every stage holds a sample: from the output of the
+    // swap's sample, the first on the new tables, to the cycle in which the last sample of the sustained traffic
+    // entered, one measured latency before the last measured output.
+    last_entry = last_output - (first_output - first_input);
+    if (swap_output < 0 || last_entry <= swap_output || !output_ns.exists(last_entry))
+      fail("no steady window: the swap's sample was not measured at the outputs before the last entry");
+    else begin
+      $display("FIGURE steady_from_ns %0.3f", output_ns[swap_output]);
+      $display("FIGURE steady_to_ns %0.3f", output_ns[last_entry]);
+    end
   endtask
 
   task automatic run_chain();
