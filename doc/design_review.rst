@@ -590,3 +590,35 @@ capture copy and slot registers and does not depend on the change. Latency
 stays 45 and throughput 1.0. The pass estimated about 280 ps of slack on the
 macro-to-operand paths and about 390 ps on the enable paths, the second with
 one more load on the loop's rail register.
+
+Review of the power window
+--------------------------
+
+A review of a later plan, a faster grade whose power budget starts from the
+figure of release 1.2, checked that figure against the bench and the power
+record. The finding below is taken up in release 1.2.1, which changes no RTL,
+layout or limit other than the window over which power is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - G1
+     - The power goal was held over the whole workload run, three quarters
+       of which load the shadow bank with the tables not in use before the
+       swap. The block therefore read 96.7 mW where steady operation draws
+       about 108 mW (estimate), and a faster grade budgeted from 96.7 mW
+       would exceed 115 mW in steady operation.
+     - high
+     - Power is taken over the steady window of the workload at every
+       level (from ``steady_from_ns`` to ``steady_to_ns``: the tables in use
+       and a sample in every slot), which the bench prints and the limits
+       name. The goal stays at most 115 mW.
+     - the sign-off power runs of release 1.2.1 over the window at
+       ``dpd``, ``dpd_eco`` and ``dpd_metal``
+       (``runs/signoff_release_1_2_1.rst``, ``runs/power_recovery.rst``)
