@@ -8,10 +8,12 @@ EQUIV = tools/equiv.sh
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 PNR = laypnr
+PNR_VERSION := $(shell laypnr --version 2>/dev/null)
 SIM = poppy sim
 SIM_VERILATE = poppy verilate
 SIGNOFF = signoff
 OPENROAD = openroad
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 KLAYOUT = klayout
 
 # commands that CI needs on the machine
