@@ -43,7 +43,7 @@ endef
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call refresh_stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SLOW_LIBERTY),"num_taps $(NUM_TAPS)" "slvt_max_pct $(SLVT_MAX_PCT)" "$(SYNTH_VERSION)")
+	$(call refresh_stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) $(FLOW_SDC_SOURCED) tools/synth.tcl $(SLOW_LIBERTY),"num_taps $(NUM_TAPS)" "slvt_max_pct $(SLVT_MAX_PCT)" "$(SYNTH_VERSION)")
 
 $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
 	@echo "synthesis of $(DESIGN), NUM_TAPS=$(NUM_TAPS), log in $(SYNTH_DIR)/synth.log"

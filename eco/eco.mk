@@ -43,8 +43,8 @@ ECO_GDS := $(ECO_RESULTS)/$(DESIGN).gds
 ECO_REPORT_FILES := $(foreach mode,$(FLOW_MODES),$(ECO_REPORTS)/timing_eco_$(mode).txt)
 ECO_FOLDERS = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS)
 
-$(ECO_RESULTS)/inputs.sha256: $(ECO_NETLIST) $(FLOW_ROUTED) FORCE
-	$(call refresh_stamp,flow/eco.tcl flow/eco_lib.tcl $(FLOW_COMMON) $(ECO_NETLIST) $(FLOW_ROUTED) $(RESULTS_DIR)/spares.txt $(SDC_FILE),"eco")
+$(ECO_RESULTS)/inputs.sha256: $(ECO_NETLIST) $(FLOW_ROUTED) $(FLOW_KIT) FORCE
+	$(call refresh_stamp,flow/eco.tcl flow/eco_lib.tcl $(FLOW_COMMON) $(ECO_NETLIST) $(FLOW_ROUTED) $(RESULTS_DIR)/spares.txt $(call FLOW_SDC_INPUTS,$(SDC_FILE)) $(FLOW_KIT),"eco" "$(PNR_VERSION)")
 
 $(ECO_LAYOUT) &: $(ECO_RESULTS)/inputs.sha256
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
@@ -53,13 +53,19 @@ $(ECO_LAYOUT) &: $(ECO_RESULTS)/inputs.sha256
 	  > $(ECO_LOGS)/10_eco.log 2>&1 || { tail -n 25 $(ECO_LOGS)/10_eco.log; echo "flow: eco failed, see $(ECO_LOGS)/10_eco.log"; exit 1; }
 	@grep "placed cells (" $(ECO_LOGS)/10_eco.log
 
-$(ECO_REPORTS)/timing_eco_%.txt: flow/report.tcl $(FLOW_COMMON) $(SDC_FILE_func) $(SDC_FILE_shift) $(ECO_RESULTS)/10_eco.odb
+$(foreach mode,$(FLOW_MODES),$(ECO_REPORTS)/timing_eco_$(mode).sha256): $(ECO_REPORTS)/timing_eco_%.sha256: $(ECO_RESULTS)/10_eco.odb $(FLOW_KIT) FORCE
+	$(call refresh_stamp,flow/report.tcl $(FLOW_COMMON) $(call FLOW_SDC_INPUTS,$(SDC_FILE_$*)) $(FLOW_KIT) $(ECO_RESULTS)/10_eco.odb,"report eco $*" "$(PNR_VERSION)")
+
+$(ECO_REPORTS)/timing_eco_%.txt: $(ECO_REPORTS)/timing_eco_%.sha256
 	@echo "flow: timing after eco in $*"
 	@$(ECO_FOLDERS) FLOW_STAGE=report FLOW_REPORT=eco FLOW_MODE=$* SDC_FILE=$(SDC_FILE_$*) $(PNR) flow/run.tcl < /dev/null \
 	  > $(ECO_LOGS)/report_eco_$*.log 2>&1 || { tail -n 25 $(ECO_LOGS)/report_eco_$*.log; exit 1; }
 	@sed -n 3,6p $@
 
-$(ECO_GDS): flow/gds.py flow/settings.tcl $(ECO_RESULTS)/10_eco.def
+$(ECO_RESULTS)/gds.sha256: $(ECO_RESULTS)/10_eco.def $(FLOW_KIT) FORCE
+	$(call gds_stamp,$(ECO_RESULTS)/10_eco.def)
+
+$(ECO_GDS): $(ECO_RESULTS)/gds.sha256
 	@echo "flow: eco gds"
 	@$(GDS_PYTHON) flow/gds.py --def $(ECO_RESULTS)/10_eco.def --platform $(PLATFORM_DIR) --settings flow/settings.tcl \
 	  --top $(DESIGN) --out $@ > $(ECO_LOGS)/11_gds.log 2>&1 \
@@ -69,7 +75,10 @@ $(ECO_GDS): flow/gds.py flow/settings.tcl $(ECO_RESULTS)/10_eco.def
 # Highlighting needs the viewer's own window, so this runs with -gui
 # offscreen. The viewer then exits with status 0 even after an error, so the
 # picture is removed first and looked for afterwards.
-$(IMAGE_DIR)/eco_region.png: flow/eco_image.tcl flow/settings.tcl $(ECO_RESULTS)/10_eco.def
+$(ECO_RESULTS)/images.sha256: $(ECO_RESULTS)/10_eco.def $(FLOW_KIT) FORCE
+	$(call refresh_stamp,flow/eco_image.tcl flow/settings.tcl flow/picture.py $(ECO_RESULTS)/10_eco.def $(FLOW_KIT),"eco picture" "$(OPENROAD_VERSION)")
+
+$(IMAGE_DIR)/eco_region.png: $(ECO_RESULTS)/images.sha256
 	@mkdir -p $(IMAGE_DIR)
 	@echo "flow: eco picture"
 	@rm -f $(ECO_RESULTS)/images/eco_region.png

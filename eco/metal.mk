@@ -49,8 +49,8 @@ METAL_FOLDERS = RESULTS_DIR=$(METAL_RESULTS) REPORTS_DIR=$(METAL_REPORTS)
 METAL_STAGE = METAL_START=$(METAL_START) METAL_NETLIST=$(METAL_NETLIST) \
   METAL_CONE_SYNTH="$(CONE_SYNTH) liberty {$(SLOW_LIBERTY)}" FLOW_STAGE=metal $(PNR) flow/run.tcl < /dev/null
 
-$(METAL_RESULTS)/inputs.sha256: $(METAL_NETLIST) $(METAL_START) FORCE
-	$(call refresh_stamp,flow/metal.tcl flow/eco_lib.tcl tools/cone_synth.tcl $(FLOW_COMMON) $(METAL_NETLIST) $(METAL_START) $(SDC_FILE) $(SLOW_LIBERTY),"metal" "$(SYNTH_VERSION)")
+$(METAL_RESULTS)/inputs.sha256: $(METAL_NETLIST) $(METAL_START) $(FLOW_KIT) FORCE
+	$(call refresh_stamp,flow/metal.tcl flow/eco_lib.tcl tools/cone_synth.tcl $(FLOW_COMMON) $(METAL_NETLIST) $(METAL_START) $(call FLOW_SDC_INPUTS,$(SDC_FILE)) $(SLOW_LIBERTY) $(FLOW_KIT),"metal" "$(SYNTH_VERSION)" "$(PNR_VERSION)")
 
 $(METAL_LAYOUT) &: $(METAL_RESULTS)/inputs.sha256
 	@mkdir -p $(METAL_LOGS) $(METAL_REPORTS)
@@ -59,14 +59,20 @@ $(METAL_LAYOUT) &: $(METAL_RESULTS)/inputs.sha256
 	  || { tail -n 25 $(METAL_LOGS)/11_metal.log; echo "flow: metal failed, see $(METAL_LOGS)/11_metal.log"; exit 1; }
 	@grep "spares used" $(METAL_LOGS)/11_metal.log
 
-$(METAL_REPORTS)/timing_metal_%.txt: flow/report.tcl $(FLOW_COMMON) $(SDC_FILE_func) $(SDC_FILE_shift) $(METAL_RESULTS)/11_metal.odb
+$(foreach mode,$(FLOW_MODES),$(METAL_REPORTS)/timing_metal_$(mode).sha256): $(METAL_REPORTS)/timing_metal_%.sha256: $(METAL_RESULTS)/11_metal.odb $(FLOW_KIT) FORCE
+	$(call refresh_stamp,flow/report.tcl $(FLOW_COMMON) $(call FLOW_SDC_INPUTS,$(SDC_FILE_$*)) $(FLOW_KIT) $(METAL_RESULTS)/11_metal.odb,"report metal $*" "$(PNR_VERSION)")
+
+$(METAL_REPORTS)/timing_metal_%.txt: $(METAL_REPORTS)/timing_metal_%.sha256
 	@echo "flow: timing after metal in $*"
 	@$(METAL_FOLDERS) FLOW_STAGE=report FLOW_REPORT=metal FLOW_MODE=$* SDC_FILE=$(SDC_FILE_$*) \
 	  FLOW_REPORT_PINS=$(METAL_REPORTS)/metal_endpoints.txt $(PNR) flow/run.tcl < /dev/null \
 	  > $(METAL_LOGS)/report_metal_$*.log 2>&1 || { tail -n 25 $(METAL_LOGS)/report_metal_$*.log; exit 1; }
 	@sed -n 3,6p $@
 
-$(METAL_GDS): flow/gds.py flow/settings.tcl $(METAL_RESULTS)/11_metal.def
+$(METAL_RESULTS)/gds.sha256: $(METAL_RESULTS)/11_metal.def $(FLOW_KIT) FORCE
+	$(call gds_stamp,$(METAL_RESULTS)/11_metal.def)
+
+$(METAL_GDS): $(METAL_RESULTS)/gds.sha256
 	@echo "flow: metal gds"
 	@$(GDS_PYTHON) flow/gds.py --def $(METAL_RESULTS)/11_metal.def --platform $(PLATFORM_DIR) --settings flow/settings.tcl \
 	  --top $(DESIGN) --out $@ > $(METAL_LOGS)/12_gds.log 2>&1 \
@@ -74,7 +80,10 @@ $(METAL_GDS): flow/gds.py flow/settings.tcl $(METAL_RESULTS)/11_metal.def
 	@tail -n 1 $(METAL_LOGS)/12_gds.log
 
 # highlighting needs the viewer's window, as for the ECO picture
-$(IMAGE_DIR)/metal_region.png: flow/eco_image.tcl flow/settings.tcl $(METAL_RESULTS)/11_metal.def
+$(METAL_RESULTS)/images.sha256: $(METAL_RESULTS)/11_metal.def $(FLOW_KIT) FORCE
+	$(call refresh_stamp,flow/eco_image.tcl flow/settings.tcl flow/picture.py $(METAL_RESULTS)/11_metal.def $(FLOW_KIT),"metal picture" "$(OPENROAD_VERSION)")
+
+$(IMAGE_DIR)/metal_region.png: $(METAL_RESULTS)/images.sha256
 	@mkdir -p $(IMAGE_DIR)
 	@echo "flow: metal picture"
 	@rm -f $(METAL_RESULTS)/images/metal_region.png

@@ -14,6 +14,29 @@ export SYNTH_NETLIST_FILES SDC_FILE PLATFORM_DIR FLOW_HOOK_DIR RESULTS_DIR REPOR
 FLOW_COMMON := flow/run.tcl flow/lib.tcl flow/settings.tcl $(wildcard $(FLOW_HOOK_DIR)/*.tcl)
 FLOW_PLACED := $(RESULTS_DIR)/7_place_detail.odb
 
+# build/ outlives checkouts, so each layout stage is redone when the content
+# of its inputs changes, and not when only their dates do. A stamp beside the
+# stage's database holds the hashes of its script, the common scripts and
+# settings, its constraints with the files that they source, its netlist or
+# the database of the stage before it, and the kit's files, with the version
+# of each tool that it runs; it is rewritten only when one of these changes,
+# and the stage depends on its stamp alone. A stage that comes out the same
+# therefore leaves the stages after it as they are.
+FLOW_KIT := $(RESULTS_DIR)/kit.sha256
+FLOW_KIT_FILES := $(shell find $(PLATFORM_DIR)/ -type f 2>/dev/null | LC_ALL=C sort)
+FLOW_SDC_SOURCED := $(sort $(shell sed -n 's/^[[:space:]]*source[[:space:]]\{1,\}\([^[:space:]]*\).*/\1/p' $(SDC_FILES)))
+FLOW_SDC_INPUTS = $(1) $(FLOW_SDC_SOURCED)
+GDS_VERSION := $(shell $(GDS_PYTHON) -c 'import klayout.db; print("klayout", klayout.db.__version__)' 2>/dev/null)
+
+$(FLOW_KIT): FORCE
+	$(call refresh_stamp,$(FLOW_KIT_FILES),"kit $(PLATFORM_DIR)")
+
+# the stamp of a stage of the router: $(1) its name, $(2) the files that it
+# reads besides the common ones
+define flow_stamp
+	$(call refresh_stamp,flow/$(1).tcl $(FLOW_COMMON) $(call FLOW_SDC_INPUTS,$(SDC_FILE)) $(FLOW_KIT) $(2),"$(1)" "$(PNR_VERSION)")
+endef
+
 # one layout stage: script, log and database named alike
 define flow_stage
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
@@ -21,34 +44,64 @@ define flow_stage
 	@FLOW_STAGE=$(1) $(PNR) flow/run.tcl < /dev/null > $(LOG_DIR)/$(2).log 2>&1 || { tail -n 25 $(LOG_DIR)/$(2).log; echo "flow: $(1) failed, see $(LOG_DIR)/$(2).log"; exit 1; }
 endef
 
-$(RESULTS_DIR)/1_setup.odb: flow/setup.tcl $(FLOW_COMMON) $(SYNTH_NETLIST_FILES) $(SDC_FILE)
+$(RESULTS_DIR)/1_setup.sha256: $(SYNTH_NETLIST_FILES) $(FLOW_KIT) FORCE
+	$(call flow_stamp,setup,$(SYNTH_NETLIST_FILES))
+
+$(RESULTS_DIR)/1_setup.odb: $(RESULTS_DIR)/1_setup.sha256
 	$(call flow_stage,setup,1_setup)
 
-$(RESULTS_DIR)/2_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(RESULTS_DIR)/1_setup.odb
+$(RESULTS_DIR)/2_floorplan.sha256: $(RESULTS_DIR)/1_setup.odb $(FLOW_KIT) FORCE
+	$(call flow_stamp,floorplan,$(RESULTS_DIR)/1_setup.odb)
+
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.sha256
 	$(call flow_stage,floorplan,2_floorplan)
 
-$(RESULTS_DIR)/3_pins.odb: flow/pins.tcl $(FLOW_COMMON) $(RESULTS_DIR)/2_floorplan.odb
+$(RESULTS_DIR)/3_pins.sha256: $(RESULTS_DIR)/2_floorplan.odb $(FLOW_KIT) FORCE
+	$(call flow_stamp,pins,$(RESULTS_DIR)/2_floorplan.odb)
+
+$(RESULTS_DIR)/3_pins.odb: $(RESULTS_DIR)/3_pins.sha256
 	$(call flow_stage,pins,3_pins)
 
-$(RESULTS_DIR)/4_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(RESULTS_DIR)/3_pins.odb
+$(RESULTS_DIR)/4_pdn.sha256: $(RESULTS_DIR)/3_pins.odb $(FLOW_KIT) FORCE
+	$(call flow_stamp,pdn,$(RESULTS_DIR)/3_pins.odb)
+
+$(RESULTS_DIR)/4_pdn.odb: $(RESULTS_DIR)/4_pdn.sha256
 	$(call flow_stage,pdn,4_pdn)
 
-$(RESULTS_DIR)/5_place_global.odb: flow/place_global.tcl flow/dft.tcl $(FLOW_COMMON) $(RESULTS_DIR)/4_pdn.odb
+$(RESULTS_DIR)/5_place_global.sha256: $(RESULTS_DIR)/4_pdn.odb $(FLOW_KIT) FORCE
+	$(call flow_stamp,place_global,flow/dft.tcl $(RESULTS_DIR)/4_pdn.odb)
+
+$(RESULTS_DIR)/5_place_global.odb: $(RESULTS_DIR)/5_place_global.sha256
 	$(call flow_stage,place_global,5_place_global)
 
-$(RESULTS_DIR)/5_spares.odb $(RESULTS_DIR)/spares.txt &: flow/spares.tcl flow/dft.tcl $(FLOW_COMMON) $(RESULTS_DIR)/5_place_global.odb
+$(RESULTS_DIR)/5_spares.sha256: $(RESULTS_DIR)/5_place_global.odb $(FLOW_KIT) FORCE
+	$(call flow_stamp,spares,flow/dft.tcl $(RESULTS_DIR)/5_place_global.odb)
+
+$(RESULTS_DIR)/5_spares.odb $(RESULTS_DIR)/spares.txt &: $(RESULTS_DIR)/5_spares.sha256
 	$(call flow_stage,spares,5_spares)
 
-$(RESULTS_DIR)/6_scan.odb: flow/scan.tcl flow/dft.tcl $(FLOW_COMMON) $(RESULTS_DIR)/5_spares.odb
+$(RESULTS_DIR)/6_scan.sha256: $(RESULTS_DIR)/5_spares.odb $(FLOW_KIT) FORCE
+	$(call flow_stamp,scan,flow/dft.tcl $(RESULTS_DIR)/5_spares.odb)
+
+$(RESULTS_DIR)/6_scan.odb: $(RESULTS_DIR)/6_scan.sha256
 	$(call flow_stage,scan,6_scan)
 
-$(FLOW_PLACED) $(RESULTS_DIR)/7_place_detail.def $(RESULTS_DIR)/7_place_detail.v &: flow/place_detail.tcl $(FLOW_COMMON) $(RESULTS_DIR)/6_scan.odb
+$(RESULTS_DIR)/7_place_detail.sha256: $(RESULTS_DIR)/6_scan.odb $(FLOW_KIT) FORCE
+	$(call flow_stamp,place_detail,$(RESULTS_DIR)/6_scan.odb)
+
+$(FLOW_PLACED) $(RESULTS_DIR)/7_place_detail.def $(RESULTS_DIR)/7_place_detail.v &: $(RESULTS_DIR)/7_place_detail.sha256
 	$(call flow_stage,place_detail,7_place_detail)
 
-$(REPORTS_DIR)/timing_place.txt: flow/timing.tcl $(FLOW_COMMON) $(FLOW_PLACED)
+$(RESULTS_DIR)/8_timing.sha256: $(FLOW_PLACED) $(FLOW_KIT) FORCE
+	$(call flow_stamp,timing,$(FLOW_PLACED))
+
+$(REPORTS_DIR)/timing_place.txt: $(RESULTS_DIR)/8_timing.sha256
 	$(call flow_stage,timing,8_timing)
 
-$(IMAGE_DIR)/place_layout.png $(IMAGE_DIR)/place_density.png &: flow/images.tcl $(RESULTS_DIR)/7_place_detail.def
+$(RESULTS_DIR)/images.sha256: $(RESULTS_DIR)/7_place_detail.def $(FLOW_KIT) FORCE
+	$(call refresh_stamp,flow/images.tcl flow/picture.py $(RESULTS_DIR)/7_place_detail.def $(FLOW_KIT),"images" "$(OPENROAD_VERSION)")
+
+$(IMAGE_DIR)/place_layout.png $(IMAGE_DIR)/place_density.png &: $(RESULTS_DIR)/images.sha256
 	@mkdir -p $(LOG_DIR) $(IMAGE_DIR)
 	@echo "flow: images"
 	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/images.tcl > $(LOG_DIR)/9_images.log 2>&1 || { tail -n 25 $(LOG_DIR)/9_images.log; exit 1; }
@@ -63,15 +116,24 @@ FLOW_MODES := func shift
 SDC_FILE_func = $(SDC_FILE)
 SDC_FILE_shift ?= constraints/dpd_shift.sdc
 
-$(FLOW_CLOCKED): flow/clock.tcl $(FLOW_COMMON) $(FLOW_PLACED)
+$(RESULTS_DIR)/8_clock.sha256: $(FLOW_PLACED) $(FLOW_KIT) FORCE
+	$(call flow_stamp,clock,$(FLOW_PLACED))
+
+$(FLOW_CLOCKED): $(RESULTS_DIR)/8_clock.sha256
 	$(call flow_stage,clock,8_clock)
 
-$(FLOW_ROUTED) $(RESULTS_DIR)/9_route.def $(RESULTS_DIR)/9_route.v &: flow/route.tcl $(FLOW_COMMON) $(FLOW_CLOCKED)
+$(RESULTS_DIR)/9_route.sha256: $(FLOW_CLOCKED) $(FLOW_KIT) FORCE
+	$(call flow_stamp,route,$(FLOW_CLOCKED))
+
+$(FLOW_ROUTED) $(RESULTS_DIR)/9_route.def $(RESULTS_DIR)/9_route.v &: $(RESULTS_DIR)/9_route.sha256
 	$(call flow_stage,route,9_route)
 
 # timing of a stage in one mode, at both corners
 define flow_report
-$(REPORTS_DIR)/timing_$(1)_$(2).txt: flow/report.tcl $(FLOW_COMMON) $(SDC_FILE_$(2)) $(3)
+$(REPORTS_DIR)/timing_$(1)_$(2).sha256: $(3) $(FLOW_KIT) FORCE
+	$$(call refresh_stamp,flow/report.tcl $(FLOW_COMMON) $(call FLOW_SDC_INPUTS,$(SDC_FILE_$(2))) $(FLOW_KIT) $(3),"report $(1) $(2)" "$(PNR_VERSION)")
+
+$(REPORTS_DIR)/timing_$(1)_$(2).txt: $(REPORTS_DIR)/timing_$(1)_$(2).sha256
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	@echo "flow: timing after $(1) in $(2)"
 	@FLOW_STAGE=report FLOW_REPORT=$(1) FLOW_MODE=$(2) SDC_FILE=$(SDC_FILE_$(2)) $(PNR) flow/run.tcl < /dev/null \
@@ -82,14 +144,25 @@ $(foreach mode,$(FLOW_MODES),$(eval $(call flow_report,clock,$(mode),$(FLOW_CLOC
 $(foreach mode,$(FLOW_MODES),$(eval $(call flow_report,route,$(mode),$(FLOW_ROUTED))))
 FLOW_REPORTS := $(foreach stage,clock route,$(foreach mode,$(FLOW_MODES),$(REPORTS_DIR)/timing_$(stage)_$(mode).txt))
 
-$(FLOW_GDS): flow/gds.py flow/settings.tcl $(RESULTS_DIR)/9_route.def
+# the GDS merge, redone likewise by content
+define gds_stamp
+	$(call refresh_stamp,flow/gds.py flow/settings.tcl $(FLOW_KIT) $(1),"gds" "$(GDS_VERSION)")
+endef
+
+$(RESULTS_DIR)/gds.sha256: $(RESULTS_DIR)/9_route.def $(FLOW_KIT) FORCE
+	$(call gds_stamp,$(RESULTS_DIR)/9_route.def)
+
+$(FLOW_GDS): $(RESULTS_DIR)/gds.sha256
 	@echo "flow: gds"
 	@$(GDS_PYTHON) flow/gds.py --def $(RESULTS_DIR)/9_route.def --platform $(PLATFORM_DIR) --settings flow/settings.tcl \
 	  --top $(DESIGN) --out $@ > $(LOG_DIR)/10_gds.log 2>&1 \
 	  || { tail -n 5 $(LOG_DIR)/10_gds.log; rm -f $@; exit 1; }
 	@tail -n 1 $(LOG_DIR)/10_gds.log
 
-$(IMAGE_DIR)/route_layout.png: flow/route_images.tcl $(RESULTS_DIR)/9_route.def
+$(RESULTS_DIR)/route_images.sha256: $(RESULTS_DIR)/9_route.def $(FLOW_KIT) FORCE
+	$(call refresh_stamp,flow/route_images.tcl flow/picture.py $(RESULTS_DIR)/9_route.def $(FLOW_KIT),"route images" "$(OPENROAD_VERSION)")
+
+$(IMAGE_DIR)/route_layout.png: $(RESULTS_DIR)/route_images.sha256
 	@mkdir -p $(LOG_DIR) $(IMAGE_DIR)
 	@echo "flow: routed picture"
 	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/route_images.tcl > $(LOG_DIR)/11_route_images.log 2>&1 || { tail -n 25 $(LOG_DIR)/11_route_images.log; exit 1; }
@@ -148,14 +221,17 @@ flow-stops-bad: $(RESULTS_DIR)/4_pdn.odb $(RESULTS_DIR)/5_spares.odb
 	$(call flow_must_stop,FLOW_FAULT=spare RESULTS_DIR=$(FLOW_BAD_DIR) REPORTS_DIR=$(FLOW_BAD_DIR),tests/cases/flow_bad/broken_layout.tcl,spare,spare)
 
 flow-clean:
-	rm -rf $(RESULTS_DIR)/*.odb $(RESULTS_DIR)/spares.txt $(RESULTS_DIR)/7_place_detail.* $(RESULTS_DIR)/9_route.* $(FLOW_GDS) $(RESULTS_DIR)/floorplan.json $(REPORTS_DIR) $(LOG_DIR)
+	rm -rf $(RESULTS_DIR)/*.odb $(RESULTS_DIR)/*.sha256 $(RESULTS_DIR)/spares.txt $(RESULTS_DIR)/7_place_detail.* $(RESULTS_DIR)/9_route.* $(FLOW_GDS) $(RESULTS_DIR)/floorplan.json $(REPORTS_DIR) $(LOG_DIR)
 
 # the floorplan of the routed layout for the README: macros named, cells as
 # outlines, pins marked and no wiring. The DEF is copied first, so that a new
 # route written meanwhile cannot change it halfway through the drawing.
 PICTURE_DIR ?= build/picture
 
-$(IMAGE_DIR)/floorplan_routed.png: flow/floorplan_image.tcl flow/settings.tcl flow/picture.py $(RESULTS_DIR)/9_route.def
+$(PICTURE_DIR)/inputs.sha256: $(RESULTS_DIR)/9_route.def $(FLOW_KIT) FORCE
+	$(call refresh_stamp,flow/floorplan_image.tcl flow/settings.tcl flow/picture.py $(RESULTS_DIR)/9_route.def $(FLOW_KIT),"floorplan picture" "$(OPENROAD_VERSION)")
+
+$(IMAGE_DIR)/floorplan_routed.png: $(PICTURE_DIR)/inputs.sha256
 	@mkdir -p $(PICTURE_DIR) $(IMAGE_DIR)
 	@echo "flow: floorplan picture"
 	@cp $(RESULTS_DIR)/9_route.def $(PICTURE_DIR)/9_route.def

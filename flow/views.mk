@@ -3,7 +3,12 @@ VIEWS_ODB ?= $(RESULTS_DIR)/9_route.odb
 VIEWS_GDS ?= $(RESULTS_DIR)/$(DESIGN).gds
 VIEWS_CORNERS := SS TT FF
 VIEWS_LOG_DIR := $(VIEWS_DIR)/logs
-VIEWS_INPUTS := flow/views.tcl $(FLOW_COMMON) $(VIEWS_ODB) $(SDC_FILES)
+
+# each view is redone when the content of its inputs changes, as the layout
+# stages are: $(1) the step, $(2) its constraints
+define views_stamp
+	$(call refresh_stamp,flow/views.tcl $(FLOW_COMMON) $(VIEWS_ODB) $(call FLOW_SDC_INPUTS,$(2)) $(FLOW_KIT),"views $(1)" "$(PNR_VERSION)")
+endef
 
 # one session a view, named like its log
 define views_step
@@ -13,16 +18,28 @@ define views_step
 	  > $(VIEWS_LOG_DIR)/$(1).log 2>&1 || { tail -n 25 $(VIEWS_LOG_DIR)/$(1).log; echo "views: $(1) failed, see $(VIEWS_LOG_DIR)/$(1).log"; exit 1; }
 endef
 
-$(VIEWS_DIR)/dpd.v $(VIEWS_DIR)/dpd.lef &: $(VIEWS_INPUTS)
+$(VIEWS_DIR)/netlist.sha256: $(VIEWS_ODB) $(FLOW_KIT) FORCE
+	$(call views_stamp,netlist,constraints/dpd_func.sdc)
+
+$(VIEWS_DIR)/dpd.v $(VIEWS_DIR)/dpd.lef &: $(VIEWS_DIR)/netlist.sha256
 	$(call views_step,netlist)
 
-$(VIEWS_DIR)/dpd_func.sdc: $(VIEWS_INPUTS)
+$(VIEWS_DIR)/func.sha256: $(VIEWS_ODB) $(FLOW_KIT) FORCE
+	$(call views_stamp,func,constraints/dpd_func.sdc)
+
+$(VIEWS_DIR)/dpd_func.sdc: $(VIEWS_DIR)/func.sha256
 	$(call views_step,func,VIEWS_SDC=constraints/dpd_func.sdc)
 
-$(VIEWS_DIR)/dpd_shift.sdc: $(VIEWS_INPUTS)
+$(VIEWS_DIR)/shift.sha256: $(VIEWS_ODB) $(FLOW_KIT) FORCE
+	$(call views_stamp,shift,constraints/dpd_shift.sdc)
+
+$(VIEWS_DIR)/dpd_shift.sdc: $(VIEWS_DIR)/shift.sha256
 	$(call views_step,shift,VIEWS_SDC=constraints/dpd_shift.sdc)
 
-$(VIEWS_DIR)/dpd_%.lib $(VIEWS_DIR)/dpd_%.spef: $(VIEWS_INPUTS)
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/corner_$(corner).sha256): $(VIEWS_DIR)/corner_%.sha256: $(VIEWS_ODB) $(FLOW_KIT) FORCE
+	$(call views_stamp,$*,$(SDC_FILES))
+
+$(VIEWS_DIR)/dpd_%.lib $(VIEWS_DIR)/dpd_%.spef: $(VIEWS_DIR)/corner_%.sha256
 	$(call views_step,$*,VIEWS_SDC=constraints/dpd_func.sdc)
 
 $(VIEWS_DIR)/dpd.gds: $(VIEWS_GDS)
