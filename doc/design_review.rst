@@ -622,3 +622,94 @@ layout or limit other than the window over which power is taken.
      - the sign-off power runs of release 1.2.1 over the window at
        ``dpd``, ``dpd_eco`` and ``dpd_metal``
        (``runs/signoff_release_1_2_1.rst``, ``runs/power_recovery.rst``)
+
+Review of the steady power change
+---------------------------------
+
+Over the steady window the layouts of release 1.2 drew 115.62 mW at ``dpd``
+and 115.64 mW at ``dpd_eco`` and ``dpd_metal``, over the goal of 115 mW. The
+steady table shows three register groups that load in every cycle while no
+function reads them: the firmware read register of each tap (320 flops, 0.61
+mW), which follows a macro of the active bank once the tables are in use, the
+register unit's table word (64 flops, 0.10 mW) behind it, and the transient
+output registers (192 flops, 0.28 mW) of row P3. The plan put each group
+behind a clock gate: the tap register loads at the edge after a firmware
+access of its tap, the table word at the edge before the access finishes, and
+each transient table's registers at the edge after that macro was clocked.
+The plan was reviewed by a pass that had only the requirements, the
+specification, the interface description and the plan, before the RTL was
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - Q1
+     - The specification said that the registers of the datapath are not
+       gated, and the transient output registers at cycle 40 are datapath
+       registers. A corrected sample with ``ping_ce`` high from 38 to 39
+       loads them through a gate at 40.
+     - medium
+     - The specification (Modes and test) lists the three gated groups and
+       when each loads.
+     - the specification
+   * - Q2
+     - The plan claimed that the transient registers hold the same value as
+       in release 1.2 in every cycle. A core reset at the edge that clocks
+       the macro clears the load enable, so the register keeps the older
+       word where 1.2 loads the new one, and after scan shift the registers
+       hold chain data until the next read. Neither reaches a port, because
+       every reader follows its own macro read.
+     - low
+     - The specification states that each reader uses the registers at the
+       edge after a load that follows its macro's read, and that their
+       contents at other times are not specified. No sequential
+       equivalence with 1.2 is claimed.
+     - bench ``test=regs``, ``test=swap`` and ``test=resets`` at every
+       level, and the equivalence of each routed netlist with its RTL
+   * - Q3
+     - The plan called the 63.0 mW macro figure the specification's, and
+       the specification gave no power method, so the 115 mW figure could
+       not be repeated from it.
+     - low
+     - The specification (Workload and figures) states the corner, the
+       activity, the parasitics and the fixed macro figure of the limits.
+     - the specification
+   * - Q4
+     - The plan expected the whole-run figure to drop as much as the steady
+       one. Before the swap the firmware register's macro is clocked only
+       by firmware, so the gated groups cost only clock power there.
+     - low
+     - The whole-run figure is reported as measured, not estimated.
+     - ``runs/power_recovery.rst``
+   * - Q5
+     - The plan treated the ECO levels as rebased patches. The change
+       rebuilds the base, so the metal change must be made again on the
+       new spare cells and the frozen figures of both ECO levels measured
+       again.
+     - low
+     - ``make signoff`` rebuilds ``dpd``, redoes the ECO and the metal
+       change on it, and signs off all three levels, the power goal
+       included.
+     - the release run of 1.2.1 (``runs/signoff_release_1_2_1.rst``)
+
+The pass found that the other cases hold. Back-to-back read-modify-writes
+of a tap word and of a transient word, half by half, load each group at e2
+and the table word at e3, and the merge at e4 takes a freshly read other
+half. An access that waits for the swap window goes to the new shadow bank,
+so firmware and the datapath never clock one macro. A core reset during an
+access clears the three enables and the access is answered as before; an
+AXI reset lets a started access complete. After power-up the gates stay
+closed until the first load. The early sample of ``dpd_eco`` is an ordinary
+correction read with its own bank bit. In scan shift ``scan_en`` opens every
+new gate. Each enable is a register output, or two register outputs and a
+2-bit compare, launched a full cycle before the edge it gates. The pass
+recomputed the saving at about 0.68 mW for the tap registers and the table
+word, net of about 0.03 mW for eight gates and seven flops, plus about 0.1
+mW of clock power from the transient registers, so about 114.6 to 114.8 mW,
+a margin that only the new layouts can confirm.

@@ -461,7 +461,14 @@ is high, and every clock gate takes ``scan_en`` as its test enable. Clock gates
 sit on the configuration registers, the capture write path, the firmware
 table-access path and every table macro. The tap macros are clocked for the
 reads of the datapath and of firmware only, and the transient tables for a
-correction or a firmware access. The registers of the datapath are not gated.
+correction or a firmware access. The firmware read register of each tap
+loads only at the edge after a firmware access of that tap, and the register
+unit's table word only at the edge before the access finishes. The output
+registers of each transient table (the four gain copies and the offset, at
+cycle 40) load only at the edge after their macro was clocked. Each reader
+uses these registers at the edge after such a load, and their contents at
+other times are not specified. The other registers of the datapath are not
+gated.
 
 Workload and figures
 --------------------
@@ -492,7 +499,12 @@ tables are in use, each tap clocks one macro in every cycle and a sample is
 in every slot and every stage. Both times come from the swap's sample and the
 measured outputs, and the run fails when the swap's sample is not measured
 before the last entry. Power is taken over this window, and its goal is at
-most 115 mW at ``dpd``, ``dpd_eco`` and ``dpd_metal``. At the signed-off
+most 115 mW at ``dpd``, ``dpd_eco`` and ``dpd_metal``. It is computed at TT
+and 0.7 V from the activity of the workload run on the final netlist, without
+cell delays, with the extracted parasitics. Each macro counts with the fixed
+figure of the limits (2.5 mW a 256x64 macro and 4.0 mW a 2048x39 macro, 63.0
+mW in all) on top of its Liberty clock-pin and leakage power, so the figure
+is an estimate. At the signed-off
 period the window is about 4,900 cycles, a quarter of the run; the three
 quarters before it, with the shadow bank loaded and the tables not in use,
 do not count.
