@@ -140,6 +140,7 @@ module dpd_regs #(
   logic [1:0]  immediate_resp;
   logic [63:0] table_read;
   logic [63:0] table_word;
+  logic        word_clk;
   logic [63:0] merged_word;
   logic [31:0] table_half;
   logic [31:0] capture_half;
@@ -485,7 +486,15 @@ module dpd_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the word is used only at the finish of an access, so it loads once
+  dpd_clock_gate u_gate_word (
+    .clk       (clk),
+    .enable    (access_busy & (access_step == 2'd2)),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     table_word <= table_read;
   end
 

@@ -73,6 +73,8 @@ module dpd_tap #(
   logic [63:0]        rdata_b1;
   logic               fw_bank;
   logic               fw_msb;
+  logic               fw_read;
+  logic               fw_clk;
 
   logic [63:0]        rail_word;
   logic [31:0]        rail_gain;
@@ -200,13 +202,26 @@ module dpd_tap #(
     if (core_reset) begin
       fw_bank <= 1'b0;
       fw_msb <= 1'b0;
-    end else if (fw_access) begin
-      fw_bank <= tbl_bank;
-      fw_msb <= tbl_msb;
+      fw_read <= 1'b0;
+    end else begin
+      fw_read <= fw_access;
+      if (fw_access) begin
+        fw_bank <= tbl_bank;
+        fw_msb <= tbl_msb;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The read register loads only at the edge after a firmware access. Left
+  // free, it follows a macro of the active bank in every cycle.
+  dpd_clock_gate u_gate_fw (
+    .clk       (clk),
+    .enable    (fw_read),
+    .scan_en   (scan_en),
+    .gated_clk (fw_clk)
+  );
+
+  always_ff @(posedge fw_clk) begin
     case ({fw_bank, fw_msb})
       2'b00:   fw_rdata <= rdata_a0;
       2'b01:   fw_rdata <= rdata_a1;

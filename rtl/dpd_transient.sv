@@ -86,6 +86,10 @@ module dpd_transient (
   logic [63:0]        pong_rdata;
   logic [31:0]        ping_offset;
   logic [31:0]        pong_offset;
+  logic               ping_read;
+  logic               pong_read;
+  logic               ping_clk;
+  logic               pong_clk;
   logic               fw_bank;
 
   // operands at cycle 40, one copy for each product
@@ -256,16 +260,45 @@ module dpd_transient (
   // Each of the four multipliers gets its own copy of its gain half, of the
   // tap sum and of the word select, so that the select and the multiplier fit
   // in one cycle. Synthesis must keep the copies.
+  // A table's registers load only at the edge after its macro was clocked.
+  // The macro holds its output otherwise, so they hold what they would load.
   always_ff @(posedge clk) begin
+    if (core_reset) begin
+      ping_read <= 1'b0;
+      pong_read <= 1'b0;
+    end else begin
+      ping_read <= ping_ce;
+      pong_read <= pong_ce;
+    end
+  end
+
+  dpd_clock_gate u_gate_ping (
+    .clk       (clk),
+    .enable    (ping_read),
+    .scan_en   (scan_en),
+    .gated_clk (ping_clk)
+  );
+
+  dpd_clock_gate u_gate_pong (
+    .clk       (clk),
+    .enable    (pong_read),
+    .scan_en   (scan_en),
+    .gated_clk (pong_clk)
+  );
+
+  always_ff @(posedge ping_clk) begin
     ping_gain[II] <= ping_rdata[15:0];
     ping_gain[QI] <= ping_rdata[15:0];
     ping_gain[QQ] <= ping_rdata[31:16];
     ping_gain[IQ] <= ping_rdata[31:16];
+    ping_offset <= ping_rdata[63:32];
+  end
+
+  always_ff @(posedge pong_clk) begin
     pong_gain[II] <= pong_rdata[15:0];
     pong_gain[QI] <= pong_rdata[15:0];
     pong_gain[QQ] <= pong_rdata[31:16];
     pong_gain[IQ] <= pong_rdata[31:16];
-    ping_offset <= ping_rdata[63:32];
     pong_offset <= pong_rdata[63:32];
   end
 
