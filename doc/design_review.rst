@@ -713,3 +713,66 @@ recomputed the saving at about 0.68 mW for the tap registers and the table
 word, net of about 0.03 mW for eight gates and seven flops, plus about 0.1
 mW of clock power from the transient registers, so about 114.6 to 114.8 mW,
 a margin that only the new layouts can confirm.
+
+The layout rebuilt with the three gated groups read 115.10 mW at ``dpd`` and
+115.13 mW at ``dpd_eco`` and ``dpd_metal``: the registers fell from 17.32 to
+16.47 mW, but the new placement carried about 0.3 mW more repeaters and logic
+(the pass-through unit alone went from 3.58 to 3.92 mW). The second part of
+the plan takes out the largest register group of the steady table, the
+look-ahead's 28-stage sample line (896 flops, 2.10 mW, nearly all clock
+power), which only delays the sample by 28 edges. It becomes a ring of 27
+words, each behind its own clock gate and written once in 27 edges, with an
+output register that reads the oldest word before it is overwritten. A second
+pass with only the requirements, the specification and this part of the plan
+reviewed it before the RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - The specification listed every clock gate of the core and gave
+       ``u_lookahead`` a sample delay line, so 27 gates on datapath words
+       would not be expected by a scan or power check written from it.
+     - medium
+     - The specification (Modes and test, Hierarchy) lists the ring, its
+       gates with ``scan_en`` as test enable, and states that ``la_i`` and
+       ``la_q`` show the input sample exactly 28 edges later while the ring
+       words are not specified.
+     - the specification
+   * - R2
+     - A 5-bit binary pointer can hold 27 to 31 after a scan load or at
+       power-up. At the capture edge after a shift that leaves 27, no word
+       loads and the output register reads ``ring[27]``, unknown in the RTL
+       and some word in the netlist.
+     - low
+     - The select is one-hot (27 flops, word 0 at core reset) and the read
+       is an AND-OR over the words, so the RTL and the netlist agree in
+       every state.
+     - the equivalence of each routed netlist with its RTL
+   * - R3
+     - The plan's own figures support only 0.15 mW of its 0.5 to 0.7 mW
+       overhead. A binary pointer toggles its low bit at every edge into
+       about 420 select pins of the read multiplexer, and that term decides
+       the saving.
+     - low
+     - The one-hot select of R2 changes two select lines an edge and gives
+       each gate its enable straight from a flop. The saving is measured on
+       the rebuilt layouts, not estimated.
+     - the sign-off power runs of release 1.2.1 over the steady window
+
+The pass found that the other cases hold. The delay depends only on the
+modulus of 27, so it is exact across the wrap, and a word that is read and
+written at one edge gives its old value to the output register. A core reset
+at any select value restarts the ring at word 0. The slots inside the first
+28 edges after a reset are not valid, so the stale words that they carry are
+discarded, as with the stale line before. In scan shift every ring gate
+opens. Each gate enable is a flop output launched a full cycle before the
+edge it gates, hold from the CFR input register is the single hop that the
+line's first stage had, and the read path of five multiplexer levels fits
+the period. No other unit reads an inner stage of the line.

@@ -459,7 +459,13 @@ Chains 0 to 14 hold ``clk`` flops and chain 15 holds ``axi_clk`` flops, so no
 chain mixes clocks. The SRAM wrappers hold chip enable low while ``scan_en``
 is high, and every clock gate takes ``scan_en`` as its test enable. Clock gates
 sit on the configuration registers, the capture write path, the firmware
-table-access path and every table macro. The tap macros are clocked for the
+table-access path, every table macro and every word of the look-ahead's
+sample ring. The sample ring delays the sample from the CFR input register
+to the taps: it holds 27 words, a one-hot select writes one word at each edge,
+and an output register takes the oldest word before it is overwritten, so
+``la_i`` and ``la_q`` show the input sample exactly 28 edges later, as a line
+of 28 stages would. The contents of the ring words themselves are not
+specified. The tap macros are clocked for the
 reads of the datapath and of firmware only, and the transient tables for a
 correction or a firmware access. The firmware read register of each tap
 loads only at the edge after a firmware access of that tap, and the register
@@ -517,7 +523,7 @@ instance            unit
 ==================  =======================================================
 ``u_envelope``      ``dpd_envelope``: power and bin
 ``u_lookahead``     ``dpd_lookahead``: window, thresholds, rail loop,
-                    ``rail_cmd``, sample and bin delay line
+                    ``rail_cmd``, sample ring, bin delay line
 ``u_predistorter``  ``dpd_predistorter``: tap delay line, taps
                     (``g_tap[k].u_tap`` of ``dpd_tap``), tap sum
 ``u_transient``     ``dpd_transient``: rail history, index, tables
