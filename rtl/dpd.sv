@@ -142,6 +142,7 @@ module dpd #(
   dpd_lookahead u_lookahead (
     .clk            (clk),
     .core_reset     (core_reset),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_i           (in_i),
     .in_q           (in_q),

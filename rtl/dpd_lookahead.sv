@@ -1,6 +1,7 @@
 module dpd_lookahead (
   input  logic        clk,
   input  logic        core_reset,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic [15:0] in_i,
@@ -36,11 +37,16 @@ module dpd_lookahead (
   localparam int GROUPS = WINDOW_SLOTS / GROUP_SIZE;
   localparam int MAX_LEAD = 12;
   localparam int MIN_LEAD = 4;
+  localparam int RING_WORDS = SAMPLE_CYCLE - 1;
 
   logic        valid_line [1:COMPARE_CYCLE];
   logic        live_line [1:COMPARE_CYCLE];
-  logic [15:0] i_line [1:SAMPLE_CYCLE];
-  logic [15:0] q_line [1:SAMPLE_CYCLE];
+  logic [RING_WORDS-1:0] ring_select;
+  logic [RING_WORDS-1:0] ring_clk;
+  logic [31:0] ring [RING_WORDS];
+  logic [31:0] ring_oldest;
+  logic [15:0] sample_i;
+  logic [15:0] sample_q;
   logic        bank_line [1:SAMPLE_CYCLE];
   logic        tables_line [1:SAMPLE_CYCLE];
   logic [7:0]  bin_line [BIN_CYCLE+1:SAMPLE_CYCLE];
@@ -103,13 +109,41 @@ module dpd_lookahead (
     end
   end
 
+  // sample delay ring
+  // The sample reaches the taps 28 edges after the cfr input register. Each
+  // word of the ring has its own clock gate and loads once in 27 edges, and
+  // the output register reads the oldest word before it is overwritten. The
+  // word select is one-hot, so that only two of its bits change at an edge.
   always_ff @(posedge clk) begin
-    i_line[1] <= in_i;
-    q_line[1] <= in_q;
-    for (int cycle = 2; cycle <= SAMPLE_CYCLE; cycle++) begin
-      i_line[cycle] <= i_line[cycle-1];
-      q_line[cycle] <= q_line[cycle-1];
+    if (core_reset) begin
+      ring_select <= RING_WORDS'(1);
+    end else begin
+      ring_select <= {ring_select[RING_WORDS-2:0], ring_select[RING_WORDS-1]};
     end
+  end
+
+  for (genvar word = 0; word < RING_WORDS; word++) begin : g_ring
+    dpd_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (ring_select[word]),
+      .scan_en   (scan_en),
+      .gated_clk (ring_clk[word])
+    );
+
+    always_ff @(posedge ring_clk[word]) begin
+      ring[word] <= {in_q, in_i};
+    end
+  end
+
+  always_comb begin
+    ring_oldest = '0;
+    for (int word = 0; word < RING_WORDS; word++) begin
+      ring_oldest = ring_oldest | (ring[word] & {32{ring_select[word]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {sample_q, sample_i} <= ring_oldest;
   end
 
   always_ff @(posedge clk) begin
@@ -120,8 +154,8 @@ module dpd_lookahead (
   end
 
   assign la_valid = valid_line[SAMPLE_CYCLE];
-  assign la_i = i_line[SAMPLE_CYCLE];
-  assign la_q = q_line[SAMPLE_CYCLE];
+  assign la_i = sample_i;
+  assign la_q = sample_q;
   assign la_bin = bin_line[SAMPLE_CYCLE];
   assign la_bank = bank_line[SAMPLE_CYCLE];
   assign la_tables_on = tables_line[SAMPLE_CYCLE];
