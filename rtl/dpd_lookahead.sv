@@ -43,7 +43,7 @@ module dpd_lookahead (
   logic        live_line [1:COMPARE_CYCLE];
   logic [RING_WORDS-1:0] ring_select;
   logic [RING_WORDS-1:0] ring_clk;
-  logic [31:0] ring [RING_WORDS];
+  wire  [32*RING_WORDS-1:0] ring_words;
   logic [31:0] ring_oldest;
   logic [15:0] sample_i;
   logic [15:0] sample_q;
@@ -114,6 +114,8 @@ module dpd_lookahead (
   // word of the ring has its own clock gate and loads once in 27 edges, and
   // the output register reads the oldest word before it is overwritten. The
   // word select is one-hot, so that only two of its bits change at an edge.
+  // Each word is a register of its own rather than an array entry, so that
+  // no tool reads the ring as a memory.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       ring_select <= RING_WORDS'(1);
@@ -130,15 +132,19 @@ module dpd_lookahead (
       .gated_clk (ring_clk[word])
     );
 
+    logic [31:0] value;
+
     always_ff @(posedge ring_clk[word]) begin
-      ring[word] <= {in_q, in_i};
+      value <= {in_q, in_i};
     end
+
+    assign ring_words[32*word +: 32] = value;
   end
 
   always_comb begin
     ring_oldest = '0;
     for (int word = 0; word < RING_WORDS; word++) begin
-      ring_oldest = ring_oldest | (ring[word] & {32{ring_select[word]}});
+      ring_oldest = ring_oldest | (ring_words[32*word +: 32] & {32{ring_select[word]}});
     end
   end
 
