@@ -194,7 +194,9 @@ fails if any fails. A whole sign-off run takes up to 36 GB, so the levels
 never run side by side.
 
 Power is taken from the bench's sustained workload run
-(``+test=workload +seed=1``) on the final netlist. The macros' power for the
+(``+test=workload +seed=1``) on the final netlist, over its steady window
+from ``steady_from_ns`` to ``steady_to_ns``, which the run prints (the
+specification's Workload and figures). The macros' power for the
 drop analysis is fixed in the locked limits (2.5 mW for every 256x64 macro
 and 4 mW for every 2048x39 macro). The supplies are fed only where the SoC's
 M8 stripes cross the block's M7 straps, 242 points a net, which

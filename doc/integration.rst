@@ -129,10 +129,10 @@ Estimates
 
 The SRAM macros have abstract views with a typical corner only. Every figure
 that rests on them is an estimate: the slack of paths into and out of the
-macros (derated by 10% at every corner), the power (70.0 mW of the 96.6 mW
-of ``dpd_metal`` on the workload is the macros', 63.0 mW of it the
-specification's fixed figure per macro) and the static drop, which follows
-from that power.
+macros (derated by 10% at every corner), the power (82.1 mW of the 112.7 mW
+of ``dpd_metal`` over the workload's steady window is the macros', 63.0 mW of
+it the fixed figure per macro of the limits) and the static drop, which
+follows from that power.
 
 Clocks
 ------
@@ -175,16 +175,17 @@ the block. Its latency is 2 ``clk`` cycles.
 Power
 -----
 
-On the workload of the specification the block draws 96.6 mW at
-``dpd_metal`` (estimate, ``runs/power_recovery.rst``). A tap clocks one
+In steady operation, with the tables in use and a sample in every slot, the
+block draws 112.7 mW at ``dpd_metal`` (estimate, over the steady window of
+the specification's workload, ``runs/power_recovery.rst``). The SoC's power
+budget should start from this figure. A tap clocks one
 macro of its active bank, the one of the slot's rail MSB, in each slot that
 carries a sample while the tables are in use, and the transient unit clocks
 its active table only for a sample that takes a correction. Shadow macros
 are clocked only for firmware accesses. The power therefore follows the
 traffic. With the tables not in use the tap and transient macros are not
 clocked at all, and with a sample in every slot and the tables in use each
-tap clocks one macro in every cycle. The SoC's budget should allow for the
-second case, which the workload holds for about a quarter of its length.
+tap clocks one macro in every cycle, which is the steady case above.
 
 The block's supply pins are its M7 straps. The SoC's M8 grid lands on them.
 The block has no shapes on M8 or M9, and its signals use M1 to M7.
@@ -232,8 +233,9 @@ positions from the routed DEF and the grid from ``soc_m8_stripe`` and
 supply on M7, so the block's figure counts from the M7 side of the cuts.
 The drop in the cuts, the M8 and M9 grid and the bumps belongs to the SoC's
 share of the budget and adds to the block's. On this grid ``dpd_metal`` reads
-0.67% of the supply (4.65 mV on VDD) and 0.59% on VSS (4.16 mV) in release
-1.2, at 96.6 mW. Release 1.1 read 0.83% (5.8 mV on VDD) at 128.4 mW, and
+0.66% of the supply (4.65 mV on VDD) and 0.61% on VSS (4.29 mV) in release
+1.2.1, at 112.7 mW over the steady window. Release 1.2 read 0.67% and 0.59%
+at 96.6 mW over the whole workload run, release 1.1 read 0.83% (5.8 mV on VDD) at 128.4 mW, and
 release 1.0, without spare cells, 1.00% (7.0 mV on VDD), and 1.53% with
 every second stripe pair left out. These figures are estimates, because the SRAMs' power is a
 configured figure. ``runs/ir_drop.rst`` has the runs. Another placement of

@@ -532,6 +532,18 @@ The netlist and constraints are taken from ``SYNTH_NETLIST_FILES`` (default
 ``constraints/dpd_func.sdc``). Logs are in ``build/flow/logs`` and each
 stage's run time in ``build/flow/reports/runtime_STAGE.txt``.
 
+A stage is redone when the content of its inputs changes, not their dates,
+because ``build/`` outlives checkouts. Beside each database, report, view,
+GDS and picture stands a stamp (``NAME.sha256``) with the hashes of the
+stage's script, the common scripts and settings (``flow/run.tcl``,
+``flow/lib.tcl``, ``flow/settings.tcl`` and the hooks), the constraints it
+reads with the files they source, its netlist or the database before it, the
+kit's files (``build/flow/kit.sha256``) and the version of the tool that it
+runs. The stamp is rewritten only when one of these changes, and the stage
+depends on its stamp alone, so a stage that comes out the same leaves the
+stages after it as they are. Synthesis, the equivalence runs and the ECO and
+metal stages are stamped the same way.
+
 ECO stage
 ---------
 

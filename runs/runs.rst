@@ -50,6 +50,17 @@ NUM_TAPS  netlist   stage                                  WNS (ps)  TNS (ps)  h
 5         8,376     metal change on that ECO               -30.4     -299.8    8.5        0         0          not kept    ``power_recovery.rst``
 5         8,376     ECO, nearest buffered leaf (dpd_eco)   22.7      0.0       8.5        0         0          29,484      ``power_recovery.rst``
 5         8,376     metal change on spares (dpd_metal)     22.6      0.0       8.5        0         0          29,484      ``power_recovery.rst``
+5         8,383     route, three gated register groups     13.1      0.0       9.0        0         0          29,589      ``power_recovery.rst``
+5         8,383     ECO on that base                       13.1      0.0       9.0        0         0          not kept    ``power_recovery.rst``
+5         8,383     metal change on that ECO               12.0      0.0       9.0        0         0          not kept    ``power_recovery.rst``
+5         8,410     placement, ring words as an array      -138.0    -913.1    -8.2       0.100     not run    29,328      ``power_recovery.rst``
+5         8,410     route, ring words as an array          40.1      0.0       8.5        0         0          29,641      ``power_recovery.rst``
+5         8,410     ECO on that base                       40.1      0.0       8.5        0         0          not kept    ``power_recovery.rst``
+5         8,410     metal change on that ECO               40.1      0.0       8.5        0         0          not kept    ``power_recovery.rst``
+5         8,410     placement, ring words as registers     -132.9    -697.4    -10.4      0.100     not run    29,352      ``power_recovery.rst``
+5         8,410     route, ring words as registers (dpd)   15.1      0.0       6.9        0         0          29,700      ``power_recovery.rst``
+5         8,410     ECO on the ring base (dpd_eco)         15.1      0.0       6.9        0         0          29,704      ``power_recovery.rst``
+5         8,410     metal change on spares (dpd_metal)     15.1      0.0       6.9        0         0          29,704      ``power_recovery.rst``
 ========  ========  =====================================  ========  ========  =========  ========  =========  ==========  =======================
 
 The first ECO row is the ECO stage on the routed layout of the row above
@@ -58,15 +69,21 @@ its spare cells, of release 1.1, and the ECO stage on it, and the last row
 is the metal stage on that ECO layout. The last eleven rows are release 1.2,
 with one tap macro read a slot: its placement, three bases that differ in
 the setup reserve of the register unit's read data registers, and the ECO
-and metal stages on them. Runs that changed no layout are recorded apart:
+and metal stages on them. The last eleven rows are release 1.2.1: the base
+with the three gated register groups and the ECO and metal stages on it,
+then the base with the look-ahead's sample ring, first with the ring's words
+as an array and then, in the release, as registers of their own, each in its
+placement, route, ECO and metal stages. Runs that changed no layout are recorded apart:
 ``scan_en_timing.rst`` (``scan_en`` timed in ``shift``), ``ir_drop.rst``
 (supply fed at the M8 crossings) and the sign-off records, the last of
 which are ``signoff_release.rst`` (release 1.0) and
 ``signoff_release_1_1.rst`` (release 1.1, the three levels) and
 ``signoff_release_1_2.rst`` (release 1.2, the three levels with one tap macro
-read a slot).
+read a slot) and ``signoff_release_1_2_1.rst`` (release 1.2.1, power over the
+workload's steady window).
 
 The three-tap row and the first five-tap row come from the netlists of the
 synthesis sweep, run with the settings of the last four-tap row. The later
 five-tap rows use the default synthesis, first of 8,584 flops, then of
-9,594 and of 9,286 after changes of the RTL for timing.
+9,594 and of 9,286 after changes of the RTL for timing, then 8,376, 8,383
+and 8,410 after the power changes of releases 1.2 and 1.2.1.

@@ -31,8 +31,8 @@ reason = "the scan chains are stitched by location after global placement"
 [frozen]
 start = "build/flow/9_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_45400_", "_69766_", "_69767_"]
-reason = "the excepted cells are the dead gates of the old cones of the transient table address and correct_38, which the ECO removes; every other cell keeps its place"
+except = ["_45400_", "_69766_", "_69767_", "hold7656"]
+reason = "the excepted cells are the dead gates and a hold buffer of the old cones of the transient table address and correct_38, which the ECO removes; every other cell keeps its place"
 
 # flow/power_sources.py writes the sources below, from the ECO's DEF
 [power]
