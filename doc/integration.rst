@@ -73,9 +73,10 @@ The budgets of :doc:`interface` are the delay allowed outside the block. They
 count from the mean clock arrival at the block's port registers, which the
 timing models include, so the SoC balances its clock to the block's clock
 pins and times its own side to those budgets. The ``clk`` tree of the block
-has a mean insertion delay at its flops of about 256 ps at SS and 152 ps at
-FF, and the ``axi_clk`` tree is built to the same mean, within 13 ps at SS
-and 6 ps at FF (``make check-clock-tree`` on the layout of ``dpd_metal``).
+has a mean insertion delay at its flops of about 274 ps at SS and 162 ps at
+FF, and the ``axi_clk`` tree is built to the same mean, within 1.0 ps at SS
+and 2.5 ps at FF (``make check-clock-tree`` on the layout of ``dpd_metal``
+in release 1.2.1).
 
 Threshold voltages
 ------------------
@@ -86,12 +87,12 @@ buffers are LVT. SLVT is used only where a path needs it.
 =============  ================  ================  ================
 flavour        ``dpd``           ``dpd_eco``       ``dpd_metal``
 =============  ================  ================  ================
-LVT            12,512 (28.2%)    12,512 (28.1%)    12,512 (28.1%)
-RVT            30,393 (68.4%)    30,437 (68.5%)    30,437 (68.5%)
-SLVT           1,513 (3.4%)      1,515 (3.4%)      1,515 (3.4%)
+LVT            12,974 (28.1%)    12,974 (28.1%)    12,974 (28.1%)
+RVT            31,093 (67.4%)    31,139 (67.4%)    31,139 (67.4%)
+SLVT           2,067 (4.5%)      2,069 (4.5%)      2,069 (4.5%)
 =============  ================  ================  ================
 
-The counts are those of the routed netlists of release 1.2
+The counts are those of the routed netlists of release 1.2.1
 (``make check-slvt-share``, without fill and tap cells, spare cells
 included).
 
@@ -129,7 +130,7 @@ Estimates
 
 The SRAM macros have abstract views with a typical corner only. Every figure
 that rests on them is an estimate: the slack of paths into and out of the
-macros (derated by 10% at every corner), the power (82.1 mW of the 112.7 mW
+macros (derated by 10% at every corner), the power (82.1 mW of the 113.5 mW
 of ``dpd_metal`` over the workload's steady window is the macros', 63.0 mW of
 it the fixed figure per macro of the limits) and the static drop, which
 follows from that power.
@@ -176,7 +177,7 @@ Power
 -----
 
 In steady operation, with the tables in use and a sample in every slot, the
-block draws 112.7 mW at ``dpd_metal`` (estimate, over the steady window of
+block draws 113.5 mW at ``dpd_metal`` (estimate, over the steady window of
 the specification's workload, ``runs/power_recovery.rst``). The SoC's power
 budget should start from this figure. A tap clocks one
 macro of its active bank, the one of the slot's rail MSB, in each slot that
@@ -233,8 +234,8 @@ positions from the routed DEF and the grid from ``soc_m8_stripe`` and
 supply on M7, so the block's figure counts from the M7 side of the cuts.
 The drop in the cuts, the M8 and M9 grid and the bumps belongs to the SoC's
 share of the budget and adds to the block's. On this grid ``dpd_metal`` reads
-0.66% of the supply (4.65 mV on VDD) and 0.61% on VSS (4.29 mV) in release
-1.2.1, at 112.7 mW over the steady window. Release 1.2 read 0.67% and 0.59%
+0.79% of the supply (5.56 mV on VDD) and 0.76% on VSS (5.34 mV) in release
+1.2.1, at 113.5 mW over the steady window. Release 1.2 read 0.67% and 0.59%
 at 96.6 mW over the whole workload run, release 1.1 read 0.83% (5.8 mV on VDD) at 128.4 mW, and
 release 1.0, without spare cells, 1.00% (7.0 mV on VDD), and 1.53% with
 every second stripe pair left out. These figures are estimates, because the SRAMs' power is a

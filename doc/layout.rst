@@ -52,13 +52,13 @@ NUM_TAPS     cell area   macro area   core side  die side  utilization
 ===========  ==========  ===========  =========  ========  ===========
 3            4,479       16,605       203.04     205.20    51.1%
 4            5,171       19,414       218.16     220.32    51.7%
-5            5,731       22,223       233.28     235.44    51.4%
+5            5,775       22,223       233.28     235.44    51.4%
 ===========  ==========  ===========  =========  ========  ===========
 
 The macro area is 16.72 x 42.0 um for each 256x64 macro and
 20.33 x 166.6 um for each 2048x39 macro. At five taps,
-sqrt(27,954.5 / 0.52) = 231.86 um, which rounds up to 233.28 um (the
-synthesis of release 1.2; the three- and four-tap rows are of the synthesis sweep). Every run
+sqrt(27,998.5 / 0.52) = 232.04 um, which rounds up to 233.28 um (the
+synthesis of release 1.2.1; the three- and four-tap rows are of the synthesis sweep). Every run
 prints this arithmetic with its own figures in
 ``build/flow/reports/floorplan.txt``.
 

@@ -8,9 +8,12 @@ SRAM tables, corrects the samples around a rail switch, and drives the DAC and
 the supply modulator. Firmware captures transmitted and feedback samples and
 loads new tables over AXI4-Lite. The block is built flat in ASAP7 with five
 memory taps and 24 SRAM macros, and carries 646 spare cells for fixes in
-metal. Each tap clocks only the macro that a sample's rail selects, and the
-transient tables are clocked only for a correction, so the block draws
-96.6 mW on the specification's workload (estimate).
+metal. Each tap clocks only the macro that a sample's rail selects, the
+transient tables are clocked only for a correction, and registers that no
+function reads in a cycle are behind clock gates, so the block draws 113.5 mW
+in steady operation, over the steady window of the specification's workload
+(estimate; release 1.2 gave 96.6 mW as the mean over the whole workload run,
+three quarters of which has the tables not in use).
 
 It exists at three levels, each made on the routed database of the one
 before:
@@ -35,6 +38,7 @@ floorplan the other levels keep.
 
 | release | commit | levels | record |
 |---|---|---|---|
+| 1.2.1 | 1ffba41 | `dpd`, `dpd_eco` and `dpd_metal`, power over the steady window | `runs/signoff_release_1_2_1.rst` |
 | 1.2 | 7f13c10 | `dpd`, `dpd_eco` and `dpd_metal` with one tap macro read a slot | `runs/signoff_release_1_2.rst` |
 | 1.1 | 03c26be | `dpd`, `dpd_eco` and `dpd_metal` on the base with spare cells | `runs/signoff_release_1_1.rst` |
 | 1.0 | a60be43 | `dpd` and `dpd_eco` | `runs/signoff_release.rst` |
@@ -43,44 +47,44 @@ Each release is built by `make signoff` from a clean checkout of its commit.
 The commits after a release's commit change only documents and records
 (this README, `doc/` and `runs/`), so they build the same layouts. An older
 release rebuilt today is judged against the specification's lock as it now
-stands, which has since gained the power goal of at most 115 mW and the
-locked bench. Its `lock` check therefore fails there (seen on a clean
-rebuild of 03c26be: `LOCK FAIL`, the three limits files changed), and
-nothing else changes, because its own configuration still holds its own
-limits.
+stands, which has since gained the power goal of at most 115 mW, the
+locked bench and, from release 1.2.1, the steady window over which power is
+taken. Its `lock` check therefore fails there (seen on a clean rebuild of
+03c26be: `LOCK FAIL`, the three limits files changed), and nothing else
+changes, because its own configuration still holds its own limits.
 
 ## Targets and results
 
-The figures come from `make signoff` in a fresh clone of commit 7f13c10
-(release 1.2), which rebuilt the three levels and ran `signoff run --release`
-and the own checks on each (`runs/signoff_release_1_2.rst`), unless the row
-names another run. Figures that rest on the SRAM macros' abstract,
-typical-only views are estimates.
+The figures come from `make signoff` in a fresh clone of commit 1ffba41
+(release 1.2.1), which rebuilt the three levels and ran `signoff run
+--release` and the own checks on each (`runs/signoff_release_1_2_1.rst`),
+unless the row names another run. Figures that rest on the SRAM macros'
+abstract, typical-only views are estimates.
 
 | target | limit | `dpd` | `dpd_eco` | `dpd_metal` | run |
 |---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | sign-off, `--release` |
-| power, workload | at most 115.0 mW | 96.7 mW, 70.1 of it macros (estimate) | 96.6 mW, 70.0 of it macros (estimate) | 96.6 mW, 70.0 of it macros (estimate) | sign-off goal `power_mw`; 128.4 mW at each level in release 1.1 |
-| setup at SS, `func` (888.889 ps) | 0 ps | +38.4 ps | +38.4 ps | +32.7 ps | sign-off (estimate at macro paths) |
-| hold at FF, `func` | 0 ps | +7.8 ps | +7.8 ps | +7.8 ps | sign-off |
-| setup at FF / hold at SS, `func` | 0 ps | +230.0 ps / +28.0 ps | +230.0 ps / +28.0 ps | +230.0 ps / +28.0 ps | sign-off |
-| scan shift at 100 MHz, setup at SS / FF | 0 ps | +5,067.2 ps / +5,481.1 ps | +5,067.5 ps / +5,481.2 ps | +5,067.4 ps / +5,481.0 ps | sign-off; the worst path is `scan_en` |
-| scan shift, hold at SS / FF | 0 ps | +28.0 ps / +7.8 ps | +28.0 ps / +7.8 ps | +28.0 ps / +7.8 ps | sign-off |
+| power, workload's steady window | at most 115.0 mW | 113.5 mW, 82.1 of it macros (estimate) | 113.5 mW, 82.1 of it macros (estimate) | 113.5 mW, 82.1 of it macros (estimate) | sign-off goal `power_mw` over `steady_from_ns` to `steady_to_ns`; 115.6 mW at each level on the layouts of release 1.2, whose whole-run mean was 96.7 mW |
+| setup at SS, `func` (888.889 ps) | 0 ps | +21.7 ps | +21.7 ps | +21.7 ps | sign-off (estimate at macro paths) |
+| hold at FF, `func` | 0 ps | +6.5 ps | +6.5 ps | +6.5 ps | sign-off |
+| setup at FF / hold at SS, `func` | 0 ps | +239.8 ps / +25.5 ps | +239.8 ps / +25.5 ps | +240.0 ps / +25.5 ps | sign-off |
+| scan shift at 100 MHz, setup at SS / FF | 0 ps | +5,066.4 ps / +5,457.3 ps | +5,065.7 ps / +5,457.3 ps | +5,066.0 ps / +5,457.5 ps | sign-off; the worst path is `scan_en` |
+| scan shift, hold at SS / FF | 0 ps | +25.5 ps / +6.5 ps | +25.5 ps / +6.5 ps | +25.5 ps / +6.5 ps | sign-off |
 | throughput | at least 1.0 sample per cycle | 1.000 | 1.000 | 1.000 | bench `test=workload` |
 | latency, port to port | at most 46 cycles; exactly 45 at `dpd_eco` and `dpd_metal` | 45 for every sample | 45 for every sample | 45 for every sample | bench `test=workload` |
-| changed cells against the start | `dpd_eco`: under 3% of 44,418; `dpd_metal`: none | | 58 (52 added, 6 removed, 0 resized, 0 moved), 0.12% | 0 added, removed, resized or moved; 68 nets rerouted; 23 spare gates used | sign-off `frozen` and goals, `runs/power_recovery.rst` |
-| frozen against the start | ports, pins, pin order, outline, placement, clock tree; base layers at `dpd_metal` | | kept (6 swept gates excepted) | kept, base layers too | sign-off `frozen` |
+| changed cells against the start | `dpd_eco`: under 3% of 46,134; `dpd_metal`: none | | 56 (52 added, 4 removed, 0 resized, 0 moved), 0.12% | 0 added, removed, resized or moved; 63 nets rerouted; 24 spare gates used | sign-off `frozen` and goals, `runs/power_recovery.rst` |
+| frozen against the start | ports, pins, pin order, outline, placement, clock tree; base layers at `dpd_metal` | | kept (4 swept cells excepted) | kept, base layers too | sign-off `frozen` |
 | outline | at most 55,433 um² | 235.44 um side, 55,432 um² | the same | the same | sign-off goal `die_area_um2` |
-| utilization | 52% at synthesis, at most 65% placed | 51.4% at synthesis, 54.2% routed | 54.2% routed | 54.2% routed | sign-off `utilisation_pct`, `make check-utilization` |
-| SLVT share | at most 28% of cells | 3.4% (1,513 of 44,418) | 3.4% (1,515 of 44,464) | 3.4% (1,515 of 44,464) | `make check-slvt-share` |
-| spare cells | derived from the fixes they serve (`doc/layout.rst`) | 646 in 34 groups, 62.96 um² | the same | 623 left unused | `runs/spares.rst`, `runs/power_recovery.rst` |
-| registers at ports | within 5% of the period of the mean | 17.6 ps | 17.6 ps | 17.6 ps | sign-off `port_skew_ns` |
-| clock insertion at SS / skew | one mean for both trees | 262 ps / 24.3 ps | 262 ps / 24.3 ps | 262 ps / 24.2 ps | sign-off |
-| static IR drop, fed at the SoC's 242 M8 crossings a net | at most 3% per rail | VDD 0.66% (4.65 mV), VSS 0.59% (estimate) | VDD 0.66% (4.65 mV), VSS 0.59% (estimate) | VDD 0.67% (4.65 mV), VSS 0.59% (estimate) | sign-off, `runs/ir_drop.rst` |
+| utilization | 52% at synthesis, at most 65% placed | 51.4% at synthesis, 54.6% routed | 54.6% routed | 54.6% routed | sign-off `utilisation_pct`, `make check-utilization` |
+| SLVT share | at most 28% of cells | 4.5% (2,067 of 46,134) | 4.5% (2,069 of 46,182) | 4.5% (2,069 of 46,182) | `make check-slvt-share` |
+| spare cells | derived from the fixes they serve (`doc/layout.rst`) | 646 in 34 groups, 62.96 um² | the same | 622 left unused | `runs/spares.rst`, `runs/power_recovery.rst` |
+| registers at ports | within 5% of the period of the mean | 8.1 ps in `func` (13.4 ps in `shift`) | 8.0 ps (13.4 ps) | 8.0 ps (13.4 ps) | sign-off `port_skew_ns` |
+| clock insertion at SS / skew | one mean for both trees | 281 ps / 22.4 ps | 281 ps / 22.4 ps | 281 ps / 22.4 ps | sign-off |
+| static IR drop, fed at the SoC's 242 M8 crossings a net | at most 3% per rail | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | sign-off, at the steady power |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off `routing` |
 | router violations, DRC, LVS | none beyond a stock block's classes | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
 | equivalence with the RTL | proved | see Equivalence | see Equivalence | see Equivalence | `make route-equiv`, `eco-equiv`, `metal-equiv`; sign-off `equiv`, `rtl` |
-| coverage, lines and branches | 90% | 99.8%, 99.6% | 99.8%, 99.6% | 99.8%, 99.6% | sign-off |
+| coverage, lines and branches | 90% | 99.8%, 99.6% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off |
 | mutants, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off |
 | own checks | pass | scan shift, four-state reset, SLVT, utilization, clock trees, floorplan: pass | the same: pass | the same: pass | `make signoff` |
 
@@ -97,11 +101,11 @@ is a full proof, with no open or undecided point:
 
 | level | netlist | run | result |
 |---|---|---|---|
-| `dpd` | `build/flow/9_route.v` | `make route-equiv` | proved: 2,184 points (332 outputs, 1,756 macro inputs, 96 sequential inputs), 0 open |
-| `dpd_eco` | `build/eco/flow/10_eco.v` | `make eco-equiv` | proved: 2,184 points, 0 open |
-| `dpd_metal` | `build/metal/flow/11_metal.v` | `make metal-equiv` | proved: 2,184 points, 0 open |
+| `dpd` | `build/flow/9_route.v` | `make route-equiv` | proved: 2,289 points (332 outputs, 1,756 macro inputs, 201 sequential inputs), 0 open |
+| `dpd_eco` | `build/eco/flow/10_eco.v` | `make eco-equiv` | proved: 2,289 points, 0 open |
+| `dpd_metal` | `build/metal/flow/11_metal.v` | `make metal-equiv` | proved: 2,289 points, 0 open |
 
-These runs are part of `make signoff` and ran in the release run of 1.2.
+These runs are part of `make signoff` and ran in the release run of 1.2.1.
 
 The sign-off command's `equiv` check proves the routed netlist equal to the
 synthesized one, register by register, at every level. Its `rtl` check,
@@ -109,9 +113,9 @@ which compares the routed netlist with the RTL register by register, is not
 a full proof at any level. In the release run it notes at each of the three
 levels:
 
-    not a full proof: 37 of 27271 compare points rest on 20000 random cycles (u_envelope.i_high_product[10], u_envelope.i_high_product[11], u_envelope.i_high_product[12] and 34 more)
+    not a full proof: 37 of 27374 compare points rest on 20000 random cycles (u_envelope.i_high_product[10], u_envelope.i_high_product[11], u_envelope.i_high_product[12] and 34 more)
 
-Release 1.1 had 40 of 30,004 such points at `dpd` and `dpd_eco` and 38 at
+Release 1.2 had 37 of 27,271 such points at each level, release 1.1 had 40 of 30,004 such points at `dpd` and `dpd_eco` and 38 at
 `dpd_metal`, and release 1.0 39 of 29,970 at both of its levels.
 
 These points are next states of the envelope unit's squaring registers
@@ -126,16 +130,16 @@ registers themselves.
 Closed:
 
 - The three levels give SIGNOFF PASS in one release run from a clean
-  checkout (`runs/signoff_release_1_2.rst`), with the power goal of at most
-  115 mW on the workload, the outline goal, the supply fed only at the SoC's
+  checkout (`runs/signoff_release_1_2_1.rst`), with the power goal of at
+  most 115 mW over the workload's steady window, the outline goal, the supply fed only at the SoC's
   M8 crossings, `scan_en` timed in `shift`, and `base_layers` kept at
   `dpd_metal`. The own checks pass on the three routed layouts.
 - Power: each tap reads at edge 31 only the macro of the slot's rail MSB,
   with the clock gate's enable from the decision loop's rail register, and
   the transient table is read only for a correction. The plan was reviewed
   before the RTL (rows P1 to P5 of `doc/design_review.rst`), every run of the
-  locked bench passes at every level, and the power fell from 128.4 to
-  96.6 mW (`runs/power_recovery.rst`).
+  locked bench passes at every level, and the whole-run mean fell from 128.4
+  to 96.6 mW in release 1.2 (`runs/power_recovery.rst`).
 - Spare cells: a stage after global placement (`flow/spares.tcl`) places 34
   groups of 19 by query along the data flow, ties their inputs, holds the
   gates against optimization and puts the spare flops on the `clk` tree and
@@ -143,10 +147,27 @@ Closed:
 - `dpd_metal`: the change was reviewed before design (rows M1 to M12 of
   `doc/design_review.rst`), is a second patch set in `eco/metal/`, is checked
   by the bench against the model in every capture, and is made by the metal
-  stage (`flow/metal.tcl`) on 23 spares with 68 nets rerouted and no cell
-  added, removed, resized or moved.
-- The RTL of `dpd` is frozen at commit 3ad3e4c. The freeze of 27281d6 was
-  lifted for the power change of release 1.2 alone, on the power table of
+  stage (`flow/metal.tcl`), in release 1.2.1 on 24 spares with 63 nets
+  rerouted and no cell added, removed, resized or moved.
+- Power in steady operation (release 1.2.1): the limits take power over the
+  workload's steady window, which the bench prints (`steady_from_ns`,
+  `steady_to_ns`). Release 1.2's layouts read 115.62 to 115.64 mW there, so
+  the tap firmware read registers, the register unit's table word and the
+  transient output registers went behind clock gates, and the look-ahead's
+  28-stage sample line became a ring of 27 gated words. Both parts were
+  reviewed before the RTL (rows Q1 to Q5 and R1 to R3 of
+  `doc/design_review.rst`, and row G1 for the window), every bench run
+  passes at every level, and the three levels read 113.52 to 113.55 mW over
+  the window (`runs/power_recovery.rst`).
+- The layout stages, reports, views, GDS and pictures rebuild by the content
+  of their inputs (scripts, settings, constraints and the files they source,
+  netlist or previous database, the kit's files and the tool versions), not
+  by file dates (`doc/layout.rst`). A fresh clone beside a kept build folder
+  rebuilt nothing, a changed constraint rebuilt from its own stage on, and a
+  clean build folder rebuilt everything (`runs/signoff_release_1_2_1.rst`).
+- The RTL of `dpd` is frozen at commit f9f42df. The freeze of 3ad3e4c was
+  lifted for the steady power change of release 1.2.1 alone (commits
+  832c104, 5684d4c and f9f42df), on the steady power table of
   `runs/power_recovery.rst`.
 
 Open, and noticed but left alone:
@@ -155,22 +176,29 @@ Open, and noticed but left alone:
   cycles at every level (see Equivalence).
 - One mutant survives in control logic at every level (19 of 20): it
   inverts the load condition of a copy of the firmware bank bit, which no
-  port can see. The bench is locked in this release, so it has no new test.
+  port can see. The bench is locked apart from the lines of the steady
+  window, so it has no new test.
 - The rail select now lies between the tap macros and the operand
   registers, so about 640 select cells cannot be set from a scan flop in the
   capture cycle (review row P5). No scan coverage target is set.
-- The transient output registers still load in every cycle (review row P3,
-  about 0.3 mW).
-- The 567 rebuffers of the pass-through bus and the 768 hold buffers on
-  `thru_in` (1.3 mW together) were traced but left as they are
-  (`runs/power_recovery.rst`). Why the clock tree of release 1.1 came out
+- The second copy of each tap operand (about 0.7 mW) and the transient
+  multiply-add on samples that take no correction (1.6 mW of registers and
+  their multipliers) draw power that no function needs; they were left as
+  they are (`runs/power_recovery.rst`).
+- The sign-off workload runs `clk` at 0.888 ns, the simulator's picosecond
+  grid under the signed-off 0.88889 ns, which the power report states.
+- The rebuffers of the pass-through bus and the hold buffers on `thru_in`
+  (1.3 mW in release 1.2) were traced but left as they are. The bus's
+  repeaters alone read 3.56 and 4.07 mW on two placements of the same ring
+  design (`runs/power_recovery.rst`), so the steady power varies by about
+  0.8 mW with placement. Why the clock tree of release 1.1 came out
   with 311 buffers against 394 in release 1.0 was traced to larger leaf
   clusters, but not to a cause in the tree builder.
 - The bench does not run scan shift mode (the own scan shift check does).
   The slot of a configuration write is known only to within three cycles at
   the ports (review row T3). The AXI accepts fall on one `clk` phase.
 - The base reserves 150 ps of setup on the read data registers of the
-  register unit for the metal change, which then leaves 134.5 ps at the
+  register unit for the metal change, which then leaves 130.7 ps at the
   changed endpoints. No spare flop has been used, so a reconnected spare
   flop has not been exercised.
 - The metal stage finds a changed endpoint by random patterns; an endpoint
@@ -180,8 +208,28 @@ Open, and noticed but left alone:
   The V7 cuts, the SoC's M8 and M9 grid and the bumps come on top.
 - The bench's route queue in `test=rails` sends each earlier route again, so
   that run is longer than it needs to be.
-- The layout stages rebuild by file date, not content, so a new checkout
-  rebuilds the layout (the results are the same).
+
+## Release 1.2.1
+
+Release 1.2.1 takes its figures from commit 1ffba41. It takes the
+power goal over the workload's steady window, which the bench now prints,
+and meets it at the three levels after the steady power change of the RTL
+(freeze commit f9f42df). `make signoff` from a clean checkout of 1ffba41
+(55 minutes) builds the three levels, runs `signoff run --release` on each, the
+project's equivalence runs and the own checks, and everything passes
+(`runs/signoff_release_1_2_1.rst`). Power over the steady window is
+113.52 mW at `dpd`, 113.54 mW at `dpd_eco` and 113.55 mW at `dpd_metal`
+(estimates), against the goal of at most 115.0 mW; release 1.2 gave 96.7
+and 96.6 mW as means over the whole run, and its layouts read 115.62 to
+115.64 mW over the window. The latency is 45 at each level. The block
+handed over is `dpd_metal`; `make metal-views` writes its views into
+`build/metal/views` ([doc/integration.rst](doc/integration.rst)). The
+routed databases differ from those of release 1.2, because the RTL changed.
+CI passed on 1ffba41 in 19.9 minutes, run beside the release run. Releases up to 1.2 rebuilt today fail
+only their `lock` check, because the limits now hold the window (`signoff
+lock` in a clone of 7f13c10 beside the project: `LOCK FAIL`, the three limits
+files changed; the rest of that release was not rebuilt). Nothing stands in
+`signoff/pending`.
 
 ## Release 1.2
 
@@ -195,7 +243,8 @@ against the goal of at most 115.0 mW, and the latency is 45 at each. The
 block handed over is `dpd_metal`. `make metal-views` writes its views into
 `build/metal/views`: GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, and
 SDC for `func` and `shift` ([doc/integration.rst](doc/integration.rst)).
-Nothing stands in `signoff/pending`.
+Over the steady window of release 1.2.1 its layouts read 115.62 mW at `dpd`
+and 115.64 mW at the other levels.
 
 ## Release 1.1
 
