@@ -73,7 +73,10 @@ proc check {} {
     set wires "parasitics estimated from placement"
   }
 
-  # ports that feed each other directly have no instance here
+  # The first and last flop of each scan chain count as port registers,
+  # because scan_in and scan_out have budgets in both modes. Case analysis
+  # holds scan_en at 0, so the search reaches no SE pin. Ports that feed
+  # each other directly have no instance here.
   set ports {}
   foreach pin [port_endpoints] {
     if {[catch {get_property $pin instance} inst] || $inst eq ""} continue
