@@ -141,6 +141,7 @@ ci-metal-early: metal-synth
 -include checks/checks.mk
 -include eco/eco.mk
 -include eco/metal.mk
+-include grade/grade.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)

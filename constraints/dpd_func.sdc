@@ -1,5 +1,11 @@
 # clocks
-set clk_period 888.889
+# A speed grade sets grade_clk_period and then sources this file, so that
+# every port budget below follows its period as it follows this one.
+if {[info exists grade_clk_period]} {
+  set clk_period $grade_clk_period
+} else {
+  set clk_period 888.889
+}
 create_clock -name clk -period $clk_period [get_ports clk]
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
 set axi_period [expr {2 * $clk_period}]

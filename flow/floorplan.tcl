@@ -36,6 +36,20 @@ foreach inst [$block getInsts] {
   }
 }
 set units [flow_unit_areas]
+
+# A speed grade keeps the base's outline and columns, so it is sized from the
+# areas that the base's floorplan recorded and not from its own netlist.
+set own_cell_area $cell_area
+set sizes_file [flow_env FLOORPLAN_SIZES none]
+if {$sizes_file ne "none"} {
+  source $sizes_file
+  puts [format "flow: sized from %s, %.1f um2 of cells against %.1f um2 here" $sizes_file $cell_area $own_cell_area]
+}
+set sizes [open [file join $results_dir floorplan_sizes.tcl] w]
+puts $sizes [list set cell_area $cell_area]
+puts $sizes [list set macro_area $macro_area]
+puts $sizes [list set units $units]
+close $sizes
 proc unit_area {name} {
   upvar units units
   expr {[dict exists $units $name] ? [dict get $units $name] : 0.0}
@@ -152,6 +166,9 @@ flow_cut_rows
 # arithmetic
 set report [open [file join $reports_dir floorplan.txt] w]
 puts $report [format "cell area at synthesis      %10.1f um2" $cell_area]
+if {$sizes_file ne "none"} {
+  puts $report [format "  taken from %s, this netlist %.1f um2" $sizes_file $own_cell_area]
+}
 puts $report [format "macro area (%2d macros)      %10.1f um2" [llength $macros] $macro_area]
 puts $report [format "core side sqrt(%.1f / %.2f) = %.2f, on a %.2f-um grid %.2f um" \
   [expr {$cell_area + $macro_area}] $core_utilization [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}] $stack_grid $core_side]

@@ -9,7 +9,9 @@ IMAGE_DIR ?= runs
 PYTHON ?= python3
 GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-export SYNTH_NETLIST_FILES SDC_FILE PLATFORM_DIR FLOW_HOOK_DIR RESULTS_DIR REPORTS_DIR
+FLOORPLAN_SIZES ?=
+
+export SYNTH_NETLIST_FILES SDC_FILE PLATFORM_DIR FLOW_HOOK_DIR RESULTS_DIR REPORTS_DIR FLOORPLAN_SIZES
 
 FLOW_COMMON := flow/run.tcl flow/lib.tcl flow/settings.tcl $(wildcard $(FLOW_HOOK_DIR)/*.tcl)
 FLOW_PLACED := $(RESULTS_DIR)/7_place_detail.odb
@@ -50,10 +52,11 @@ $(RESULTS_DIR)/1_setup.sha256: $(SYNTH_NETLIST_FILES) $(FLOW_KIT) FORCE
 $(RESULTS_DIR)/1_setup.odb: $(RESULTS_DIR)/1_setup.sha256
 	$(call flow_stage,setup,1_setup)
 
-$(RESULTS_DIR)/2_floorplan.sha256: $(RESULTS_DIR)/1_setup.odb $(FLOW_KIT) FORCE
-	$(call flow_stamp,floorplan,$(RESULTS_DIR)/1_setup.odb)
+# a speed grade names the base's record of areas in FLOORPLAN_SIZES
+$(RESULTS_DIR)/2_floorplan.sha256: $(RESULTS_DIR)/1_setup.odb $(FLOORPLAN_SIZES) $(FLOW_KIT) FORCE
+	$(call flow_stamp,floorplan,$(RESULTS_DIR)/1_setup.odb $(FLOORPLAN_SIZES))
 
-$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.sha256
+$(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/floorplan_sizes.tcl &: $(RESULTS_DIR)/2_floorplan.sha256
 	$(call flow_stage,floorplan,2_floorplan)
 
 $(RESULTS_DIR)/3_pins.sha256: $(RESULTS_DIR)/2_floorplan.odb $(FLOW_KIT) FORCE

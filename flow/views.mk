@@ -2,6 +2,7 @@ VIEWS_DIR ?= build/views
 VIEWS_ODB ?= $(RESULTS_DIR)/9_route.odb
 VIEWS_GDS ?= $(RESULTS_DIR)/$(DESIGN).gds
 VIEWS_CORNERS := SS TT FF
+VIEWS_FUNC_SDC ?= constraints/dpd_func.sdc
 VIEWS_LOG_DIR := $(VIEWS_DIR)/logs
 
 # each view is redone when the content of its inputs changes, as the layout
@@ -19,16 +20,16 @@ define views_step
 endef
 
 $(VIEWS_DIR)/netlist.sha256: $(VIEWS_ODB) $(FLOW_KIT) FORCE
-	$(call views_stamp,netlist,constraints/dpd_func.sdc)
+	$(call views_stamp,netlist,$(VIEWS_FUNC_SDC))
 
 $(VIEWS_DIR)/dpd.v $(VIEWS_DIR)/dpd.lef &: $(VIEWS_DIR)/netlist.sha256
 	$(call views_step,netlist)
 
 $(VIEWS_DIR)/func.sha256: $(VIEWS_ODB) $(FLOW_KIT) FORCE
-	$(call views_stamp,func,constraints/dpd_func.sdc)
+	$(call views_stamp,func,$(VIEWS_FUNC_SDC))
 
 $(VIEWS_DIR)/dpd_func.sdc: $(VIEWS_DIR)/func.sha256
-	$(call views_step,func,VIEWS_SDC=constraints/dpd_func.sdc)
+	$(call views_step,func,VIEWS_SDC=$(VIEWS_FUNC_SDC))
 
 $(VIEWS_DIR)/shift.sha256: $(VIEWS_ODB) $(FLOW_KIT) FORCE
 	$(call views_stamp,shift,constraints/dpd_shift.sdc)
@@ -40,7 +41,7 @@ $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/corner_$(corner).sha256): $(VIEWS
 	$(call views_stamp,$*,$(SDC_FILES))
 
 $(VIEWS_DIR)/dpd_%.lib $(VIEWS_DIR)/dpd_%.spef: $(VIEWS_DIR)/corner_%.sha256
-	$(call views_step,$*,VIEWS_SDC=constraints/dpd_func.sdc)
+	$(call views_step,$*,VIEWS_SDC=$(VIEWS_FUNC_SDC))
 
 $(VIEWS_DIR)/dpd.gds: $(VIEWS_GDS)
 	@mkdir -p $(VIEWS_DIR)

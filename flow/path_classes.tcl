@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] lib.tcl]
+set database [flow_env CLASSES_DB 7_place_detail.odb]
+flow_start classes_[file rootname $database]
+
+# placed layouts on estimated wires and ideal clocks, later ones on their
+# extracted wires and built trees, as the stage reports read them
+if {[string match 7_* $database]} {
+  flow_load $database
+  estimate_parasitics -placement
+  set scene {}
+} else {
+  set ::clock_tree_built 1
+  flow_load_corners $database
+  set_propagated_clock [all_clocks]
+  set spef [file join $results_dir [file rootname $database].spef]
+  if {![file exists $spef]} { flow_fail "$spef is missing, the stage's timing report writes it" }
+  read_spef $spef
+  set scene [list -scene ss]
+}
+
+# worst path to every endpoint, setup at SS
+set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e6 {*}$scene]
+if {![llength $paths]} { flow_fail "no setup path found" }
+set table [file join $reports_dir classes_[file rootname $database].tsv]
+set channel [open $table w]
+puts $channel "startpoint\tendpoint\tslack_ps"
+foreach path $paths {
+  puts $channel [format "%s\t%s\t%.1f" [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+close $channel
+puts "flow: [llength $paths] endpoints written to $table"
+
+# the loop rail into the tap clock-gate enables, whose worst paths come from
+# firmware access otherwise
+set loop_rail [get_cells {u_lookahead.rail[1]$*}]
+set gates [get_pins {u_predistorter.g_tap[*].u_tap.u_ram_*.u_clock_gate.u_icg/ENA}]
+if {[llength $loop_rail] != 1 || [llength $gates] != 20} {
+  flow_fail "[llength $loop_rail] loop rail registers and [llength $gates] tap gate enables, 1 and 20 expected"
+}
+set paths [find_timing_paths -from $loop_rail -to $gates -path_delay max -group_path_count 100 -endpoint_path_count 1 {*}$scene]
+set channel [open [file join $reports_dir classes_[file rootname $database]_rail.tsv] w]
+puts $channel "startpoint\tendpoint\tslack_ps"
+foreach path $paths {
+  puts $channel [format "%s\t%s\t%.1f" [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+close $channel
+if {[llength $paths] != 20} { flow_fail "[llength $paths] loop rail paths to the 20 tap gate enables" }
+flow_finish

@@ -1,0 +1,83 @@
+# The speed grade dpd_1g25 has the function of dpd_metal and is laid out
+# afresh at its own period. Its tree is another copy with the patches of eco/
+# and eco/metal/ applied, then those of grade/, and it runs the same flow in
+# folders of its own, on the outline and columns of dpd.
+GRADE := dpd_1g25
+GRADE_DIR ?= build/grade
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+GRADE_DESIGN_JSON := $(GRADE_DIR)/design.json
+GRADE_SDC := constraints/$(GRADE).sdc
+GRADE_PERIODS := clk=0.8 axi_clk=1.6
+
+$(GRADE_DIR)/tree.sha256: FORCE
+	$(call refresh_stamp,$(ECO_COPIED) $(ECO_PATCHES) $(METAL_PATCHES) $(GRADE_PATCHES) eco/design_json.py,"grade tree" "$(GRADE_PERIODS)" "$(GRADE_SDC)")
+
+$(GRADE_DESIGN_JSON): $(GRADE_DIR)/tree.sha256
+	@rm -rf $(GRADE_SRC)
+	@mkdir -p $(GRADE_SRC)
+	@cp --parents $(ECO_COPIED) $(GRADE_SRC)
+	@for patch in $(ECO_PATCHES) $(METAL_PATCHES) $(GRADE_PATCHES); do \
+	  echo "grade: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch || exit 1; \
+	done
+	@$(PYTHON) eco/design_json.py --in $(GRADE_SRC)/design.json --prefix $(GRADE_SRC) --out $@ \
+	  $(addprefix --period ,$(GRADE_PERIODS)) --sdc $(GRADE_SDC)
+
+# synthesis at the grade's period
+GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
+GRADE_NETLIST := $(GRADE_SYNTH_DIR)/$(DESIGN).v
+
+ifneq ($(SYNTH_DIR),$(GRADE_SYNTH_DIR))
+$(GRADE_NETLIST): $(GRADE_DESIGN_JSON) FORCE
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(GRADE_DESIGN_JSON) SYNTH_DIR=$(GRADE_SYNTH_DIR) SDC_FUNC=$(GRADE_SDC)
+endif
+
+.PHONY: grade-tree grade-synth grade-bench
+grade-tree: $(GRADE_DESIGN_JSON)
+
+grade-synth: $(GRADE_NETLIST)
+
+grade-bench: $(GRADE_DESIGN_JSON)
+	@$(MAKE) --no-print-directory bench DESIGN_JSON=$(GRADE_DESIGN_JSON) TB_DIR=$(GRADE_DIR)/tb TB_PERIOD_NS=0.8
+
+# the layout, stage by stage as for dpd
+GRADE_RESULTS := $(GRADE_DIR)/flow
+GRADE_SIZES := $(RESULTS_DIR)/floorplan_sizes.tcl
+GRADE_FLOW = $(MAKE) --no-print-directory RESULTS_DIR=$(GRADE_RESULTS) REPORTS_DIR=$(GRADE_RESULTS)/reports SYNTH_NETLIST_FILES=$(GRADE_NETLIST) \
+  SDC_FILE=$(GRADE_SDC) FLOORPLAN_SIZES=$(GRADE_SIZES) IMAGE_DIR=$(GRADE_DIR)/images PICTURE_DIR=$(GRADE_DIR)/picture
+
+ifneq ($(RESULTS_DIR),$(GRADE_RESULTS))
+.PHONY: grade-place grade-flow grade-check grade-read-paths grade-floorplan-image
+grade-place: $(GRADE_NETLIST) $(GRADE_SIZES)
+	@$(GRADE_FLOW) flow-timing flow-images flow-check
+
+grade-flow: $(GRADE_NETLIST) $(GRADE_SIZES)
+	@$(GRADE_FLOW) flow-timing flow-images flow-final
+
+grade-check: $(GRADE_NETLIST) $(GRADE_SIZES)
+	@$(GRADE_FLOW) flow-check
+
+grade-read-paths: $(GRADE_NETLIST) $(GRADE_SIZES)
+	@$(GRADE_FLOW) flow-read-paths
+
+grade-floorplan-image: $(GRADE_NETLIST) $(GRADE_SIZES)
+	@$(GRADE_FLOW) flow-floorplan-image
+endif
+
+# the routed netlist against the grade's rtl
+GRADE_EQUIV_DIR := $(GRADE_DIR)/equiv
+
+.PHONY: grade-equiv grade-views
+grade-equiv: grade-flow
+	@mkdir -p $(GRADE_EQUIV_DIR)
+	@cp $(GRADE_RESULTS)/9_route.v $(GRADE_EQUIV_DIR)/9_route.v
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(GRADE_EQUIV_DIR)/9_route.v EQUIV_DIR=$(GRADE_EQUIV_DIR) \
+	  DESIGN_JSON=$(GRADE_DESIGN_JSON) SYNTH_DIR=$(GRADE_SYNTH_DIR)
+
+# hand-off views at the grade's period
+GRADE_VIEWS_DIR := $(GRADE_DIR)/views
+
+grade-views: grade-flow
+	@$(MAKE) --no-print-directory views VIEWS_ODB=$(GRADE_RESULTS)/9_route.odb VIEWS_GDS=$(GRADE_RESULTS)/$(DESIGN).gds \
+	  VIEWS_DIR=$(GRADE_VIEWS_DIR) VIEWS_FUNC_SDC=$(GRADE_SDC) RESULTS_DIR=$(GRADE_RESULTS)
