@@ -776,3 +776,107 @@ opens. Each gate enable is a flop output launched a full cycle before the
 edge it gates, hold from the CFR input register is the single hop that the
 line's first stage had, and the read path of five multiplexer levels fits
 the period. No other unit reads an inner stage of the line.
+
+Review of the speed grade
+-------------------------
+
+The grade ``dpd_1g25`` lays the function of ``dpd_metal`` out afresh at
+800 ps. Row G2 is a fault of the grade's budgets in the plan. Rows S1 to S6
+come from a pass that had only the requirements, the specification and the
+plan, and reviewed the grade's section of the specification, with its gated
+transient multiply-add and its later tap sample line, before the grade's
+RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - G2
+     - The plan gave the port times of the grade without the 25 ps of setup
+       uncertainty (rail command 310 ps and DAC 350 ps, which are 285 and
+       325 ps), said that the AXI ports lose 88.9 ps (they lose 177.8 ps,
+       from 952.8 to 775 ps), and left unsaid that the reset and scan
+       budgets, being shares of the period, shrink (reset 444.4 to 400 ps,
+       scan 355.6 to 320 ps).
+     - low
+     - The specification's grade section gives the net time of every port
+       group at both periods and why the reset and scan budgets stay shares
+       of the period.
+     - the port paths of ``dpd_1g25`` in its placed and routed timing,
+       listed by port group in ``runs/speed_grade.rst``
+   * - S1
+     - The listed changes cannot reach 115 mW. From 118.8 mW at 1.25 GHz
+       the gated multiply-add gives at most about 1.5 mW and the tap sample
+       line about 0.8 mW. The window clocks 5.15 macros in a cycle, so no
+       macro is clocked for no function, and the clock tree and repeaters
+       grow with the grade.
+     - high
+     - The macro candidate is dropped. The grade's own steady breakdown is
+       measured on its first routed layout before the change, and further
+       savings are taken from that table. A miss is listed in
+       ``signoff/pending`` with its figure.
+     - the grade's power over the steady window before and after its patch
+       set (``runs/power_recovery.rst``)
+   * - S2
+     - The pipeline table puts the multiply-add at 41 to 43 and the rounding
+       into the DAC register at 44, while the section put the rounding at
+       43 and carried the correction bit only to 42. Built by the table, the
+       select at 44 reads the bit of the next slot: the last sample of a
+       window followed by an uncorrected one leaves uncorrected, or the
+       uncorrected one takes the stale total.
+     - medium
+     - The section gives the grade's own stage table: bit registered at 38
+       and carried to 42, gated groups at 40, 41 and 42 enabled by the bit
+       of the stage before, bypass registers 40 to 42, the select into the
+       register loaded at 43 from the bit at 42, saturation at 44.
+     - the bench at ``dpd_1g25`` (rails, early and workload runs, window
+       ends next to uncorrected samples)
+   * - S3
+     - The bypass width was not stated. Five taps at gain 0x7FFF and a
+       full-scale sample give a bypass of 327,660, which carried in 19 bits
+       wraps and saturates to -32768, and in 16 bits gives -20.
+     - low
+     - The bypass is saturated to 16 bits at 40 before it is carried, which
+       also needs fewer registers than 21 bits.
+     - the bench's saturation run at ``dpd_1g25``
+   * - S4
+     - The ``rst_n`` row was 20 ps too high for ``dpd_axi``, which takes
+       ``rst_n`` on ``axi_clk``, so that path carries the 20 ps of skew
+       between the clock ports (355 ps at 800 ps, 399.4 ps at 888.9 ps).
+     - low
+     - The table gives both registers of ``rst_n``.
+     - the ``rst_n`` port paths of ``dpd_1g25``
+   * - S5
+     - The plan names two ``clk`` cycles as the least ``rst_n`` pulse, while
+       the specification and the interface state eight. With two, the
+       AXI unit closes the port for one ``axi_clk`` cycle and the core
+       reset register may never be set.
+     - low
+     - The specification and the interface govern and are unchanged: eight
+       cycles.
+     - the bench's resets run
+   * - S6
+     - The specification still said that the other datapath registers are
+       not gated and gave the power goal for three levels, and the
+       interface did not say that the grade reads level 0x02 in ``ID``.
+     - low
+     - Modes and test, the power goal and the ``ID`` text name the grade.
+     - the specification and the interface
+
+The pass found that the other cases hold. With g = 1 and o = 0 the total is
+S·2^14 + 2^27, so (S + 2^13) >> 14 is the rounded output exactly, with its
+sign, and with the tables not in use the output is the sample. Empty slots
+take bit 0 and leave with zeros. A new switch inside a window, consecutive
+switches and the early sample of the transient change set the bit at 38, the
+same bit that enables the table read. After a core reset the tables are not
+in use until the first swap, so no gated register is read before its first
+load. Each gated stage is read only at the edge after the same sample loaded
+it. The enables come from plain registers a full cycle ahead of the gate.
+The tap sample line, worked edge by edge, holds in entry k the k-th valid
+sample before slot n during cycle 31, as the old line did at 28, across
+empty slots, core reset and the first samples after it, for 3 to 5 taps.

@@ -92,7 +92,9 @@ Registers
 
 Unused bits read as 0 and ignore writes. Every register is reset by
 ``rst_n``. The level field of ``ID`` is 0x01 at ``dpd`` and ``dpd_eco`` and
-0x02 at ``dpd_metal``, whose transmit capture carries the early mark.
+0x02 at ``dpd_metal``, whose transmit capture carries the early mark. The
+speed grade ``dpd_1g25`` has the function of ``dpd_metal`` and reads 0x02 as
+well, so firmware cannot tell the two apart; the clock they run at does.
 
 =========  =============  ======  ===========  ===================================
 offset     register       access  reset        fields

@@ -460,7 +460,8 @@ chain mixes clocks. The SRAM wrappers hold chip enable low while ``scan_en``
 is high, and every clock gate takes ``scan_en`` as its test enable. Clock gates
 sit on the configuration registers, the capture write path, the firmware
 table-access path, every table macro and every word of the look-ahead's
-sample ring. The sample ring delays the sample from the CFR input register
+sample ring, and at ``dpd_1g25`` on the stages of the transient
+multiply-add. The sample ring delays the sample from the CFR input register
 to the taps: it holds 27 words, a one-hot select writes one word at each edge,
 and an output register takes the oldest word before it is overwritten, so
 ``la_i`` and ``la_q`` show the input sample exactly 28 edges later, as a line
@@ -474,7 +475,7 @@ registers of each transient table (the four gain copies and the offset, at
 cycle 40) load only at the edge after their macro was clocked. Each reader
 uses these registers at the edge after such a load, and their contents at
 other times are not specified. The other registers of the datapath are not
-gated.
+gated, but for those of the speed grade's own groups (see below).
 
 Workload and figures
 --------------------
@@ -505,7 +506,7 @@ tables are in use, each tap clocks one macro in every cycle and a sample is
 in every slot and every stage. Both times come from the swap's sample and the
 measured outputs, and the run fails when the swap's sample is not measured
 before the last entry. Power is taken over this window, and its goal is at
-most 115 mW at ``dpd``, ``dpd_eco`` and ``dpd_metal``. It is computed at TT
+most 115 mW at ``dpd``, ``dpd_eco``, ``dpd_metal`` and ``dpd_1g25``. It is computed at TT
 and 0.7 V from the activity of the workload run on the final netlist, without
 cell delays, with the extracted parasitics. Each macro counts with the fixed
 figure of the limits (2.5 mW a 256x64 macro and 4.0 mW a 2048x39 macro, 63.0
@@ -514,6 +515,95 @@ is an estimate. At the signed-off
 period the window is about 4,900 cycles, a quarter of the run; the three
 quarters before it, with the shadow bank loaded and the tables not in use,
 do not count.
+
+Speed grade ``dpd_1g25``
+------------------------
+
+The level ``dpd_1g25`` is a 1.25 GHz speed grade of the block. It has the
+function of ``dpd_metal``: the same RTL with the transient change and the
+capture mark applied, the same ID register, bench and model, latency and
+port cycles. Its own patch set (``grade/``) changes only how registers are
+clocked and where a delay is taken, never what is seen at a port. It is
+synthesized, scanned, placed and routed afresh, on the outline, columns,
+macro and pin placement, power grid, spare plan and scan plan of ``dpd``, so
+it drops into the place of ``dpd_metal`` with the same pins and pin order.
+
+==================  ==================  ==================
+item                ``dpd_metal``       ``dpd_1g25``
+==================  ==================  ==================
+``clk``             888.889 ps          800 ps
+``axi_clk``         1777.778 ps         1600 ps
+scan shift          10 ns               10 ns
+constraints         ``dpd_func.sdc``    ``dpd_1g25.sdc``
+==================  ==================  ==================
+
+The grade's constraints set the period and then read the functional
+constraints of the other levels, so each budget is written once. The data
+port budgets stay in picoseconds, because they are the delays of the
+neighbours and of the wire to the chip edge, which do not shorten with this
+block's clock. The reset and scan budgets stay shares of the period, because
+they come from the SoC's own registers on the same clock. Net of the 25 ps of
+setup uncertainty, and counted from the mean clock arrival at the port
+register, the ports keep:
+
+===================================  ============  ============  ============
+port group                           budget        at 888.9 ps   at 800 ps
+===================================  ============  ============  ============
+CFR samples in                       350 ps        513.9 ps      425 ps
+feedback and pass-through in         400 ps        463.9 ps      375 ps
+pass-through out                     400 ps        463.9 ps      375 ps
+DAC samples out                      450 ps        413.9 ps      325 ps
+rail command out (10 fF)             490 ps        373.9 ps      285 ps
+AXI in and out (``axi_clk``)         800 ps        952.8 ps      775 ps
+``rst_n`` to the core reset          50%           419.4 ps      375 ps
+``rst_n`` to ``dpd_axi``             50%           399.4 ps      355 ps
+``axi_rst_n``                        50%           863.9 ps      775 ps
+scan ports of chains 0 to 14         40%           508.3 ps      455 ps
+scan ports of chain 15               40%           1041.7 ps     935 ps
+===================================  ============  ============  ============
+
+``dpd_axi`` takes ``rst_n`` on ``axi_clk``, so that path carries the 20 ps of
+skew between the clock ports on top of the common margin. The reset budget
+shrinks from 444.4 to 400 ps and the scan budget from 355.6 to 320 ps. Every
+port register therefore stays beside its pin.
+
+Gated groups of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In steady operation about one sample in seven takes a transient correction
+(731 of the 4,925 samples of the workload's window), so the grade runs the
+transient multiply-add only for such samples. The correction bit of the slot
+is registered at 38 and carried in plain registers, reset with the core, to
+42. The operand registers of the four products (the tap sum copies) load at
+edge 40, the product and offset registers at 41 and the total registers at
+42, each behind a clock gate whose enable is the correction bit of the slot
+that the stage takes (registered at 39, 40 and 41). For every other sample
+the rounded tap sum, (S + 2^13) >> 14 with an arithmetic shift, saturated to
+16 bits, is registered at 40 and carried in plain registers to 42. The
+rounding register loaded at edge 43 takes the total when the correction bit
+at 42 is set and the bypass otherwise, and saturation into the DAC port
+register at 44 is unchanged. Both give the same output for such a sample,
+because with g = 1 and o = 0 the total is S·2^14 + 2^27. A gated register is
+read only at the edge after it has taken the sample that is read, and its
+contents at other times are not specified.
+
+==========================================================  =====
+step of the grade's transient stage                         cycle
+==========================================================  =====
+correction bit registered                                   38
+operand copies of a corrected sample, bypass of the others  40
+products and offset of a corrected sample                   41
+totals of a corrected sample                                42
+rounded total or bypass                                     43
+saturation into the DAC port register                       44
+==========================================================  =====
+
+Each tap delayed its own copy of the sample from cycle 28 to 31 for the
+operand registers at 32. In the grade the tap delay line carries the bin at
+cycle 28 as before, and a second line carries the sample three cycles later:
+it is fed from the sample delayed to cycle 31 and shifts on the valid bit of
+the slot at 31, so each tap takes x[n-k] at 31 directly. The sample delay
+registers of the taps go, and the operands at 32 are unchanged edge for edge.
 
 Hierarchy
 ---------
