@@ -880,3 +880,85 @@ it. The enables come from plain registers a full cycle ahead of the gate.
 The tap sample line, worked edge by edge, holds in entry k the k-th valid
 sample before slot n during cycle 31, as the old line did at 28, across
 empty slots, core reset and the first samples after it, for 3 to 5 taps.
+
+A further pass with the same documents reviewed the grade's skip of repeated
+tap reads before its RTL was written (rows T1 to T5). It found no case that
+gives a wrong sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - T1
+     - The bench's workload swaps once and leaves the tables not in use
+       with the valid bit clear, so neither the valid term nor the bank
+       term of the skip ever decides anything there: a skip without the
+       valid term (core reset, firmware rewrites the last-read word, swap,
+       first sample on that bin and rail) or without the bank term (the
+       first sample after a swap on the bin and MSB of the old bank's last
+       read) would pass the bench, and a tap that never skips changes
+       nothing at the ports.
+     - medium
+     - The bench is locked for this release. An own unit testbench of the
+       grade's tap drives those cases, an A to B to A swap with a rewrite,
+       runs of empty slots, rail changes and random traffic, checks every
+       operand gain against a reference copy of the macros and counts the
+       skipped reads. Mutants of the skip that the bench cannot kill are
+       listed with this reason.
+     - ``make grade-tap-reads``, seen to fail on planted faults without
+       the valid term and without the bank term
+   * - T2
+     - After scan shift without a core reset the last-read registers hold
+       shifted data, and a matching first read would be skipped while the
+       macro output is undefined.
+     - low
+     - The specification states that functional operation after scan
+       shift starts with a core reset, which clears the valid bit.
+     - the specification
+   * - T3
+     - Loading the last read's rail MSB from the loop register at 31 adds
+       five loads to the one-cycle loop's net, and the enable formula given
+       had no firmware term.
+     - low
+     - The rail of the last read is the rail copy at 31, which equals it at
+       every read because the rail holds through empty slots and every
+       sample reads while the tables are in use. The enable is the rail MSB
+       decode gated by register terms, ORed with the firmware access.
+     - the placed and routed timing of the loop rail into the gate
+       enables; ``make grade-tap-reads``
+   * - T4
+     - The specification said that a tap reads one macro for every sample
+       and clocks one in every cycle of the window, and argued the skip by
+       "no swap lies between" two reads of one bank, which an A to B to A
+       sequence breaks.
+     - low
+     - Both sentences name the grade's exception, and the argument is that
+       the first sample of every frame reads the newly active bank afresh.
+     - the specification; the A to B to A case of ``make grade-tap-reads``
+   * - T5
+     - The saving, about 6 mW, rests on the workload's bin statistics. A
+       signal whose bin changes at every sample gets none of it, and the
+       grade then draws about what its layout without the skip draws.
+     - medium
+     - The specification gives the share and its cause (13 bins in use),
+       and the power record gives the grade's figure without the skip
+       beside the one with it, so the goal is stated as met on this
+       workload.
+     - the grade's power runs with and without the skip
+       (``runs/power_recovery.rst``)
+
+The pass found that the other cases hold. At a swap the flip at 30 and the
+read at 31 of the other bank never skip. Firmware reads and read-modify-writes
+before and after a swap reach only the shadow bank, whose next datapath read
+comes after a swap back, and the first sample then reads it. Long runs of
+empty slots let nothing reach the active macro. With the tables not in use
+there are no reads and the valid bit stays clear. A core reset clears the
+valid bit with the bank select, and an AXI reset reaches only the shadow
+bank. An MSB change and back reads again, and an LSB change on the same MSB
+skips correctly because the word holds both rails. The rail select at 32
+uses the copies at 31 that match the enable.

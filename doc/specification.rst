@@ -245,7 +245,8 @@ mapping ("SRAM mapping", sections on width and depth tiling): a tap bank of
 One bank of every table is active and the other is the shadow. A tap reads
 one macro of its active bank in each slot that carries a sample while the
 tables are in use, the macro that the rail MSB of the slot selects, with the
-bin as the macro address. The transient unit reads its active table only for
+bin as the macro address. At ``dpd_1g25`` a read that repeats the tap's last
+read is left out (section on the speed grade). The transient unit reads its active table only for
 a sample that takes a correction, with the transient address as the macro
 address. Every other macro keeps its clock gated and holds its last output
 word. An empty slot, or a slot while the tables are not in use, reads no tap
@@ -502,7 +503,8 @@ figures:
   to then every slot holds a sample.
 
 The steady window runs from ``steady_from_ns`` to ``steady_to_ns``: the
-tables are in use, each tap clocks one macro in every cycle and a sample is
+tables are in use, each tap reads one macro for every sample (at
+``dpd_1g25`` only where the word differs from its last read) and a sample is
 in every slot and every stage. Both times come from the swap's sample and the
 measured outputs, and the run fails when the swap's sample is not measured
 before the last entry. Power is taken over this window, and its goal is at
@@ -604,6 +606,29 @@ cycle 28 as before, and a second line carries the sample three cycles later:
 it is fed from the sample delayed to cycle 31 and shifts on the valid bit of
 the slot at 31, so each tap takes x[n-k] at 31 directly. The sample delay
 registers of the taps go, and the operands at 32 are unchanged edge for edge.
+
+A tap of the grade reads at edge 31 only when the word is not already at the
+output of the macro. Each tap keeps the address and bank of its last datapath
+read, with a valid bit that core reset clears, and loads them at every edge
+at which it reads for a slot. The rail of that read is the rail copy at 31,
+because the rail holds through empty slots and every sample reads while the
+tables are in use. A slot whose read would take the same macro at the same
+address as the tap's last read is not read. That macro has not been clocked
+since. The datapath read no other word of it, firmware reaches only the
+shadow bank, and the first sample of every frame reads the newly active bank
+afresh, because the tap's last read was of the other bank. Its output
+therefore still holds the word, and the rail select at 32 finds it there. The
+skip is formed from registers alone, so each macro's enable stays the rail
+MSB decode gated by register terms, ORed with its firmware access. Functional
+operation after scan shift starts with a core reset, which clears the valid
+bit.
+
+In the workload's steady window 38% of the tap reads repeat the last read of
+their tap: the workload's samples use 13 of the 256 bins, and consecutive
+samples often fall into the same bin on the same rail. The share depends on
+the signal. A signal whose bin changes at every sample gets no saving from
+the skip, and the grade then draws what its layout without the skip draws
+(``runs/power_recovery.rst``).
 
 Hierarchy
 ---------
