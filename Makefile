@@ -89,10 +89,10 @@ signoff:
 # continuous integration: the function checks, synthesis, the flow through
 # placement with its own checks, equivalence of the placed netlist and the
 # early sign-off of the placed layout, then the function checks and early
-# sign-off of the ECO level and of the metal level; every step runs, and any
-# failure fails
+# sign-off of the ECO level, of the metal level and of the speed grade; every
+# step runs, and any failure fails
 CI_STEPS := ci-function ci-synth ci-layout ci-equiv ci-early ci-eco-function ci-eco-early \
-  ci-metal-function ci-metal-early
+  ci-metal-function ci-metal-early ci-grade-function ci-grade-tap-reads ci-grade-early
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_OUT := build/signoff
 
@@ -133,6 +133,15 @@ ci-metal-function: metal-tree
 
 ci-metal-early: metal-synth
 	$(SIGNOFF) run signoff/$(DESIGN)_metal.toml --early build/metal/synth/$(DESIGN).v --out $(CI_OUT)/ci-metal-early
+
+# the speed grade on its own tree and its synthesis at 800 ps
+ci-grade-function: grade-tree
+	$(SIGNOFF) run signoff/$(DESIGN)_1g25.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/ci-grade-function
+
+ci-grade-tap-reads: grade-tap-reads grade-tap-reads-bad
+
+ci-grade-early: grade-synth
+	$(SIGNOFF) run signoff/$(DESIGN)_1g25.toml --early build/grade/synth/$(DESIGN).v --out $(CI_OUT)/ci-grade-early
 
 -include flow/flow.mk
 -include flow/power.mk

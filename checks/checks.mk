@@ -10,6 +10,7 @@ CHECK_DEF ?= $(RESULTS_DIR)/9_route.def
 CHECK_TREE_ODB ?= $(RESULTS_DIR)/9_route.odb
 CHECK_TREE_SPEF ?=
 CHECK_TREE_CORNERS ?= SS FF
+CHECK_TREE_SDC ?= constraints/dpd_func.sdc
 
 CHECK_LIBERTY := $(foreach vt,L R SL,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*))
 CHECK_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -62,7 +63,7 @@ check-clock-tree: $(CHECK_TREE_ODB)
 	@failed=0; \
 	for corner in $(CHECK_TREE_CORNERS); do \
 	  rm -f $(CHECKS_DIR)/clock_tree/$$corner.txt; \
-	  CLOCK_CORNER=$$corner CLOCK_ODB=$(CHECK_TREE_ODB) CLOCK_SPEF=$(or $(subst %,$$corner,$(CHECK_TREE_SPEF)),none) CLOCK_OUT=$(CHECKS_DIR)/clock_tree \
+	  CLOCK_CORNER=$$corner CLOCK_SDC=$(CHECK_TREE_SDC) CLOCK_ODB=$(CHECK_TREE_ODB) CLOCK_SPEF=$(or $(subst %,$$corner,$(CHECK_TREE_SPEF)),none) CLOCK_OUT=$(CHECKS_DIR)/clock_tree \
 	    $(CLOCK_TREE) > $(CHECKS_DIR)/clock_tree/$$corner.log 2>&1 || failed=1; \
 	  cat $(CHECKS_DIR)/clock_tree/$$corner.txt 2>/dev/null || { tail -n 5 $(CHECKS_DIR)/clock_tree/$$corner.log; failed=1; }; \
 	done; \
@@ -126,7 +127,8 @@ check-clock-tree-bad: $(CHECK_TREE_BAD_BASE)
 # level. All of these run, and any failure fails.
 SIGNOFF_CONFIGS ?= $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
 SIGNOFF_ARGS ?= --release
-SIGNOFF_BUILD ?= synth flow-final views route-equiv eco-flow eco-views eco-equiv metal-flow metal-views metal-equiv
+SIGNOFF_BUILD ?= synth flow-final views route-equiv eco-flow eco-views eco-equiv metal-flow metal-views metal-equiv \
+  grade-flow grade-views grade-equiv
 SIGNOFF_LAYOUT := CHECK_TREE_SPEF=$(VIEWS_DIR)/dpd_%.spef
 SIGNOFF_CHECKS := $(CHECKS) flow-check
 SIGNOFF_ECO_LAYOUT := CHECK_DESIGN_JSON=build/eco/design.json CHECKS_DIR=build/checks/eco \
@@ -137,6 +139,11 @@ SIGNOFF_METAL_LAYOUT := CHECK_DESIGN_JSON=build/metal/design.json CHECKS_DIR=bui
   CHECK_NETLIST=build/metal/flow/11_metal.v CHECK_DEF=build/metal/flow/11_metal.def \
   CHECK_TREE_ODB=build/metal/flow/11_metal.odb CHECK_TREE_SPEF=build/metal/views/dpd_%.spef
 SIGNOFF_METAL_CHECKS := $(CHECKS) metal-flow-check
+SIGNOFF_GRADE_LAYOUT := CHECK_DESIGN_JSON=build/grade/design.json CHECKS_DIR=build/checks/grade \
+  CHECK_NETLIST=build/grade/flow/9_route.v CHECK_DEF=build/grade/flow/9_route.def \
+  CHECK_TREE_ODB=build/grade/flow/9_route.odb CHECK_TREE_SPEF=build/grade/views/dpd_%.spef \
+  CHECK_TREE_SDC=constraints/dpd_1g25.sdc
+SIGNOFF_GRADE_CHECKS := $(CHECKS) grade-check grade-tap-reads
 
 .PHONY: signoff-all eco-flow-check metal-flow-check
 signoff: signoff-all
@@ -165,6 +172,9 @@ signoff-all:
 	done; \
 	for check in $(SIGNOFF_METAL_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_METAL_LAYOUT) || { failed=$$((failed + 1)); echo "signoff: $$check FAILED on dpd_metal"; }; \
+	done; \
+	for check in $(SIGNOFF_GRADE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_GRADE_LAYOUT) || { failed=$$((failed + 1)); echo "signoff: $$check FAILED on dpd_1g25"; }; \
 	done; \
 	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0

@@ -251,3 +251,19 @@ flow-floorplan-image: $(IMAGE_DIR)/floorplan_routed.png
 flow-read-paths: $(FLOW_PLACED)
 	$(call flow_stage,read_paths,8_read_paths)
 .PHONY: flow-read-paths
+
+# worst setup path to every endpoint, by path class, on one database
+CLASSES_DB ?= 7_place_detail.odb
+CLASSES_NAME = classes_$(basename $(CLASSES_DB))
+
+.PHONY: flow-classes
+flow-classes: $(RESULTS_DIR)/$(CLASSES_DB)
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	@echo "flow: path classes of $(CLASSES_DB)"
+	@CLASSES_DB=$(CLASSES_DB) FLOW_STAGE=path_classes $(PNR) flow/run.tcl < /dev/null > $(LOG_DIR)/$(CLASSES_NAME).log 2>&1 \
+	  || { tail -n 25 $(LOG_DIR)/$(CLASSES_NAME).log; exit 1; }
+	@$(PYTHON) flow/path_classes.py $(REPORTS_DIR)/$(CLASSES_NAME).tsv \
+	  --extra "loop rail into the tap clock-gate enables=$(REPORTS_DIR)/$(CLASSES_NAME)_rail.tsv" \
+	  --extra "tap macros into the operand registers=$(REPORTS_DIR)/$(CLASSES_NAME)_macros.tsv" \
+	  > $(REPORTS_DIR)/$(CLASSES_NAME).txt
+	@cat $(REPORTS_DIR)/$(CLASSES_NAME).txt

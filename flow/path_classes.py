@@ -26,8 +26,8 @@ TAP = r"u_predistorter\.g_tap\[\d\]\.u_tap\."
 INNER_CLASSES = [
     ("scan hops", None, r"/SI$"),
     ("hysteresis loop", None, r"^u_lookahead\.(rail|dwell)[\[$]"),
-    ("loop rail into the tap clock-gate enables", None, TAP + r"u_ram_\w+\.u_clock_gate"),
-    ("macro reads into the operand registers", None, TAP + r"gain"),
+    ("tap clock-gate enables", None, TAP + r"u_ram_\w+\.u_clock_gate"),
+    ("rail select into the operand registers", None, TAP + r"gain"),
     ("tap sample operands", None, TAP + r"sample"),
     ("complex multiply", None, TAP + r"product_(sum|carry)"),
     ("tap combine", None, TAP + r"(sum|carry)_[iq]"),
@@ -72,7 +72,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("table")
     parser.add_argument("--rank", type=int, default=100)
-    parser.add_argument("--loop-rail", help="paths from the loop rail register to the tap gate enables")
+    parser.add_argument("--extra", action="append", default=[], metavar="CLASS=FILE",
+                        help="a class of its own, from a table of chosen paths")
     args = parser.parse_args()
 
     classes = {}
@@ -81,15 +82,21 @@ def main():
         rows = list(csv.DictReader(handle, delimiter="\t"))
     if not rows:
         sys.exit(f"path_classes: no endpoints in {args.table}")
-    if args.loop_rail:
-        with open(args.loop_rail) as handle:
-            rail_rows = list(csv.DictReader(handle, delimiter="\t"))
-        if len(rail_rows) != 20:
-            sys.exit(f"path_classes: {len(rail_rows)} loop rail paths in {args.loop_rail}, 20 expected")
-        gates = {row["endpoint"] for row in rail_rows}
-        rows = [row for row in rows if row["endpoint"] not in gates] + rail_rows
+    extra = []
+    for item in args.extra:
+        label, _, path = item.partition("=")
+        with open(path) as handle:
+            extra_rows = list(csv.DictReader(handle, delimiter="\t"))
+        if not extra_rows:
+            sys.exit(f"path_classes: no paths in {path}")
+        extra += [(label, row) for row in extra_rows]
     for row in rows:
         name = classify(row["startpoint"], row["endpoint"])
+        slack = float(row["slack_ps"])
+        classes.setdefault(name, []).append(slack)
+        if name not in worst or slack < worst[name][0]:
+            worst[name] = (slack, row["startpoint"], row["endpoint"])
+    for name, row in extra:
         slack = float(row["slack_ps"])
         classes.setdefault(name, []).append(slack)
         if name not in worst or slack < worst[name][0]:

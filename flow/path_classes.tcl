@@ -31,20 +31,33 @@ foreach path $paths {
 close $channel
 puts "flow: [llength $paths] endpoints written to $table"
 
-# the loop rail into the tap clock-gate enables, whose worst paths come from
-# firmware access otherwise
+# two classes by startpoint, whose endpoints have worse paths from elsewhere:
+# the loop rail into the tap clock-gate enables, and the tap macros into the
+# operand registers
+proc write_paths {name from to count} {
+  global reports_dir database scene
+  set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 10000 -endpoint_path_count 1 {*}$scene]
+  if {[llength $paths] != $count} { flow_fail "$name: [llength $paths] paths, $count expected" }
+  set channel [open [file join $reports_dir classes_[file rootname $database]_$name.tsv] w]
+  puts $channel "startpoint\tendpoint\tslack_ps"
+  foreach path $paths {
+    puts $channel [format "%s\t%s\t%.1f" [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  close $channel
+}
+
 set loop_rail [get_cells {u_lookahead.rail[1]$*}]
 set gates [get_pins {u_predistorter.g_tap[*].u_tap.u_ram_*.u_clock_gate.u_icg/ENA}]
 if {[llength $loop_rail] != 1 || [llength $gates] != 20} {
   flow_fail "[llength $loop_rail] loop rail registers and [llength $gates] tap gate enables, 1 and 20 expected"
 }
-set paths [find_timing_paths -from $loop_rail -to $gates -path_delay max -group_path_count 100 -endpoint_path_count 1 {*}$scene]
-set channel [open [file join $reports_dir classes_[file rootname $database]_rail.tsv] w]
-puts $channel "startpoint\tendpoint\tslack_ps"
-foreach path $paths {
-  puts $channel [format "%s\t%s\t%.1f" [get_full_name [get_property $path startpoint]] \
-    [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+write_paths rail $loop_rail $gates 20
+
+set macros [get_cells {u_predistorter.g_tap[*].u_tap.u_ram_*.u_macro}]
+set operands [get_pins {u_predistorter.g_tap[*].u_tap.gain[*]*/D}]
+if {[llength $macros] != 20 || [llength $operands] != 320} {
+  flow_fail "[llength $macros] tap macros and [llength $operands] operand inputs, 20 and 320 expected"
 }
-close $channel
-if {[llength $paths] != 20} { flow_fail "[llength $paths] loop rail paths to the 20 tap gate enables" }
+write_paths macros $macros $operands 320
 flow_finish

@@ -48,7 +48,7 @@ GRADE_FLOW = $(MAKE) --no-print-directory RESULTS_DIR=$(GRADE_RESULTS) REPORTS_D
   SDC_FILE=$(GRADE_SDC) FLOORPLAN_SIZES=$(GRADE_SIZES) IMAGE_DIR=$(GRADE_DIR)/images PICTURE_DIR=$(GRADE_DIR)/picture
 
 ifneq ($(RESULTS_DIR),$(GRADE_RESULTS))
-.PHONY: grade-place grade-flow grade-check grade-read-paths grade-floorplan-image
+.PHONY: grade-place grade-flow grade-check grade-classes grade-read-paths grade-floorplan-image
 grade-place: $(GRADE_NETLIST) $(GRADE_SIZES)
 	@$(GRADE_FLOW) flow-timing flow-images flow-check
 
@@ -57,6 +57,9 @@ grade-flow: $(GRADE_NETLIST) $(GRADE_SIZES)
 
 grade-check: $(GRADE_NETLIST) $(GRADE_SIZES)
 	@$(GRADE_FLOW) flow-check
+
+grade-classes: $(GRADE_NETLIST) $(GRADE_SIZES)
+	@$(GRADE_FLOW) flow-classes
 
 grade-read-paths: $(GRADE_NETLIST) $(GRADE_SIZES)
 	@$(GRADE_FLOW) flow-read-paths
@@ -81,3 +84,56 @@ GRADE_VIEWS_DIR := $(GRADE_DIR)/views
 grade-views: grade-flow
 	@$(MAKE) --no-print-directory views VIEWS_ODB=$(GRADE_RESULTS)/9_route.odb VIEWS_GDS=$(GRADE_RESULTS)/$(DESIGN).gds \
 	  VIEWS_DIR=$(GRADE_VIEWS_DIR) VIEWS_FUNC_SDC=$(GRADE_SDC) RESULTS_DIR=$(GRADE_RESULTS)
+
+# directed test of the tap read skip, on one tap with its wrappers and models
+GRADE_TAP_READS_DIR := $(GRADE_DIR)/tap_reads
+GRADE_TAP_READS_BAD := $(GRADE_DIR)/bad/tap_reads
+GRADE_TAP_READS_BENCH := $(abspath checks/tap_reads_tb.sv)
+GRADE_TAP_READS_RTL := dpd_clock_gate.sv dpd_sram_256x64.sv dpd_multiplier.sv dpd_tap.sv
+GRADE_TAP_READS_MODELS := $(abspath $(addprefix $(GRADE_SRC)/sim/,ICGx1_ASAP7_75t_L.sv fakeram_256x64.v))
+GRADE_TAP_READS_FAULTS := $(sort $(wildcard tests/cases/tap_reads/*.patch))
+GRADE_TAP_READS_TIMEOUT := 600
+
+.PHONY: grade-tap-reads grade-tap-reads-bad
+
+# The bench goes first in the list, so that its time scale holds for the
+# files after it.
+grade-tap-reads: $(GRADE_DESIGN_JSON)
+	@mkdir -p $(GRADE_TAP_READS_DIR)
+	@printf '%s\n' $(GRADE_TAP_READS_BENCH) $(abspath $(addprefix $(GRADE_SRC)/rtl/,$(GRADE_TAP_READS_RTL))) $(GRADE_TAP_READS_MODELS) \
+	  > $(GRADE_TAP_READS_DIR)/files.f
+	@timeout $(GRADE_TAP_READS_TIMEOUT) $(SIM_RUN) tap_reads_tb $(GRADE_TAP_READS_DIR)/files.f 1 \
+	  > $(GRADE_TAP_READS_DIR)/simulation.log 2>&1; status=$$?; \
+	  cat $(GRADE_TAP_READS_DIR)/simulation.log; \
+	  test $$status -eq 0 || { echo "grade-tap-reads: the simulation exited with $$status"; exit 1; }; \
+	  grep -q '^TAP READS PASS' $(GRADE_TAP_READS_DIR)/simulation.log \
+	    || { echo "grade-tap-reads: the log holds no TAP READS PASS"; exit 1; }
+
+# Each planted fault of tests/cases/tap_reads is applied to a copy of the
+# grade's rtl, and the bench must exit 1 and print every line that
+# expected.txt gives for the fault, as "FAULT: TEXT".
+grade-tap-reads-bad: $(GRADE_DESIGN_JSON)
+	@test -n "$(GRADE_TAP_READS_FAULTS)" || { echo "grade-tap-reads-bad: tests/cases/tap_reads holds no fault"; exit 1; }
+	@for fault in $(GRADE_TAP_READS_FAULTS); do \
+	  name=$$(basename $$fault .patch); \
+	  run=$(GRADE_TAP_READS_BAD)/$$name; \
+	  rm -rf $$run; \
+	  mkdir -p $$run; \
+	  cp -r $(GRADE_SRC)/rtl $$run/; \
+	  patch -s -d $$run -p1 < $$fault || { echo "tap_reads bad case $$name: the fault does not apply"; exit 1; }; \
+	  printf '%s\n' $(GRADE_TAP_READS_BENCH) $(addprefix $(abspath $(GRADE_TAP_READS_BAD))/$$name/rtl/,$(GRADE_TAP_READS_RTL)) \
+	    $(GRADE_TAP_READS_MODELS) > $$run/files.f; \
+	  timeout $(GRADE_TAP_READS_TIMEOUT) $(SIM_RUN) tap_reads_tb $$run/files.f 1 > $$run/simulation.log 2>&1; status=$$?; \
+	  echo "tap_reads bad case $$name:"; \
+	  grep -E 'FAIL|TAP READS' $$run/simulation.log; \
+	  test $$status -eq 1 || { echo "tap_reads bad case $$name: the bench did not fail as expected (exit $$status)"; exit 1; }; \
+	  sed -n "s/^$$name: //p" tests/cases/tap_reads/expected.txt > $$run/expected.txt; \
+	  test -s $$run/expected.txt || { echo "tap_reads bad case $$name: expected.txt has no line for it"; exit 1; }; \
+	  while IFS= read -r line; do \
+	    grep -qF -- "$$line" $$run/simulation.log || { echo "tap_reads bad case $$name: no line holds '$$line'"; exit 1; }; \
+	  done < $$run/expected.txt; \
+	  echo "tap_reads bad case $$name: the bench failed for the planted fault"; \
+	done
+	@for name in $$(sed -n 's/^\([^:]*\): .*/\1/p' tests/cases/tap_reads/expected.txt | sort -u); do \
+	  test -f tests/cases/tap_reads/$$name.patch || { echo "tap_reads bad case $$name: expected.txt names no existing fault"; exit 1; }; \
+	done
