@@ -35,5 +35,5 @@ POWER_TABLES ?= build/power
 power-breakdown:
 	@mkdir -p $(POWER_TABLES)
 	$(PYTHON) flow/power_breakdown.py --instances $(IR_RUN)/power/instances.tsv --def $(POWER_DEF) \
-	  --platform $(PLATFORM_DIR) --report $(IR_RUN)/report.json --label $(notdir $(IR_RUN)) --buffers \
+	  --platform $(PLATFORM_DIR) --report $(IR_RUN)/report.json --label $(notdir $(IR_RUN)) --buffers --slvt \
 	  --out $(POWER_TABLES)/$(notdir $(IR_RUN)).rst --tsv $(POWER_TABLES)/$(notdir $(IR_RUN)).tsv

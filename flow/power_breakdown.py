@@ -416,6 +416,7 @@ def main():
     parser.add_argument("--out", required=True, help="RST file with the tables")
     parser.add_argument("--tsv", help="the same tables as tab-separated rows")
     parser.add_argument("--buffers", action="store_true", help="also trace hold buffers and rebuffers to their endpoints")
+    parser.add_argument("--slvt", action="store_true", help="also give the SLVT cells, their leakage and power, by unit")
     arguments = parser.parse_args()
 
     try:
@@ -516,6 +517,25 @@ def main():
             unit_rows.append([unit, str(hold[0]), f"{hold[1]:.3f}", str(rebuffer[0]), f"{rebuffer[1]:.3f}"])
         lines += list_table(f"Hold buffers and rebuffers of {arguments.label} ending in logic, by unit of the endpoints",
                             ["unit", "hold buffers", "power (mW)", "rebuffers", "power (mW)"], unit_rows, [30, 12, 12, 12, 12])
+
+    if arguments.slvt:
+        slvt = {}
+        for name, master, internal, switching, leakage in rows:
+            if master.endswith("_SL") and units[name] != "fill and tap cells":
+                entry = slvt.setdefault(units[name], [0, 0.0, 0.0])
+                entry[0] += 1
+                entry[1] += leakage
+                entry[2] += internal + switching + leakage
+        all_leakage = sum(row[4] for row in rows)
+        slvt_rows = [[unit, str(entry[0]), f"{entry[1]:.3f}", f"{entry[2]:.3f}"]
+                     for unit, entry in sorted(slvt.items(), key=lambda item: -item[1][0])]
+        total = [sum(entry[index] for entry in slvt.values()) for index in range(3)]
+        slvt_rows.append(["all", str(total[0]), f"{total[1]:.3f}", f"{total[2]:.3f}"])
+        logic_cells = sum(1 for name, *_ in rows if units[name] != "fill and tap cells" and kinds[name] != "SRAM macros, clock pin and internal")
+        lines += list_table(f"SLVT cells of {arguments.label} by unit ({total[0]} of {logic_cells} cells, "
+                            f"{total[1]:.3f} of {all_leakage:.3f} mW of cell and macro leakage)",
+                            ["unit", "SLVT cells", "leakage (mW)", "power (mW)"], slvt_rows, [30, 12, 12, 12])
+        tsv += [["slvt", row[0], row[1], "", "", row[2], row[3]] for row in slvt_rows]
 
     Path(arguments.out).write_text("\n".join(lines))
     if arguments.tsv:
