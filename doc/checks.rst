@@ -1,7 +1,7 @@
 Own checks, sign-off and hand-off
 =================================
 
-The sign-off command judges ``dpd``, ``dpd_eco`` and ``dpd_metal`` on function, logic,
+The sign-off command judges ``dpd``, ``dpd_eco``, ``dpd_metal`` and ``dpd_1g25`` on function, logic,
 timing, layout and the decks. It does not trace the scan chains, simulate the RTL in four
 states, count threshold voltages or bound the clock trees against each other,
 so five short scripts in ``checks/`` do that. Each prints its figures, ends
@@ -22,6 +22,7 @@ variable                  default
 ``CHECK_TREE_ODB``        ``build/flow/9_route.odb``
 ``CHECK_TREE_SPEF``       none (a ``%`` in the name stands for the corner)
 ``CHECK_TREE_CORNERS``    ``SS FF``
+``CHECK_TREE_SDC``        ``constraints/dpd_func.sdc``
 ========================  ==============================================
 
 Scan shift
@@ -126,13 +127,17 @@ insertion delay, and the means of ``clk`` and ``axi_clk`` are held to the
 bound of the faster clock. A clock port that drives more than one register
 clock pin directly has no tree and fails.
 
-=============  ===========  ==============================
-clock          period (ps)  port register bound (ps)
-=============  ===========  ==============================
-``clk``        888.9        44.4
-``axi_clk``    1,777.8      88.9
-tree means                  44.4
-=============  ===========  ==============================
+=============  ===========  ==============================  ==============================
+clock          period (ps)  port register bound (ps)        at ``dpd_1g25`` (800 ps)
+=============  ===========  ==============================  ==============================
+``clk``        888.9        44.4                            40.0
+``axi_clk``    1,777.8      88.9                            80.0
+tree means                  44.4                            40.0
+=============  ===========  ==============================  ==============================
+
+The first and last flop of each scan chain count as port registers, because
+``scan_in`` and ``scan_out`` have budgets in both modes
+(``runs/clock_tree_ports.rst``).
 
 The check runs once for each corner in ``CHECK_TREE_CORNERS``, in a session
 with that corner alone. On the placed database it fails, because the clocks
@@ -175,21 +180,50 @@ at once when it does not pass, since a planted fault then proves nothing.
 ``make checks`` runs every check and ``make checks-bad`` every bad case. Both
 run all their targets and fail if any fails.
 
+Tap read skip of the speed grade
+--------------------------------
+
+The bench cannot reach the cases in which the grade's skip of a repeated tap
+read would matter (a core reset or a swap between two reads of one bin), so
+``checks/tap_reads_tb.sv`` tests one tap of the grade (``INDEX`` 1) with its
+wrappers and macro models in the simulator. It drives the tap's inputs at the
+cycles of the pipeline, writes the shadow bank by the firmware port, keeps a
+reference copy of the four macros, and checks every product at 35 against the
+word that a fresh read would give and every macro enable against the skip
+rule. The directed cases are a core reset between two reads, a swap onto the
+bin and MSB of the last read, a swap back to a bank rewritten at the last
+read's address, runs of empty slots, rail changes with equal bins and 4,000
+random slots with swaps, firmware writes and core resets. It fails when no
+read is skipped.
+
+::
+
+    make grade-tap-reads
+    make grade-tap-reads-bad
+
+The bad target applies each patch of ``tests/cases/tap_reads`` to a copy of
+the grade's RTL (the skip without its valid bit, and without its bank) and
+passes only when the testbench fails with the lines of ``expected.txt``.
+Note that the bank compare in the skip is redundant with the bank decode of
+each macro's enable, so a fault in that compare alone changes nothing.
+
 Sign-off
 --------
 
 ``make signoff`` rebuilds synthesis, the layout through GDS (``flow-final``),
 the hand-off views, the ECO level (``eco-flow``), the metal level
-(``metal-flow``), the views of both and the project's equivalence run on the
-routed netlist of each level (``route-equiv``, ``eco-equiv``,
-``metal-equiv``), and stops at the first build step that fails. It then runs
-``signoff run --release`` on every configuration in ``signoff/`` in turn
-(``dpd``, ``dpd_eco`` and ``dpd_metal``), the own checks and the floorplan
-check on the routed layout of ``dpd`` (with the SS parasitics of the views
-for the clock trees), and the same on the layouts of ``dpd_eco``
-(``build/eco/flow/10_eco.*``) and ``dpd_metal``
-(``build/metal/flow/11_metal.*``), each with its patched RTL for the reset
-check and the frozen floorplan record. All of these run, and the target
+(``metal-flow``), the speed grade (``grade-flow``), the views of each and the
+project's equivalence run on the routed netlist of each level
+(``route-equiv``, ``eco-equiv``, ``metal-equiv``, ``grade-equiv``), and stops
+at the first build step that fails. It then runs ``signoff run --release`` on
+every configuration in ``signoff/`` in turn (``dpd``, ``dpd_1g25``,
+``dpd_eco`` and ``dpd_metal``), the own checks and the floorplan check on the
+routed layout of ``dpd`` (with the SS parasitics of the views for the clock
+trees), and the same on the layouts of ``dpd_eco``
+(``build/eco/flow/10_eco.*``), ``dpd_metal`` (``build/metal/flow/11_metal.*``)
+and ``dpd_1g25`` (``build/grade/flow/9_route.*``, with its own constraints
+for the clock trees, its placed layout for the floorplan check, and the tap
+read test), each with its patched RTL for the reset check. All of these run, and the target
 fails if any fails. A whole sign-off run takes up to 36 GB, so the levels
 never run side by side.
 
@@ -212,7 +246,9 @@ the run's ``power_mw`` by more than 0.1 mW, when more than 2% of the power
 stays without a unit, or when a line or a component cannot be read. It was
 seen to fail on a report with another ``power_mw`` and on a cut-off table.
 ``flow/power_compare.py`` sets such tables side by side
-(``runs/power_recovery.rst``).
+(``runs/power_recovery.rst``). With ``--slvt`` it also gives the SLVT cells,
+their leakage and power by unit, so that the SLVT share is reported beside
+the power.
 
 Hand-off views
 --------------

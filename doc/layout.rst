@@ -62,6 +62,16 @@ synthesis of release 1.2.1; the three- and four-tap rows are of the synthesis sw
 prints this arithmetic with its own figures in
 ``build/flow/reports/floorplan.txt``.
 
+The speed grade ``dpd_1g25`` keeps the outline and columns of ``dpd``, so
+that it drops into the same place. Its floorplan stage reads the areas that
+the floorplan of ``dpd`` recorded (``build/flow/floorplan_sizes.tcl``, named
+by ``FLOORPLAN_SIZES``) in place of its own netlist's, which are larger at
+800 ps (5,831 um² of cells in the first synthesis of the grade against
+5,775 um²), and its report gives both. Every later stage finds its objects
+by query as for ``dpd``, so the macros, pins, grid, bands, spare groups and
+chains come out the same, while placement, clock trees, repair and routing
+are the grade's own.
+
 Macro columns
 -------------
 
