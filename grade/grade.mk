@@ -28,9 +28,17 @@ $(GRADE_DESIGN_JSON): $(GRADE_DIR)/tree.sha256
 GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
 GRADE_NETLIST := $(GRADE_SYNTH_DIR)/$(DESIGN).v
 
+# every make of the grade's own steps names all of its folders, files and
+# constraints, so that no step of it falls back on those of dpd
+GRADE_RESULTS := $(GRADE_DIR)/flow
+GRADE_SIZES := $(RESULTS_DIR)/floorplan_sizes.tcl
+GRADE_VARS = DESIGN_JSON=$(GRADE_DESIGN_JSON) SYNTH_DIR=$(GRADE_SYNTH_DIR) SDC_FUNC=$(GRADE_SDC) \
+  RESULTS_DIR=$(GRADE_RESULTS) REPORTS_DIR=$(GRADE_RESULTS)/reports SYNTH_NETLIST_FILES=$(GRADE_NETLIST) \
+  SDC_FILE=$(GRADE_SDC) FLOORPLAN_SIZES=$(GRADE_SIZES) IMAGE_DIR=$(GRADE_DIR)/images PICTURE_DIR=$(GRADE_DIR)/picture
+
 ifneq ($(SYNTH_DIR),$(GRADE_SYNTH_DIR))
 $(GRADE_NETLIST): $(GRADE_DESIGN_JSON) FORCE
-	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(GRADE_DESIGN_JSON) SYNTH_DIR=$(GRADE_SYNTH_DIR) SDC_FUNC=$(GRADE_SDC)
+	@$(MAKE) --no-print-directory synth $(GRADE_VARS)
 endif
 
 .PHONY: grade-tree grade-synth grade-bench
@@ -39,13 +47,10 @@ grade-tree: $(GRADE_DESIGN_JSON)
 grade-synth: $(GRADE_NETLIST)
 
 grade-bench: $(GRADE_DESIGN_JSON)
-	@$(MAKE) --no-print-directory bench DESIGN_JSON=$(GRADE_DESIGN_JSON) TB_DIR=$(GRADE_DIR)/tb TB_PERIOD_NS=0.8
+	@$(MAKE) --no-print-directory bench $(GRADE_VARS) TB_DIR=$(GRADE_DIR)/tb TB_PERIOD_NS=0.8
 
 # the layout, stage by stage as for dpd
-GRADE_RESULTS := $(GRADE_DIR)/flow
-GRADE_SIZES := $(RESULTS_DIR)/floorplan_sizes.tcl
-GRADE_FLOW = $(MAKE) --no-print-directory RESULTS_DIR=$(GRADE_RESULTS) REPORTS_DIR=$(GRADE_RESULTS)/reports SYNTH_NETLIST_FILES=$(GRADE_NETLIST) \
-  SDC_FILE=$(GRADE_SDC) FLOORPLAN_SIZES=$(GRADE_SIZES) IMAGE_DIR=$(GRADE_DIR)/images PICTURE_DIR=$(GRADE_DIR)/picture
+GRADE_FLOW = $(MAKE) --no-print-directory $(GRADE_VARS)
 
 ifneq ($(RESULTS_DIR),$(GRADE_RESULTS))
 .PHONY: grade-place grade-flow grade-check grade-classes grade-read-paths grade-floorplan-image
@@ -75,15 +80,14 @@ GRADE_EQUIV_DIR := $(GRADE_DIR)/equiv
 grade-equiv: grade-flow
 	@mkdir -p $(GRADE_EQUIV_DIR)
 	@cp $(GRADE_RESULTS)/9_route.v $(GRADE_EQUIV_DIR)/9_route.v
-	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(GRADE_EQUIV_DIR)/9_route.v EQUIV_DIR=$(GRADE_EQUIV_DIR) \
-	  DESIGN_JSON=$(GRADE_DESIGN_JSON) SYNTH_DIR=$(GRADE_SYNTH_DIR)
+	@$(GRADE_FLOW) equiv EQUIV_NETLIST=$(GRADE_EQUIV_DIR)/9_route.v EQUIV_DIR=$(GRADE_EQUIV_DIR)
 
 # hand-off views at the grade's period
 GRADE_VIEWS_DIR := $(GRADE_DIR)/views
 
 grade-views: grade-flow
-	@$(MAKE) --no-print-directory views VIEWS_ODB=$(GRADE_RESULTS)/9_route.odb VIEWS_GDS=$(GRADE_RESULTS)/$(DESIGN).gds \
-	  VIEWS_DIR=$(GRADE_VIEWS_DIR) VIEWS_FUNC_SDC=$(GRADE_SDC) RESULTS_DIR=$(GRADE_RESULTS)
+	@$(GRADE_FLOW) views VIEWS_ODB=$(GRADE_RESULTS)/9_route.odb VIEWS_GDS=$(GRADE_RESULTS)/$(DESIGN).gds \
+	  VIEWS_DIR=$(GRADE_VIEWS_DIR) VIEWS_FUNC_SDC=$(GRADE_SDC)
 
 # directed test of the tap read skip, on one tap with its wrappers and models
 GRADE_TAP_READS_DIR := $(GRADE_DIR)/tap_reads
