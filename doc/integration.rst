@@ -17,6 +17,17 @@ its base layers are those of ``dpd_eco``. Neither change adds a port, macro or
 pipeline stage or moves a macro or pin, so the outline, pins, latency and port
 budgets of the three levels are the same.
 
+From release 1.3 the block also comes as the speed grade ``dpd_1g25``, for
+SoCs that run the chain's clock at 1.25 GHz. It has the function of
+``dpd_metal`` and is laid out afresh with ``clk`` at 800 ps and ``axi_clk``
+at 1600 ps, on the same outline, with the same pins, pin order, supply straps
+and port budgets in picoseconds, so it drops into the place of
+``dpd_metal``. What differs for the SoC is the timing: its views are written
+at 800 ps, and the reset and scan budgets, being shares of the period, are
+400 ps and 320 ps on ``clk``. Its steady power is lower on the workload,
+because a tap of the grade leaves out a read that repeats its last one
+(Power below).
+
 The levels differ as firmware sees them:
 
 ===============  ===================  =======================================
@@ -28,6 +39,7 @@ level            ``ID``               transmit capture word
                                       before every swap
 ``dpd_metal``    0x445002NN           bit 35 is the early mark; the early
                                       words as at ``dpd_eco``
+``dpd_1g25``     0x445002NN           as ``dpd_metal``
 ===============  ===================  =======================================
 
 The early mark is bit 35 of a transmit capture entry, read as bit 3 of the
@@ -36,8 +48,10 @@ in use would have taken, the early word of the switch at the next sample
 (:doc:`specification`, section Early mark).
 
 ``make views`` writes the views of ``dpd`` into ``build/views``,
-``make eco-views`` those of ``dpd_eco`` into ``build/eco/views`` and
-``make metal-views`` those of ``dpd_metal`` into ``build/metal/views``:
+``make eco-views`` those of ``dpd_eco`` into ``build/eco/views``,
+``make metal-views`` those of ``dpd_metal`` into ``build/metal/views`` and
+``make grade-views`` those of ``dpd_1g25``, timed at 800 ps, into
+``build/grade/views``:
 
 ==================  ==========================================================
 file                contents
@@ -76,7 +90,8 @@ pins and times its own side to those budgets. The ``clk`` tree of the block
 has a mean insertion delay at its flops of about 274 ps at SS and 162 ps at
 FF, and the ``axi_clk`` tree is built to the same mean, within 1.0 ps at SS
 and 2.5 ps at FF (``make check-clock-tree`` on the layout of ``dpd_metal``
-in release 1.2.1).
+in release 1.2.1). At ``dpd_1g25`` the ``clk`` mean is 276.9 ps at SS and
+162.9 ps at FF, and ``axi_clk`` lies within 7.7 ps and 0.8 ps of it.
 
 Threshold voltages
 ------------------
@@ -84,15 +99,15 @@ Threshold voltages
 The block uses the LVT, RVT and SLVT cells of ASAP7. The flops and clock
 buffers are LVT. SLVT is used only where a path needs it.
 
-=============  ================  ================  ================
-flavour        ``dpd``           ``dpd_eco``       ``dpd_metal``
-=============  ================  ================  ================
-LVT            12,974 (28.1%)    12,974 (28.1%)    12,974 (28.1%)
-RVT            31,093 (67.4%)    31,139 (67.4%)    31,139 (67.4%)
-SLVT           2,067 (4.5%)      2,069 (4.5%)      2,069 (4.5%)
-=============  ================  ================  ================
+=============  ================  ================  ================  ================
+flavour        ``dpd``           ``dpd_eco``       ``dpd_metal``     ``dpd_1g25``
+=============  ================  ================  ================  ================
+LVT            12,974 (28.1%)    12,974 (28.1%)    12,974 (28.1%)    14,550 (31.7%)
+RVT            31,093 (67.4%)    31,139 (67.4%)    31,139 (67.4%)    27,957 (60.9%)
+SLVT           2,067 (4.5%)      2,069 (4.5%)      2,069 (4.5%)      3,365 (7.3%)
+=============  ================  ================  ================  ================
 
-The counts are those of the routed netlists of release 1.2.1
+The counts are those of the routed netlists of release 1.3
 (``make check-slvt-share``, without fill and tap cells, spare cells
 included).
 
@@ -132,13 +147,14 @@ The SRAM macros have abstract views with a typical corner only. Every figure
 that rests on them is an estimate: the slack of paths into and out of the
 macros (derated by 10% at every corner), the power (82.1 mW of the 113.5 mW
 of ``dpd_metal`` over the workload's steady window is the macros', 63.0 mW of
-it the fixed figure per macro of the limits) and the static drop, which
-follows from that power.
+it the fixed figure per macro of the limits, and 77.6 mW of the 109.3 mW of
+``dpd_1g25``) and the static drop, which follows from that power.
 
 Clocks
 ------
 
-``clk`` (1.125 GHz) and ``axi_clk`` (562.5 MHz) must come from one source,
+``clk`` (1.125 GHz, 1.25 GHz at ``dpd_1g25``) and ``axi_clk`` (562.5 MHz,
+625 MHz at ``dpd_1g25``) must come from one source,
 with ``axi_clk`` divided 2:1 and its rising edges aligned with every other
 rising edge of ``clk``. The rising edges at the two clock ports must lie
 within 20 ps of each other at every corner. The block's constraints add these
@@ -177,9 +193,13 @@ Power
 -----
 
 In steady operation, with the tables in use and a sample in every slot, the
-block draws 113.5 mW at ``dpd_metal`` (estimate, over the steady window of
-the specification's workload, ``runs/power_recovery.rst``). The SoC's power
-budget should start from this figure. A tap clocks one
+block draws 113.5 mW at ``dpd_metal`` and 109.3 mW at ``dpd_1g25``
+(estimates, over the steady window of the specification's workload,
+``runs/power_recovery.rst``). The SoC's power budget should start from
+these figures. The grade's figure rests on the workload's signal, in which
+38% of the tap reads repeat the tap's last read and are left out. With a
+signal whose envelope bin changes at every sample the grade draws about
+115.4 mW, the figure of its layout without the skip. A tap clocks one
 macro of its active bank, the one of the slot's rail MSB, in each slot that
 carries a sample while the tables are in use, and the transient unit clocks
 its active table only for a sample that takes a correction. Shadow macros

@@ -141,3 +141,10 @@ grade-tap-reads-bad: $(GRADE_DESIGN_JSON)
 	@for name in $$(sed -n 's/^\([^:]*\): .*/\1/p' tests/cases/tap_reads/expected.txt | sort -u); do \
 	  test -f tests/cases/tap_reads/$$name.patch || { echo "tap_reads bad case $$name: expected.txt names no existing fault"; exit 1; }; \
 	done
+
+# the routed floorplan of the grade for the README, beside that of dpd
+runs/floorplan_routed_1g25.png: grade-floorplan-image
+	cp $(GRADE_DIR)/images/floorplan_routed.png $@
+
+.PHONY: grade-picture
+grade-picture: runs/floorplan_routed_1g25.png

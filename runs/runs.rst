@@ -61,29 +61,42 @@ NUM_TAPS  netlist   stage                                  WNS (ps)  TNS (ps)  h
 5         8,410     route, ring words as registers (dpd)   15.1      0.0       6.9        0         0          29,700      ``power_recovery.rst``
 5         8,410     ECO on the ring base (dpd_eco)         15.1      0.0       6.9        0         0          29,704      ``power_recovery.rst``
 5         8,410     metal change on spares (dpd_metal)     15.1      0.0       6.9        0         0          29,704      ``power_recovery.rst``
+5         8,410     grade 800 ps, placement                -47.1     -243.2    -10.5      0.100     not run    29,365      ``speed_grade.rst``
+5         8,410     grade 800 ps, route                    -2.8      -4.8      8.7        0         0          29,731      ``speed_grade.rst``
+5         8,125     grade, gated multiply-add, placement   -119.2    -1,270.9  2.3        0.099     not run    29,277      ``power_recovery.rst``
+5         8,125     grade, gated multiply-add, route       26.6      0.0       8.8        0         0          29,632      ``power_recovery.rst``
+5         8,175     grade, tap read skip, placement        -25.6     -83.6     -10.1      0.099     not run    29,299      ``speed_grade.rst``
+5         8,175     grade, tap read skip, route            15.0      0.0       8.6        0         0          29,665      ``speed_grade.rst``
 ========  ========  =====================================  ========  ========  =========  ========  =========  ==========  =======================
 
 The first ECO row is the ECO stage on the routed layout of the row above
 it, rebuilt from commit a61fb06. The three rows after it are the base with
-its spare cells, of release 1.1, and the ECO stage on it, and the last row
-is the metal stage on that ECO layout. The last eleven rows are release 1.2,
-with one tap macro read a slot: its placement, three bases that differ in
+its spare cells, of release 1.1, and the ECO stage on it, and the row after
+them is the metal stage on that ECO layout. The next eleven rows are release
+1.2, with one tap macro read a slot: its placement, three bases that differ in
 the setup reserve of the register unit's read data registers, and the ECO
-and metal stages on them. The last eleven rows are release 1.2.1: the base
+and metal stages on them. The eleven rows after them are release 1.2.1: the base
 with the three gated register groups and the ECO and metal stages on it,
 then the base with the look-ahead's sample ring, first with the ring's words
 as an array and then, in the release, as registers of their own, each in its
-placement, route, ECO and metal stages. Runs that changed no layout are recorded apart:
+placement, route, ECO and metal stages. The last six rows are the speed grade
+``dpd_1g25`` of release 1.3 at 800 ps, laid out afresh: the function of
+``dpd_metal`` as it stands, then with the gated transient multiply-add and the
+later tap sample line, then with the skip of repeated tap reads as well, each
+in its placement and route. Runs that changed no layout are recorded apart:
 ``scan_en_timing.rst`` (``scan_en`` timed in ``shift``), ``ir_drop.rst``
 (supply fed at the M8 crossings) and the sign-off records, the last of
 which are ``signoff_release.rst`` (release 1.0) and
 ``signoff_release_1_1.rst`` (release 1.1, the three levels) and
 ``signoff_release_1_2.rst`` (release 1.2, the three levels with one tap macro
-read a slot) and ``signoff_release_1_2_1.rst`` (release 1.2.1, power over the
-workload's steady window).
+read a slot), ``signoff_release_1_2_1.rst`` (release 1.2.1, power over the
+workload's steady window) and ``signoff_release_1_3.rst`` (release 1.3, the
+speed grade beside the three levels).
 
 The three-tap row and the first five-tap row come from the netlists of the
 synthesis sweep, run with the settings of the last four-tap row. The later
 five-tap rows use the default synthesis, first of 8,584 flops, then of
 9,594 and of 9,286 after changes of the RTL for timing, then 8,376, 8,383
-and 8,410 after the power changes of releases 1.2 and 1.2.1.
+and 8,410 after the power changes of releases 1.2 and 1.2.1. The grade's
+rows are synthesized at 800 ps from its own patched copy, with 8,410, 8,125
+and 8,175 flops.

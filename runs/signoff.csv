@@ -15,6 +15,22 @@ dpd,setup_slack_ns,0.021655
 dpd,synth_cells,36525
 dpd,timed_endpoints,46215
 dpd,wire_length_um,539073
+dpd_1g25,bench_latency_cycles,45
+dpd_1g25,bench_samples_per_cycle,1
+dpd_1g25,bench_steady_from_ns,13076
+dpd_1g25,bench_steady_to_ns,17016
+dpd_1g25,cell_area_um2,7189.84
+dpd_1g25,core_area_um2,54419.6
+dpd_1g25,die_area_um2,55432
+dpd_1g25,excepted_endpoints,0
+dpd_1g25,exceptions,1
+dpd_1g25,hold_slack_ns,0.007855
+dpd_1g25,period_ns,0.8
+dpd_1g25,power_mw,109.304
+dpd_1g25,setup_slack_ns,0.022971
+dpd_1g25,synth_cells,36838
+dpd_1g25,timed_endpoints,45051
+dpd_1g25,wire_length_um,523697
 dpd_eco,bench_latency_cycles,45
 dpd_eco,bench_samples_per_cycle,1
 dpd_eco,bench_steady_from_ns,14514.4
