@@ -13,26 +13,35 @@ transient tables are clocked only for a correction, and registers that no
 function reads in a cycle are behind clock gates, so the block draws 113.5 mW
 in steady operation, over the steady window of the specification's workload
 (estimate; release 1.2 gave 96.6 mW as the mean over the whole workload run,
-three quarters of which has the tables not in use).
+three quarters of which has the tables not in use). From release 1.3 a speed
+grade, `dpd_1g25`, lays the same function out afresh for SoCs that run the
+chain's clock at 1.25 GHz, with the same pins and outline, and draws 109.3 mW
+over the same window (estimate), because its taps also leave out a read that
+repeats the last one.
 
 It exists at three levels, each made on the routed database of the one
-before:
+before, and as a speed grade laid out afresh:
 
 | level | what it is |
 |---|---|
 | `dpd` | the frozen design, with spare cells in its base from release 1.1 |
 | `dpd_eco` | an ECO that starts the transient correction one sample before a rail switch, by new cells in the transient unit |
 | `dpd_metal` | a metal-only change on spare cells that marks those early samples in bit 35 of the transmit capture and sets the level field of `ID` to 2; the level handed over |
+| `dpd_1g25` | the function of `dpd_metal` synthesized, placed and routed afresh with `clk` at 800 ps, on the same outline, floorplan and pins, with its own patch set (`grade/`) that gates the transient multiply-add, shares the tap sample line and skips repeated tap reads |
 
-![routed floorplan](runs/floorplan_routed.png)
+| `dpd` | `dpd_1g25` |
+|---|---|
+| ![routed floorplan of dpd](runs/floorplan_routed.png) | ![routed floorplan of dpd_1g25](runs/floorplan_routed_1g25.png) |
 
-The picture shows the routed block without its wiring: the tap, transient
+The pictures show the routed block without its wiring: the tap, transient
 and capture macros with their names, the standard cells in the channels
 between the stacks, in the west and east strips and in the north and south
 bands, and the pin edges (CFR input and pass-through west, DAC, rail command
 and pass-through east, AXI, clocks and reset north, feedback and scan south).
-`make flow-floorplan-image` draws it from the routed DEF of `dpd`, whose
-floorplan the other levels keep.
+`make flow-floorplan-image` draws the first from the routed DEF of `dpd`,
+whose floorplan the ECO and metal levels keep, and `make grade-picture` the
+second from that of `dpd_1g25`, whose macros and pins are the same and whose
+cells were placed afresh.
 
 ## Releases
 
@@ -55,38 +64,41 @@ changes, because its own configuration still holds its own limits.
 
 ## Targets and results
 
-The figures come from `make signoff` in a fresh clone of commit 1ffba41
-(release 1.2.1), which rebuilt the three levels and ran `signoff run
---release` and the own checks on each (`runs/signoff_release_1_2_1.rst`),
-unless the row names another run. Figures that rest on the SRAM macros'
+The figures of `dpd`, `dpd_eco` and `dpd_metal` come from `make signoff` in
+a fresh clone of commit 1ffba41 (release 1.2.1), which rebuilt the three
+levels and ran `signoff run --release` and the own checks on each
+(`runs/signoff_release_1_2_1.rst`); their databases rebuild bit for bit
+from the current commit. The figures of `dpd_1g25` come from the whole
+sign-off run of its layout recorded in `runs/signoff.csv` (commit c26cbf6)
+and the own checks on that layout, unless the row names another run. Figures that rest on the SRAM macros'
 abstract, typical-only views are estimates.
 
-| target | limit | `dpd` | `dpd_eco` | `dpd_metal` | run |
-|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | sign-off, `--release` |
-| power, workload's steady window | at most 115.0 mW | 113.5 mW, 82.1 of it macros (estimate) | 113.5 mW, 82.1 of it macros (estimate) | 113.5 mW, 82.1 of it macros (estimate) | sign-off goal `power_mw` over `steady_from_ns` to `steady_to_ns`; 115.6 mW at each level on the layouts of release 1.2, whose whole-run mean was 96.7 mW |
-| setup at SS, `func` (888.889 ps) | 0 ps | +21.7 ps | +21.7 ps | +21.7 ps | sign-off (estimate at macro paths) |
-| hold at FF, `func` | 0 ps | +6.5 ps | +6.5 ps | +6.5 ps | sign-off |
-| setup at FF / hold at SS, `func` | 0 ps | +239.8 ps / +25.5 ps | +239.8 ps / +25.5 ps | +240.0 ps / +25.5 ps | sign-off |
-| scan shift at 100 MHz, setup at SS / FF | 0 ps | +5,066.4 ps / +5,457.3 ps | +5,065.7 ps / +5,457.3 ps | +5,066.0 ps / +5,457.5 ps | sign-off; the worst path is `scan_en` |
-| scan shift, hold at SS / FF | 0 ps | +25.5 ps / +6.5 ps | +25.5 ps / +6.5 ps | +25.5 ps / +6.5 ps | sign-off |
-| throughput | at least 1.0 sample per cycle | 1.000 | 1.000 | 1.000 | bench `test=workload` |
-| latency, port to port | at most 46 cycles; exactly 45 at `dpd_eco` and `dpd_metal` | 45 for every sample | 45 for every sample | 45 for every sample | bench `test=workload` |
-| changed cells against the start | `dpd_eco`: under 3% of 46,134; `dpd_metal`: none | | 56 (52 added, 4 removed, 0 resized, 0 moved), 0.12% | 0 added, removed, resized or moved; 63 nets rerouted; 24 spare gates used | sign-off `frozen` and goals, `runs/power_recovery.rst` |
-| frozen against the start | ports, pins, pin order, outline, placement, clock tree; base layers at `dpd_metal` | | kept (4 swept cells excepted) | kept, base layers too | sign-off `frozen` |
-| outline | at most 55,433 um² | 235.44 um side, 55,432 um² | the same | the same | sign-off goal `die_area_um2` |
-| utilization | 52% at synthesis, at most 65% placed | 51.4% at synthesis, 54.6% routed | 54.6% routed | 54.6% routed | sign-off `utilisation_pct`, `make check-utilization` |
-| SLVT share | at most 28% of cells | 4.5% (2,067 of 46,134) | 4.5% (2,069 of 46,182) | 4.5% (2,069 of 46,182) | `make check-slvt-share` |
-| spare cells | derived from the fixes they serve (`doc/layout.rst`) | 646 in 34 groups, 62.96 um² | the same | 622 left unused | `runs/spares.rst`, `runs/power_recovery.rst` |
-| registers at ports | within 5% of the period of the mean | 8.1 ps in `func` (13.4 ps in `shift`) | 8.0 ps (13.4 ps) | 8.0 ps (13.4 ps) | sign-off `port_skew_ns` |
-| clock insertion at SS / skew | one mean for both trees | 281 ps / 22.4 ps | 281 ps / 22.4 ps | 281 ps / 22.4 ps | sign-off |
-| static IR drop, fed at the SoC's 242 M8 crossings a net | at most 3% per rail | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | sign-off, at the steady power |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off `routing` |
-| router violations, DRC, LVS | none beyond a stock block's classes | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
-| equivalence with the RTL | proved | see Equivalence | see Equivalence | see Equivalence | `make route-equiv`, `eco-equiv`, `metal-equiv`; sign-off `equiv`, `rtl` |
-| coverage, lines and branches | 90% | 99.8%, 99.6% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off |
-| mutants, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off |
-| own checks | pass | scan shift, four-state reset, SLVT, utilization, clock trees, floorplan: pass | the same: pass | the same: pass | `make signoff` |
+| target | limit | `dpd` | `dpd_eco` | `dpd_metal` | `dpd_1g25` | run |
+|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | sign-off, `--release` |
+| power, workload's steady window | at most 115.0 mW | 113.5 mW, 82.1 of it macros (estimate) | 113.5 mW, 82.1 of it macros (estimate) | 113.5 mW, 82.1 of it macros (estimate) | 109.3 mW, 77.6 of it macros (estimate); 115.4 mW without the read skip | sign-off goal `power_mw` over `steady_from_ns` to `steady_to_ns`; 115.6 mW at each level on the layouts of release 1.2, whose whole-run mean was 96.7 mW |
+| setup at SS, `func` (888.889 ps; 800 ps at `dpd_1g25`) | 0 ps | +21.7 ps | +21.7 ps | +21.7 ps | +23.0 ps at 800 ps | sign-off (estimate at macro paths) |
+| hold at FF, `func` | 0 ps | +6.5 ps | +6.5 ps | +6.5 ps | +7.9 ps | sign-off |
+| setup at FF / hold at SS, `func` | 0 ps | +239.8 ps / +25.5 ps | +239.8 ps / +25.5 ps | +240.0 ps / +25.5 ps | +190.6 ps / +27.5 ps | sign-off |
+| scan shift at 100 MHz, setup at SS / FF | 0 ps | +5,066.4 ps / +5,457.3 ps | +5,065.7 ps / +5,457.3 ps | +5,066.0 ps / +5,457.5 ps | +4,975.5 ps / +5,396.4 ps | sign-off; the worst path is `scan_en` |
+| scan shift, hold at SS / FF | 0 ps | +25.5 ps / +6.5 ps | +25.5 ps / +6.5 ps | +25.5 ps / +6.5 ps | +27.5 ps / +7.9 ps | sign-off |
+| throughput | at least 1.0 sample per cycle | 1.000 | 1.000 | 1.000 | 1.000 | bench `test=workload` |
+| latency, port to port | at most 46 cycles; exactly 45 at `dpd_eco`, `dpd_metal` and `dpd_1g25` | 45 for every sample | 45 for every sample | 45 for every sample | 45 for every sample | bench `test=workload` |
+| changed cells against the start | `dpd_eco`: under 3% of 46,134; `dpd_metal`: none | | 56 (52 added, 4 removed, 0 resized, 0 moved), 0.12% | 0 added, removed, resized or moved; 63 nets rerouted; 24 spare gates used | sign-off `frozen` and goals, `runs/power_recovery.rst` | | laid out afresh, not an ECO
+| frozen against the start | ports, pins, pin order, outline, placement, clock tree; base layers at `dpd_metal` | | kept (4 swept cells excepted) | kept, base layers too | sign-off `frozen` | | ports, pins, pin order, outline of `dpd_metal`: kept
+| outline | at most 55,433 um² | 235.44 um side, 55,432 um² | the same | the same | the same | sign-off goal `die_area_um2` |
+| utilization | 52% at synthesis, at most 65% placed | 51.4% at synthesis, 54.6% routed | 54.6% routed | 54.6% routed | sized as `dpd`, 54.5% routed | sign-off `utilisation_pct`, `make check-utilization` |
+| SLVT share | at most 28% of cells | 4.5% (2,067 of 46,134) | 4.5% (2,069 of 46,182) | 4.5% (2,069 of 46,182) | 7.3% (3,365 of 45,872) | `make check-slvt-share` |
+| spare cells | derived from the fixes they serve (`doc/layout.rst`) | 646 in 34 groups, 62.96 um² | the same | 622 left unused | 646 in 34 groups, unused | `runs/spares.rst`, `runs/power_recovery.rst` |
+| registers at ports | within 5% of the period of the mean | 8.1 ps in `func` (13.4 ps in `shift`) | 8.0 ps (13.4 ps) | 8.0 ps (13.4 ps) | 19.4 ps of 40 ps in `func` (19.7 ps in `shift`) | sign-off `port_skew_ns` |
+| clock insertion at SS / skew | one mean for both trees | 281 ps / 22.4 ps | 281 ps / 22.4 ps | 281 ps / 22.4 ps | 284 ps / 35.1 ps | sign-off; the grade's spread from `make check-clock-tree` |
+| static IR drop, fed at the SoC's 242 M8 crossings a net | at most 3% per rail | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.54 mV), VSS 0.88% (estimate) | sign-off, at the steady power |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off `routing` |
+| router violations, DRC, LVS | none beyond a stock block's classes | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
+| equivalence with the RTL | proved | see Equivalence | see Equivalence | see Equivalence | see Equivalence | `make route-equiv`, `eco-equiv`, `metal-equiv`, `grade-equiv`; sign-off `equiv`, `rtl` |
+| coverage, lines and branches | 90% | 99.8%, 99.6% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off |
+| mutants, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 29 of 30, 18 of 20 (2 and 1 proved equivalent) | sign-off |
+| own checks | pass | scan shift, four-state reset, SLVT, utilization, clock trees, floorplan: pass | the same: pass | the same: pass | the same, and the tap read test: pass | `make signoff` |
 
 `runs/power_recovery.rst` gives the power of each level by unit and kind of
 cell before and after the change (`make power-breakdown`).
@@ -104,6 +116,7 @@ is a full proof, with no open or undecided point:
 | `dpd` | `build/flow/9_route.v` | `make route-equiv` | proved: 2,289 points (332 outputs, 1,756 macro inputs, 201 sequential inputs), 0 open |
 | `dpd_eco` | `build/eco/flow/10_eco.v` | `make eco-equiv` | proved: 2,289 points, 0 open |
 | `dpd_metal` | `build/metal/flow/11_metal.v` | `make metal-equiv` | proved: 2,289 points, 0 open |
+| `dpd_1g25` | `build/grade/flow/9_route.v` | `make grade-equiv` | proved: 2,298 points (332 outputs, 1,756 macro inputs, 210 sequential inputs), 0 open |
 
 These runs are part of `make signoff` and ran in the release run of 1.2.1.
 
@@ -115,7 +128,8 @@ levels:
 
     not a full proof: 37 of 27374 compare points rest on 20000 random cycles (u_envelope.i_high_product[10], u_envelope.i_high_product[11], u_envelope.i_high_product[12] and 34 more)
 
-Release 1.2 had 37 of 27,271 such points at each level, release 1.1 had 40 of 30,004 such points at `dpd` and `dpd_eco` and 38 at
+At `dpd_1g25` the same check leaves 40 of 26,667 points on random cycles,
+of the same registers. Release 1.2 had 37 of 27,271 such points at each level, release 1.1 had 40 of 30,004 such points at `dpd` and `dpd_eco` and 38 at
 `dpd_metal`, and release 1.0 39 of 29,970 at both of its levels.
 
 These points are next states of the envelope unit's squaring registers
@@ -170,21 +184,48 @@ Closed:
   832c104, 5684d4c and f9f42df), on the steady power table of
   `runs/power_recovery.rst`.
 
+- The speed grade `dpd_1g25` (release 1.3) gives SIGNOFF PASS at 800 ps with
+  109.3 mW over the steady window (`runs/speed_grade.rst`,
+  `runs/power_recovery.rst`). Its first layout, with the flow as it stands
+  and the function of `dpd_metal` unchanged, closed timing on physical means
+  alone but drew 118.76 mW. The grade's patch set, reviewed before the RTL
+  (rows S1 to S6 and T1 to T5 of `doc/design_review.rst`, with row G2 for
+  the port times), gates the transient multiply-add to the corrected
+  samples, carries the tap samples in one shared line and leaves out a tap
+  read that repeats the tap's last read. The functional constraints take the
+  period as a setting, and the three released levels rebuild bit for bit.
+- The own clock-tree check counts a word of the look-ahead's ring among the
+  port registers because it heads scan chain 1, and `scan_in` has a port
+  budget in both modes, so the search is right (`runs/clock_tree_ports.rst`).
+
 Open, and noticed but left alone:
+
+- The grade meets the power goal on the specification's workload, in which
+  38% of the tap reads repeat the tap's last read (13 bins in use). With a
+  signal whose bin changes at every sample the grade would draw about the
+  115.39 mW of its layout without the skip, over the goal.
+- The grade's worst setup path at SS is `rst_n` into the AXI unit
+  (+23.0 ps), whose budget is half the period with the 45 ps between the
+  clocks. A faster grade will have to look at that path first.
+- The bank compare of the grade's skip is redundant with the bank decode of
+  each macro's enable, so a fault in it alone cannot be seen. Two mutants of
+  the grade's reset loops (an index that starts at 0 writes no register) were
+  proved equivalent by the sign-off command.
 
 - The sign-off `rtl` check leaves 37 points of the envelope unit on random
   cycles at every level (see Equivalence).
-- One mutant survives in control logic at every level (19 of 20): it
-  inverts the load condition of a copy of the firmware bank bit, which no
-  port can see. The bench is locked apart from the lines of the steady
-  window, so it has no new test.
+- One mutant survives in control logic at every level (19 of 20, and 18 of
+  20 with one set aside at `dpd_1g25`): it inverts the load condition of a
+  copy of the firmware bank bit in the transient unit, which no port can
+  see. The bench is locked for release 1.3, so it has no new test.
 - The rail select now lies between the tap macros and the operand
   registers, so about 640 select cells cannot be set from a scan flop in the
   capture cycle (review row P5). No scan coverage target is set.
-- The second copy of each tap operand (about 0.7 mW) and the transient
-  multiply-add on samples that take no correction (1.6 mW of registers and
-  their multipliers) draw power that no function needs; they were left as
-  they are (`runs/power_recovery.rst`).
+- The second copy of each tap operand (about 0.7 mW) draws power that no
+  function needs at every level, and the transient multiply-add runs on
+  samples that take no correction at the three released levels (1.6 mW of
+  registers and their multipliers); the grade gates the latter and keeps
+  the former for the fan-out of its multipliers (`runs/power_recovery.rst`).
 - The sign-off workload runs `clk` at 0.888 ns, the simulator's picosecond
   grid under the signed-off 0.88889 ns, which the power report states.
 - The rebuffers of the pass-through bus and the hold buffers on `thru_in`
@@ -273,13 +314,14 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-mutants, coverage) at the three levels, the synthesis, the layout flow
+mutants, coverage) at the four levels, the synthesis, the layout flow
 through detailed placement with the floorplan and scan check (and its check
-on a bad input), the equivalence of the placed netlist with the RTL, and the
+on a bad input), the equivalence of the placed netlist with the RTL, the
 early sign-off of the placed layout of `dpd` and of the synthesized netlists
-of `dpd_eco` and `dpd_metal`.
+of `dpd_eco`, `dpd_metal` and `dpd_1g25`, and the grade's tap read test with
+its planted faults.
 
-`make signoff` rebuilds the three levels from a clean checkout to GDS and
+`make signoff` rebuilds the four levels from a clean checkout to GDS and
 views, proves each routed netlist against its RTL, runs the sign-off command
 on each with the release bars, and runs the project's own checks on each
 routed layout.
@@ -298,9 +340,11 @@ routed layout.
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of `dpd` |
 | `make eco-tree`, `eco-flow`, `eco-equiv`, `eco-views` | the patched copy, the ECO on the routed database, its equivalence run and views of `dpd_eco` |
 | `make metal-tree`, `metal-flow`, `metal-equiv`, `metal-views` | the same for `dpd_metal`, made on spares on the database of `dpd_eco` |
+| `make grade-tree`, `grade-synth`, `grade-bench`, `grade-flow`, `grade-equiv`, `grade-views` | the grade's patched copy at 800 ps, its synthesis, bench, layout, equivalence run and views (`build/grade`) |
+| `make grade-classes`, `grade-tap-reads`, `grade-picture` | the grade's setup path classes (`CLASSES_DB`), its tap read test and its floorplan picture |
 | `make power-sources` | the feed points at the M8 crossings, written into a sign-off configuration |
 | `make power-breakdown` | the power of a sign-off run (`IR_RUN`) by unit and kind of cell |
-| `make signoff` | all of the above and the whole sign-off of the three levels |
+| `make signoff` | all of the above and the whole sign-off of the four levels |
 
 Required tools: the installed `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), and the synthesis, layout, simulation and
