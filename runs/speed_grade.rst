@@ -606,6 +606,44 @@ ps and the loop rail into the gate enables, which the tap read skip gives one
 more AND input, from +99.4 to +136.9 ps. The two layouts differ in placement
 throughout, so neither figure is the effect of one change.
 
+Sign-off of the final layout
+----------------------------
+
+``signoff run signoff/dpd_1g25.toml --record`` on the final layout gave
+SIGNOFF PASS (29 checks, 25 minutes), with the figures that
+``runs/signoff.csv`` holds:
+
+==================================  ==============================================
+item                                result
+==================================  ==============================================
+setup, ``func``, SS / TT / FF       +23.0 / +132.9 / +190.6 ps, each ``rst_n`` into
+                                    ``u_axi.write_ready``
+outputs, setup at SS                +107.6 ps, ``rail_cmd[1]``
+hold, ``func``, SS / TT / FF        +27.5 / +16.2 / +7.9 ps, each a scan hop
+scan shift, setup at SS             +4,975.5 ps, ``scan_en`` into a macro enable
+port registers off the mean, SS     ``clk`` 19.4 ps of 40, ``axi_clk`` 0.5 ps of 80
+power over the steady window        109.30 mW (estimate)
+static drop                         VDD 0.79% (5.54 mV), VSS 0.88% (estimate)
+frozen against ``dpd_metal``        ports, pins, pin order, outline: 0 changes
+mutants, all and control            29 of 30 and 18 of 20 caught; 2 and 1 more
+                                    proved equivalent, 1 control set aside by rule
+rtl                                 40 of 26,667 points on random cycles
+==================================  ==============================================
+
+The sign-off's worst setup path is a port path: ``rst_n`` enters with an
+input delay of half the period (400 ps) and reaches the AXI unit's
+``write_ready`` register on ``axi_clk``, with the 45 ps between the two
+clocks. The flow's own class table read it at +30.7 ps.
+
+Three mutants survive. Mutants 6 (all) and 90 (control) start the reset loop
+of the predistorter's bin line and of its sample line at index 0 in place
+of 1. Both lines are declared from index 1, so the extra write names no
+register, and no test can see it; the sign-off command did not prove them
+equivalent either, so they stay listed as survivors. Mutant 110 (control)
+inverts the load condition of the transient unit's firmware bank copy, the
+survivor of the other levels (108 there), which no port can see. The bench is
+locked for this release, so none of them has a new test.
+
 What failed or went unchecked
 -----------------------------
 

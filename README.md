@@ -97,7 +97,7 @@ abstract, typical-only views are estimates.
 | router violations, DRC, LVS | none beyond a stock block's classes | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
 | equivalence with the RTL | proved | see Equivalence | see Equivalence | see Equivalence | see Equivalence | `make route-equiv`, `eco-equiv`, `metal-equiv`, `grade-equiv`; sign-off `equiv`, `rtl` |
 | coverage, lines and branches | 90% | 99.8%, 99.6% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off |
-| mutants, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 29 of 30, 18 of 20 (2 and 1 proved equivalent) | sign-off |
+| mutants, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 29 of 30, 18 of 20 (survivors 6, 90 and 110) | sign-off |
 | own checks | pass | scan shift, four-state reset, SLVT, utilization, clock trees, floorplan: pass | the same: pass | the same: pass | the same, and the tap read test: pass | `make signoff` |
 
 `runs/power_recovery.rst` gives the power of each level by unit and kind of
@@ -209,8 +209,10 @@ Open, and noticed but left alone:
   clocks. A faster grade will have to look at that path first.
 - The bank compare of the grade's skip is redundant with the bank decode of
   each macro's enable, so a fault in it alone cannot be seen. Two mutants of
-  the grade's reset loops (an index that starts at 0 writes no register) were
-  proved equivalent by the sign-off command.
+  the grade survive (6 and 90): each starts a reset loop of the
+  predistorter's tap lines at index 0, which names no register of a line
+  declared from 1, so no test can see them, and the sign-off command did not
+  prove them equivalent (`runs/speed_grade.rst`).
 
 - The sign-off `rtl` check leaves 37 points of the envelope unit on random
   cycles at every level (see Equivalence).
