@@ -95,12 +95,35 @@ CI_STEPS := ci-function ci-synth ci-layout ci-equiv ci-early ci-eco-function ci-
   ci-metal-function ci-metal-early ci-grade-function ci-grade-tap-reads ci-grade-early
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_OUT := build/signoff
+CI_LOG_DIR := build/ci
+
+# The four synthesis runs and patched trees come first, one at a time. The
+# lanes below then share no file that they write, so they run side by side,
+# each on its own steps in order, to keep the whole run near 20 minutes.
+CI_PREPARE := ci-synth eco-synth metal-synth grade-synth
+CI_LANES := ci-layout,ci-equiv,ci-early ci-function ci-eco-function,ci-eco-early \
+  ci-metal-function,ci-metal-early ci-grade-function,ci-grade-tap-reads,ci-grade-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
+	@rm -rf $(CI_LOG_DIR)
+	@mkdir -p $(CI_LOG_DIR)
+	@failed=0; \
+	for step in $(CI_PREPARE); do \
+	  $(MAKE) --no-print-directory $$step > $(CI_LOG_DIR)/$$step.log 2>&1; status=$$?; echo $$status > $(CI_LOG_DIR)/$$step.status; \
+	  cat $(CI_LOG_DIR)/$$step.log; test $$status -eq 0 || failed=1; \
+	done; \
+	test $$failed -eq 0 || { echo "ci: a synthesis or tree failed, so no lane ran"; exit 1; }
+	@for lane in $(CI_LANES); do \
+	  ( for step in $$(echo $$lane | tr , ' '); do \
+	      $(MAKE) --no-print-directory $$step > $(CI_LOG_DIR)/$$step.log 2>&1; echo $$? > $(CI_LOG_DIR)/$$step.status; \
+	    done ) & \
+	done; \
+	wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  echo "== $$step"; cat $(CI_LOG_DIR)/$$step.log 2>/dev/null; \
+	  if [ "$$(cat $(CI_LOG_DIR)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
