@@ -524,11 +524,12 @@ Speed grade ``dpd_1g25``
 The level ``dpd_1g25`` is a 1.25 GHz speed grade of the block. It has the
 function of ``dpd_metal``: the same RTL with the transient change and the
 capture mark applied, the same ID register, bench and model, latency and
-port cycles. Its own patch set (``grade/``) changes only how registers are
-clocked and where a delay is taken, never what is seen at a port. It is
-synthesized, scanned, placed and routed afresh, on the outline, columns,
-macro and pin placement, power grid, spare plan and scan plan of ``dpd``, so
-it drops into the place of ``dpd_metal`` with the same pins and pin order.
+port cycles. Its own patch set (``grade/``) changes only how registers and
+macros are clocked and where a delay is taken, never what is seen at a port.
+It is synthesized, scanned, placed and routed afresh, on the outline,
+columns, macro and pin placement, power grid, spare plan and scan plan of
+``dpd``, so it drops into the place of ``dpd_metal`` with the same pins and
+pin order.
 
 ==================  ==================  ==================
 item                ``dpd_metal``       ``dpd_1g25``

@@ -47,6 +47,7 @@ cells were placed afresh.
 
 | release | commit | levels | record |
 |---|---|---|---|
+| 1.3 | 3f030e5 | `dpd`, `dpd_eco` and `dpd_metal` as in 1.2.1, and the speed grade `dpd_1g25` at 1.25 GHz | `runs/signoff_release_1_3.rst` |
 | 1.2.1 | 1ffba41 | `dpd`, `dpd_eco` and `dpd_metal`, power over the steady window | `runs/signoff_release_1_2_1.rst` |
 | 1.2 | 7f13c10 | `dpd`, `dpd_eco` and `dpd_metal` with one tap macro read a slot | `runs/signoff_release_1_2.rst` |
 | 1.1 | 03c26be | `dpd`, `dpd_eco` and `dpd_metal` on the base with spare cells | `runs/signoff_release_1_1.rst` |
@@ -64,13 +65,11 @@ changes, because its own configuration still holds its own limits.
 
 ## Targets and results
 
-The figures of `dpd`, `dpd_eco` and `dpd_metal` come from `make signoff` in
-a fresh clone of commit 1ffba41 (release 1.2.1), which rebuilt the three
-levels and ran `signoff run --release` and the own checks on each
-(`runs/signoff_release_1_2_1.rst`); their databases rebuild bit for bit
-from the current commit. The figures of `dpd_1g25` come from the whole
-sign-off run of its layout recorded in `runs/signoff.csv` (commit c26cbf6)
-and the own checks on that layout, unless the row names another run. Figures that rest on the SRAM macros'
+The figures come from `make signoff` in a fresh clone of commit 3f030e5
+(release 1.3), which rebuilt the four levels and ran `signoff run
+--release` and the own checks on each (`runs/signoff_release_1_3.rst`),
+unless the row names another run. The three released levels came out bit
+for bit as in release 1.2.1, with the same figures. Figures that rest on the SRAM macros'
 abstract, typical-only views are estimates.
 
 | target | limit | `dpd` | `dpd_eco` | `dpd_metal` | `dpd_1g25` | run |
@@ -143,11 +142,12 @@ registers themselves.
 
 Closed:
 
-- The three levels give SIGNOFF PASS in one release run from a clean
-  checkout (`runs/signoff_release_1_2_1.rst`), with the power goal of at
-  most 115 mW over the workload's steady window, the outline goal, the supply fed only at the SoC's
-  M8 crossings, `scan_en` timed in `shift`, and `base_layers` kept at
-  `dpd_metal`. The own checks pass on the three routed layouts.
+- The four levels give SIGNOFF PASS in one release run from a clean
+  checkout (`runs/signoff_release_1_3.rst`), with the power goal of at most
+  115 mW over the workload's steady window, the outline goal, the supply fed
+  only at the SoC's M8 crossings, `scan_en` timed in `shift`, `base_layers`
+  kept at `dpd_metal` and ports, pins, pin order and outline of `dpd_1g25`
+  kept to `dpd_metal`. The own checks pass on the four routed layouts.
 - Power: each tap reads at edge 31 only the macro of the slot's rail MSB,
   with the clock gate's enable from the decision loop's rail register, and
   the transient table is read only for a correction. The plan was reviewed
@@ -251,6 +251,27 @@ Open, and noticed but left alone:
   The V7 cuts, the SoC's M8 and M9 grid and the bumps come on top.
 - The bench's route queue in `test=rails` sends each earlier route again, so
   that run is longer than it needs to be.
+
+## Release 1.3
+
+Release 1.3 takes its figures from commit 3f030e5. It adds the speed grade
+`dpd_1g25`, the function of `dpd_metal` synthesized, placed and routed afresh
+with `clk` at 800 ps and `axi_clk` at 1600 ps on the same outline, floorplan
+and pins, and changes nothing in the three released levels, whose routed
+databases rebuild bit for bit (`9_route.odb` c125974a3a13, `10_eco.def`
+a9852279387d, `11_metal.def` 8e0029f0e76d). `make signoff` from a clean
+checkout of 3f030e5 (126 minutes) builds the four levels, runs `signoff run
+--release` on each, the project's equivalence runs and the own checks, and
+everything passes (`runs/signoff_release_1_3.rst`). The grade draws 109.3 mW
+over the workload's steady window (estimate; 118.76 mW on its first layout
+and 115.39 mW with the gated multiply-add and shared sample line alone), with
+setup at SS of +23.0 ps and hold at FF of +7.9 ps at 800 ps and 7.3% SLVT
+(`runs/speed_grade.rst`, `runs/power_recovery.rst`). `make grade-views` writes
+its views, timed at 800 ps, into `build/grade/views`
+([doc/integration.rst](doc/integration.rst)). CI (`make ci`) adds the grade's
+function checks, its tap read test and its early sign-off, and runs its
+steps in lanes side by side: 14.5 minutes on 3f030e5 in a fresh clone.
+Nothing stands in `signoff/pending`.
 
 ## Release 1.2.1
 
