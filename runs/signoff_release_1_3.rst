@@ -49,6 +49,15 @@ level          verdict       checks
                              not applicable
 =============  ============  ==============================================
 
+The mutant check passed at every level. Its survivors were 108 (control)
+at ``dpd``; 1 (all) and 108 (control) at ``dpd_eco`` and ``dpd_metal``; and
+6 (all), 90 and 110 (control) at ``dpd_1g25``, where mutant 1 was set aside.
+Mutant 1 holds core reset off the reset of a tap's ``tables_31`` register.
+Release 1.2.1 had no survivor in the all draw at ``dpd_eco`` and
+``dpd_metal``, and the grade's recorded run proved mutant 1 equivalent, with
+the same draw, bench and RTL, so the difference lies in the sign-off
+command's verdict on that mutant; its cause was not traced.
+
 The project's equivalence runs proved each routed netlist equal to its RTL
 (``route-equiv``, ``eco-equiv``, ``metal-equiv`` with 2,289 points each,
 ``grade-equiv`` with 2,298, none open), and the own checks passed on the four

@@ -96,7 +96,7 @@ abstract, typical-only views are estimates.
 | router violations, DRC, LVS | none beyond a stock block's classes | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
 | equivalence with the RTL | proved | see Equivalence | see Equivalence | see Equivalence | see Equivalence | `make route-equiv`, `eco-equiv`, `metal-equiv`, `grade-equiv`; sign-off `equiv`, `rtl` |
 | coverage, lines and branches | 90% | 99.8%, 99.6% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off |
-| mutants, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 29 of 30, 18 of 20 (survivors 6, 90 and 110) | sign-off |
+| mutants, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (survivor 108) | 29 of 30, 19 of 20 (survivors 1 and 108; 30 of 30 in 1.2.1) | 29 of 30, 19 of 20 (survivors 1 and 108; 30 of 30 in 1.2.1) | 29 of 30, 18 of 20 (survivors 6, 90 and 110) | sign-off |
 | own checks | pass | scan shift, four-state reset, SLVT, utilization, clock trees, floorplan: pass | the same: pass | the same: pass | the same, and the tap read test: pass | `make signoff` |
 
 `runs/power_recovery.rst` gives the power of each level by unit and kind of
@@ -207,6 +207,14 @@ Open, and noticed but left alone:
 - The grade's worst setup path at SS is `rst_n` into the AXI unit
   (+23.0 ps), whose budget is half the period with the 45 ps between the
   clocks. A faster grade will have to look at that path first.
+- In the release run of 1.3, mutant 1 (core reset held off the reset of a
+  tap's `tables_31` register) survived at `dpd_eco` and `dpd_metal` and was
+  set aside at `dpd_1g25`, while release 1.2.1 caught or proved it at those
+  levels and the grade's recorded run proved it equivalent. The draw, the
+  bench and the RTL of those levels are unchanged, so the difference is in
+  the sign-off command's verdict on it; the mutant check passes at every
+  level (`runs/signoff_release_1_3.rst`). Why the verdict changed was not
+  traced.
 - The bank compare of the grade's skip is redundant with the bank decode of
   each macro's enable, so a fault in it alone cannot be seen. Two mutants of
   the grade survive (6 and 90): each starts a reset loop of the
