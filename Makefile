@@ -174,6 +174,7 @@ ci-grade-early: grade-synth
 -include eco/eco.mk
 -include eco/metal.mk
 -include grade/grade.mk
+-include derivative/derivative.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)
