@@ -322,6 +322,42 @@ def check_pins(design, report):
     report.rule("pin_sides", faults, f"{len(signal)} ports on their edges, {pairs} pass-through pairs level")
 
 
+def bus_pins(design):
+    found = {}
+    for name, pin in design["pins"].items():
+        if re.fullmatch(r"thru_(in|out)\[\d+\]", name) and pin["place"] is not None and pin["shapes"]:
+            box = port_edge(pin, design["die"])[1]
+            found[name] = (pin["shapes"][0][0], (box[1] + box[3]) / 2)
+    return found
+
+
+# Bus pins sit where those of the reference layout sit, measured from
+# thru_in[0], so that one vertical shift joins the two blocks in a bus row.
+def check_bus_offsets(design, reference, report):
+    faults = []
+    pins = bus_pins(design)
+    wanted = bus_pins(reference)
+    if "thru_in[0]" not in wanted:
+        raise Unreadable("the reference layout has no thru_in[0]")
+    if "thru_in[0]" not in pins:
+        faults.append("thru_in[0] is not placed")
+    else:
+        for name in sorted(set(pins) - set(wanted)):
+            faults.append(f"{name} is not a bus pin of the reference")
+        for name in sorted(set(wanted) - set(pins)):
+            faults.append(f"{name} of the reference has no pin here")
+        origin, wanted_origin = pins["thru_in[0]"][1], wanted["thru_in[0]"][1]
+        for name in sorted(set(pins) & set(wanted)):
+            layer, y = pins[name]
+            wanted_layer, wanted_y = wanted[name]
+            if layer != wanted_layer:
+                faults.append(f"{name} is on {layer}, the reference on {wanted_layer}")
+            if abs((y - origin) - (wanted_y - wanted_origin)) > 1e-3:
+                faults.append(f"{name} is {y - origin:.3f} um from thru_in[0], the reference {wanted_y - wanted_origin:.3f} um")
+    shift = pins["thru_in[0]"][1] - wanted["thru_in[0]"][1] if "thru_in[0]" in pins else 0.0
+    report.rule("bus_offsets", faults, f"{len(pins)} bus pins at the offsets of the reference, shifted {shift:+.3f} um")
+
+
 def check_orientation(design, settings, masters, report):
     faults = []
     columns = {}
@@ -500,6 +536,7 @@ def main():
     parser.add_argument("--record", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--bus-reference", help="a layout whose bus pin offsets this one must keep")
     options = parser.parse_args()
     try:
         settings = read_settings(options.settings)
@@ -518,6 +555,8 @@ def main():
         check_utilization(design, record, settings, masters, report)
         check_keepouts(design, settings, masters, report)
         check_pins(design, report)
+        if options.bus_reference:
+            check_bus_offsets(design, read_def(options.bus_reference), report)
         check_orientation(design, settings, masters, report)
         check_chains(design, masters, report)
         check_layers(design, settings, report)

@@ -190,9 +190,15 @@ flow-timing: $(REPORTS_DIR)/timing_place.txt
 flow-images: $(IMAGE_DIR)/place_layout.png
 flow: flow-timing flow-images flow-check
 
+# A derivative names the layout whose bus pin offsets it keeps. That layout
+# is made by the caller, since a make with the derivative's folders would
+# rebuild it from the derivative's netlist.
+FLOW_BUS_REFERENCE ?=
+
 flow-check: $(RESULTS_DIR)/7_place_detail.def
 	$(PYTHON) checks/floorplan_check.py --def $(RESULTS_DIR)/7_place_detail.def \
-	  --record $(RESULTS_DIR)/floorplan.json --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+	  --record $(RESULTS_DIR)/floorplan.json --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
+	  $(if $(FLOW_BUS_REFERENCE),--bus-reference $(FLOW_BUS_REFERENCE))
 
 # the check must reject a layout with known faults
 flow-check-bad:
