@@ -93,6 +93,14 @@ set thru_width 0
 foreach bterm [$block getBTerms] { if {[string match {thru_in\[*} [$bterm getName]]} { incr thru_width } }
 set pitch [expr {$step * floor($stack_height / $thru_width / $step)}]
 set first [expr {$stack_y + ($stack_height - $pitch * ($thru_width - 1)) / 2}]
+
+# The first bit goes on its nearest track, so that every bit lands exactly on
+# the pitch. A centre halfway between two tracks would otherwise round some
+# bits up and others down, and the bus would no longer line up with that of
+# another block in the same row.
+set nearest [lindex $lines 0]
+foreach line $lines { if {abs($line - $first) < abs($nearest - $first)} { set nearest $line } }
+set first $nearest
 for {set bit 0} {$bit < $thru_width} {incr bit} {
   set y [pin "thru_in\[$bit\]" west $pin_layer_thru [expr {$first + $bit * $pitch}]]
   set y_out [pin "thru_out\[$bit\]" east $pin_layer_thru $y]
