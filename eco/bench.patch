@@ -589,7 +589,7 @@ Testbench runs early and early_swap for dpd_eco, with early words in every table
 +endmodule
 --- a/tb/dpd_tb.sv
 +++ b/tb/dpd_tb.sv
-@@ -149,6 +149,8 @@
+@@ -152,6 +152,8 @@
      .s_axi_rready(s_axi_rready)
    );
  
@@ -598,7 +598,7 @@ Testbench runs early and early_swap for dpd_eco, with early words in every table
    // run settings
    string     test = "workload";
    int        seed = 1;
-@@ -876,6 +878,11 @@
+@@ -884,6 +886,11 @@
          for (int half = 0; half < 2; half++)
            table_write(transient_address(pairs[p][0] * 64 + pairs[p][1] * 16 + index, half),
                        transient_value(half, kind));
@@ -610,7 +610,7 @@ Testbench runs early and early_swap for dpd_eco, with early words in every table
    endtask
  
    // every address bit of every shadow macro, from words at address 0 and at each power of two
-@@ -2114,6 +2121,8 @@
+@@ -2154,6 +2161,8 @@
        "swap":       run_swap();
        "resets":     run_resets();
        "regs":       run_regs();

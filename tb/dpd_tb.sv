@@ -29,6 +29,9 @@ module dpd_tb;
     CORE_HELD
   } core_state_t;
 
+  // tap regions in the address map, mapped or not
+  localparam int TAP_REGIONS = 5;
+
   // clocks, with aligned rising edges
   real  period_ns = 0.888889;
   logic clk = 0;
@@ -1623,7 +1626,7 @@ module dpd_tb;
     step(40);
     $display("axi reset after %0d transfers, idle", axi.transfers);
     axi_reset_pulse(1);
-    addr = tap_address(3, 0, 48);
+    addr = tap_address(NUM_TAPS - 2, 0, 48);
     new_value = rng.word();
     step_to_axi_phase(0);
     axi.write(addr, new_value, 4'hf, result);
@@ -1845,7 +1848,7 @@ module dpd_tb;
 
     // a read and a write presented together: the read goes first
     for (int n = 0; n < 4; n++) begin
-      addr = tap_address(n, 3, 7 + n);
+      addr = tap_address(n % NUM_TAPS, 3, 7 + n);
       value = rng.word();
       fork
         axi.write(addr, value, 4'hf, write_result);
@@ -1879,6 +1882,27 @@ module dpd_tb;
       axi.write(18'h30000 + 4 * rng.range(0, 4095), 32'h0, 4'hf, result);
       expect_resp(result, RESP_SLVERR, "write to the feedback capture");
     end
+
+    // regions of absent taps, with known words in the first and last word of every tap
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      table_write(tap_address(k, 0, 0), 32'h5a00_0000 | 32'(k));
+      table_write(tap_address(k, 3, 255), 32'h5a00_ff00 | 32'(k));
+    end
+    for (int k = NUM_TAPS; k < TAP_REGIONS; k++)
+      for (int n = 0; n < 2; n++) begin
+        addr = tap_address(k, 3 * n, 255 * n);
+        axi.write(addr, 32'ha5ff_0000 | 32'(16 * k + n), 4'hf, result);
+        expect_resp(result, RESP_DECERR, $sformatf("write to absent tap %0d at %h", k, addr));
+        axi.read(addr, result);
+        expect_resp(result, RESP_DECERR, $sformatf("read of absent tap %0d at %h", k, addr));
+        if (result.data !== 32'h0)
+          fail($sformatf("read of absent tap %0d at %h gives data %h", k, addr, result.data));
+      end
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      table_read_check(tap_address(k, 0, 0));
+      table_read_check(tap_address(k, 3, 255));
+    end
+
     check_registers();
     for (int k = 0; k < NUM_TAPS; k++)
       table_read_check(tap_address(k, 3, 7 + k));

@@ -534,7 +534,7 @@ Early marks checked in every capture, the mark cases of the capture run and the 
    } tx_record_t;
  
    typedef struct {
-@@ -150,6 +152,7 @@
+@@ -153,6 +155,7 @@
    );
  
    dpd_tb_early eco ();
@@ -542,7 +542,7 @@ Early marks checked in every capture, the mark cases of the capture run and the 
  
    // run settings
    string     test = "workload";
-@@ -186,6 +189,9 @@
+@@ -189,6 +192,9 @@
    bit           capture_busy = 0;
    bit           capture_done = 0;
  
@@ -552,7 +552,7 @@ Early marks checked in every capture, the mark cases of the capture run and the 
    // workload figures
    bit           measuring = 0;
    longint       measure_from = 0;
-@@ -344,7 +350,7 @@
+@@ -349,7 +355,7 @@
        if (expected_i == 16'h8000 || expected_q == 16'h8000)
          saturated_low++;
        if (recording)
@@ -561,7 +561,7 @@ Early marks checked in every capture, the mark cases of the capture run and the 
      end
  
      if (measuring && s >= measure_from && dac_valid === 1'b1) begin
-@@ -1045,6 +1051,7 @@
+@@ -1053,6 +1059,7 @@
  
      // the capture starts with the first valid DAC slot after the write is performed
      found = -1;
@@ -569,7 +569,7 @@ Early marks checked in every capture, the mark cases of the capture run and the 
      for (int candidate = 0; candidate < tx_stream.size() && found < 0; candidate++) begin
        bit match;
        if (tx_stream[candidate].cycle < start.issue)
-@@ -1060,7 +1067,7 @@
+@@ -1068,7 +1075,7 @@
          end
          record = tx_stream[candidate + entries[n]];
          if (tx_low[entries[n]] !== {record.q, record.i} ||
@@ -578,7 +578,7 @@ Early marks checked in every capture, the mark cases of the capture run and the 
            match = 0;
            break;
          end
-@@ -1081,10 +1088,10 @@
+@@ -1089,10 +1096,10 @@
            break;
          record = tx_stream[first + entries[n]];
          if (mismatches < 6 && (tx_low[entries[n]] !== {record.q, record.i} ||
@@ -591,7 +591,7 @@ Early marks checked in every capture, the mark cases of the capture run and the 
            mismatches++;
          end
        end
-@@ -1092,6 +1099,19 @@
+@@ -1100,6 +1107,19 @@
      end
      $display("TX capture starts at the DAC sample of cycle %0d (write issued %0d, answered %0d)",
               tx_stream[found].cycle, start.issue, start.done);
@@ -611,7 +611,7 @@ Early marks checked in every capture, the mark cases of the capture run and the 
  
      // feedback from fb_delay cycles after the first TX sample, counted between the edge that launches it on
      // the DAC port and the edge that captures the feedback sample, so one cycle earlier at the ports
-@@ -1523,7 +1543,7 @@
+@@ -1542,7 +1562,7 @@
    // resets alone, in traffic
  
    task automatic check_registers();
@@ -620,7 +620,7 @@ Early marks checked in every capture, the mark cases of the capture run and the 
      reg_read_check(REG_RAIL_CFG, model.rail_cfg);
      reg_read_check(REG_RAIL_UP, model.rail_up);
      reg_read_check(REG_RAIL_DOWN, model.rail_down);
-@@ -1759,7 +1779,7 @@
+@@ -1778,7 +1798,7 @@
      power_up();
  
      // reset values
@@ -629,7 +629,7 @@ Early marks checked in every capture, the mark cases of the capture run and the 
      reg_read_check(REG_RAIL_CFG, 32'h0000_2008);
      reg_read_check(REG_RAIL_UP, 32'h00C0_9060);
      reg_read_check(REG_RAIL_DOWN, 32'h00B0_8050);
-@@ -1778,7 +1798,7 @@
+@@ -1797,7 +1817,7 @@
        reg_read_check(addr, model.read_register(addr));
      end
      reg_write(REG_ID, 32'hffff_ffff);
@@ -638,7 +638,7 @@ Early marks checked in every capture, the mark cases of the capture run and the 
      reg_write(REG_SWAP, 32'hffff_fffe);
      reg_write(REG_SWAP, 32'h0000_0001, 4'he);
      reg_read_check(REG_SWAP, 32'h0);
-@@ -2115,7 +2135,10 @@
+@@ -2155,7 +2175,10 @@
      case (test)
        "workload":   run_workload();
        "chain":      run_chain();
