@@ -47,17 +47,23 @@ proc write_paths {name from to count} {
   close $channel
 }
 
+# four macros a tap, one clock gate each, and sixteen operand bits a macro
+set macros [get_cells {u_predistorter.g_tap[*].u_tap.u_ram_*.u_macro}]
+set tap_macros [llength $macros]
+if {$tap_macros < 12 || $tap_macros > 20 || $tap_macros % 4} {
+  flow_fail "$tap_macros tap macros, 4 for each of 3 to 5 taps expected"
+}
+
 set loop_rail [get_cells {u_lookahead.rail[1]$*}]
 set gates [get_pins {u_predistorter.g_tap[*].u_tap.u_ram_*.u_clock_gate.u_icg/ENA}]
-if {[llength $loop_rail] != 1 || [llength $gates] != 20} {
-  flow_fail "[llength $loop_rail] loop rail registers and [llength $gates] tap gate enables, 1 and 20 expected"
+if {[llength $loop_rail] != 1 || [llength $gates] != $tap_macros} {
+  flow_fail "[llength $loop_rail] loop rail registers and [llength $gates] tap gate enables, 1 and $tap_macros expected"
 }
-write_paths rail $loop_rail $gates 20
+write_paths rail $loop_rail $gates $tap_macros
 
-set macros [get_cells {u_predistorter.g_tap[*].u_tap.u_ram_*.u_macro}]
 set operands [get_pins {u_predistorter.g_tap[*].u_tap.gain[*]*/D}]
-if {[llength $macros] != 20 || [llength $operands] != 320} {
-  flow_fail "[llength $macros] tap macros and [llength $operands] operand inputs, 20 and 320 expected"
+if {[llength $operands] != 16 * $tap_macros} {
+  flow_fail "[llength $operands] operand inputs for $tap_macros tap macros, [expr {16 * $tap_macros}] expected"
 }
-write_paths macros $macros $operands 320
+write_paths macros $macros $operands [expr {16 * $tap_macros}]
 flow_finish
