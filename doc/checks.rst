@@ -235,7 +235,7 @@ drop analysis is fixed in the locked limits (2.5 mW for every 256x64 macro
 and 4 mW for every 2048x39 macro). The supplies are fed only where the SoC's
 M8 stripes cross the block's M7 straps, 242 points a net, which
 ``make power-sources`` computes from the routed DEF and writes into each
-configuration. The grid that the SoC must give is in :doc:`integration`.
+configuration. The grid that the SoC must give is in ``doc/integration.rst``.
 
 ``make power-breakdown`` splits the power of one sign-off run (``IR_RUN``,
 default ``build/signoff/dpd``) by unit and by kind of cell, and traces the

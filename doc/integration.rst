@@ -2,8 +2,8 @@ Integration notes
 =================
 
 These notes give what the SoC must provide around ``dpd`` and what it can
-rely on. Ports and registers are in :doc:`interface`, and the plan in
-:doc:`specification`.
+rely on. Ports and registers are in ``doc/interface.rst``, and the plan in
+``doc/specification.rst``.
 
 Levels and views
 ----------------
@@ -45,7 +45,7 @@ level            ``ID``               transmit capture word
 The early mark is bit 35 of a transmit capture entry, read as bit 3 of the
 entry's upper word. It is set on a sample that took, or with the tables not
 in use would have taken, the early word of the switch at the next sample
-(:doc:`specification`, section Early mark).
+(``doc/specification.rst``, section Early mark).
 
 ``make views`` writes the views of ``dpd`` into ``build/views``,
 ``make eco-views`` those of ``dpd_eco`` into ``build/eco/views``,
@@ -74,7 +74,7 @@ SoC's own driver of each input is counted once, at the top.
 Pins and layers
 ---------------
 
-Signal pins lie on M3 to M6 on the edges that :doc:`interface` gives, on
+Signal pins lie on M3 to M6 on the edges that ``doc/interface.rst`` gives, on
 tracks at least two tracks apart. The block's signals use M1 to M7, its supply
 straps are on M7, and nothing of the block lies on M8 or M9. Rows, pin
 positions and the power grid are given in the layout description of the
@@ -83,7 +83,7 @@ repository (``doc/layout.rst``).
 Port budgets
 ------------
 
-The budgets of :doc:`interface` are the delay allowed outside the block. They
+The budgets of ``doc/interface.rst`` are the delay allowed outside the block. They
 count from the mean clock arrival at the block's port registers, which the
 timing models include, so the SoC balances its clock to the block's clock
 pins and times its own side to those budgets. The ``clk`` tree of the block
@@ -172,7 +172,7 @@ Both resets are synchronous and active low. ``rst_n`` is timed against
 period outside the block. ``rst_n`` must be low for at least 8 ``clk``
 cycles. ``axi_rst_n`` must be low for at least one ``axi_clk`` edge. Either
 may be asserted alone. The outcome of each reset alone is given in
-:doc:`interface`.
+``doc/interface.rst``.
 
 Samples
 -------

@@ -2,7 +2,7 @@ Miramichi-DPD interface
 =======================
 
 This document gives what is seen at the ports and registers of ``dpd``. The
-function behind them is described in :doc:`specification`.
+function behind them is described in ``doc/specification.rst``.
 
 Ports
 -----

@@ -1,5 +1,5 @@
 Placement start and the pass-through bus
-=======================================
+========================================
 
 The first placements of the four-tap netlist left the tap multipliers far
 from their tables. The multipliers of tap 2 stood in the west strip, 130 um

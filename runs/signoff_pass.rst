@@ -52,25 +52,25 @@ Verdict lines::
 
 Figures of the run:
 
-==============================  ==========  =========================================
-figure                          value       note
-==============================  ==========  =========================================
-setup slack, func, SS           +36.9 ps    estimate where a path touches a macro
+==============================  ==================  =========================================
+figure                          value               note
+==============================  ==================  =========================================
+setup slack, func, SS           +36.9 ps            estimate where a path touches a macro
 hold slack, func, FF            +8.9 ps
 setup slack, shift, SS          +5,502 ps
-clock latency                   286 ps      mean at the registers, SS
+clock latency                   286 ps              mean at the registers, SS
 clock skew                      22.3 ps
-port skew                       12.2 ps     bound 30 ps
-clock slew, TT                  28.7 ps     bound 60 ps
-synthesized cells               37,964      of 98,000 allowed; 46,949 placed
+port skew                       12.2 ps             bound 30 ps
+clock slew, TT                  28.7 ps             bound 60 ps
+synthesized cells               37,964              of 98,000 allowed; 46,949 placed
 utilization                     55.0%
 lines and branches covered      99.8%, 99.6%
-mutants caught                  30 of 30, 19 of 20 in control logic
-power                           129.4 mW    estimate; 99.6 mW of it macros
-static IR drop                  0.80%       estimate (5.6 mV); limit 3%
+mutants caught                  30 of 30, 19 of 20  of all drawn, and of those in control logic
+power                           129.4 mW            estimate; 99.6 mW of it macros
+static IR drop                  0.80%               estimate (5.6 mV); limit 3%
 router violations               0
-DRC markers beyond stock        0           49,496 in rules that stock blocks break
-==============================  ==========  =========================================
+DRC markers beyond stock        0                   49,496 in rules that stock blocks break
+==============================  ==================  =========================================
 
 The drop was fed over the 22 M7 strap pins of each net along their whole
 length. Feeding at the SoC's M8 crossings would read higher, and was not run.
