@@ -89,20 +89,22 @@ signoff:
 # continuous integration: the function checks, synthesis, the flow through
 # placement with its own checks, equivalence of the placed netlist and the
 # early sign-off of the placed layout, then the function checks and early
-# sign-off of the ECO level, of the metal level and of the speed grade; every
-# step runs, and any failure fails
+# sign-off of the ECO level, of the metal level, of the speed grade and of the
+# three-tap derivative; every step runs, and any failure fails
 CI_STEPS := ci-function ci-synth ci-layout ci-equiv ci-early ci-eco-function ci-eco-early \
-  ci-metal-function ci-metal-early ci-grade-function ci-grade-tap-reads ci-grade-early
+  ci-metal-function ci-metal-early ci-grade-function ci-grade-tap-reads ci-grade-early \
+  ci-tap3-function ci-tap3-early ci-docs
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_OUT := build/signoff
 CI_LOG_DIR := build/ci
 
-# The four synthesis runs and patched trees come first, one at a time. The
+# The five synthesis runs and patched trees come first, one at a time. The
 # lanes below then share no file that they write, so they run side by side,
 # each on its own steps in order, to keep the whole run near 20 minutes.
-CI_PREPARE := ci-synth eco-synth metal-synth grade-synth
-CI_LANES := ci-layout,ci-equiv,ci-early ci-function ci-eco-function,ci-eco-early \
-  ci-metal-function,ci-metal-early ci-grade-function,ci-grade-tap-reads,ci-grade-early
+CI_PREPARE := ci-synth eco-synth metal-synth grade-synth tap3-synth
+CI_LANES := ci-layout,ci-equiv,ci-early ci-function,ci-docs ci-eco-function,ci-eco-early \
+  ci-metal-function,ci-metal-early ci-grade-function,ci-grade-tap-reads,ci-grade-early \
+  ci-tap3-function,ci-tap3-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -165,6 +167,42 @@ ci-grade-tap-reads: grade-tap-reads grade-tap-reads-bad
 
 ci-grade-early: grade-synth
 	$(SIGNOFF) run signoff/$(DESIGN)_1g25.toml --early build/grade/synth/$(DESIGN).v --out $(CI_OUT)/ci-grade-early
+
+# Every document must build without a warning. The check is seen to fail on
+# a document with a short title underline and a malformed table.
+DOCS_PYTHON ?= /usr/bin/python3
+DOCS := $(shell git ls-files '*.rst' 2>/dev/null || find doc runs tools -name '*.rst')
+DOCS_DIR := build/docs
+
+.PHONY: docs docs-bad ci-docs
+docs:
+	@test -n "$(DOCS)" || { echo "docs: no document found"; exit 1; }
+	@mkdir -p $(DOCS_DIR)
+	@failed=0; \
+	for document in $(DOCS); do \
+	  $(DOCS_PYTHON) -m docutils --halt=2 --report=2 $$document /dev/null > $(DOCS_DIR)/report.txt 2>&1 \
+	    || { cat $(DOCS_DIR)/report.txt; echo "docs: $$document does not build cleanly"; failed=1; }; \
+	done; \
+	test $$failed -eq 0 && echo "docs: $(words $(DOCS)) documents build without a warning"
+
+docs-bad:
+	@mkdir -p $(DOCS_DIR)
+	@$(DOCS_PYTHON) -m docutils --halt=5 --report=2 tests/cases/docs/bad.rst /dev/null > $(DOCS_DIR)/bad.txt 2>&1; \
+	  cat $(DOCS_DIR)/bad.txt; \
+	  $(MAKE) --no-print-directory docs DOCS=tests/cases/docs/bad.rst > /dev/null 2>&1 && { echo "docs-bad: the check passed a bad document"; exit 1; }; \
+	  while IFS= read -r line; do \
+	    grep -qF -- "$$line" $(DOCS_DIR)/bad.txt || { echo "docs-bad: no line holds '$$line'"; exit 1; }; \
+	  done < tests/cases/docs/expected.txt; \
+	  echo "docs-bad: the check failed on the bad document"
+
+ci-docs: docs docs-bad
+
+# the three-tap derivative on its own tree and its synthesis
+ci-tap3-function: tap3-tree
+	$(SIGNOFF) run signoff/$(DESIGN)_3tap.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/ci-tap3-function
+
+ci-tap3-early: tap3-synth
+	$(SIGNOFF) run signoff/$(DESIGN)_3tap.toml --early build/tap3/synth/$(DESIGN).v --out $(CI_OUT)/ci-tap3-early
 
 -include flow/flow.mk
 -include flow/power.mk
