@@ -962,3 +962,75 @@ valid bit with the bank select, and an AXI reset reaches only the shadow
 bank. An MSB change and back reads again, and an LSB change on the same MSB
 skips correctly because the word holds both rails. The rail select at 32
 uses the copies at 31 that match the enable.
+
+Review of the three-tap derivative
+----------------------------------
+
+The derivative ``dpd_3tap`` lays the function of ``dpd_metal`` out with
+three taps on its own outline. One pass that had only the requirements and
+the plan looked for faults in ordinary operation, at limits and mode changes,
+and against the derivative's budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - D1
+     - The outline goal was fixed before the first synthesis, and the 52%
+       rule moves the core side in 2.16-um steps. Only 4,379 to 4,831 um²
+       of cells give the 205.20-um die of the goal. At 4,850 um² the rule
+       gives 207.36 um, which fails the goal, while holding 205.20 um would
+       break the rule.
+     - medium
+     - The estimate was taken from the measured synthesis of ``dpd`` less
+       two taps (about 4,540 um²), inside the band. A synthesis above the
+       band would have been listed as a limit that misstates the rule, with
+       the rule left standing.
+     - the derivative's first synthesis and its floorplan arithmetic
+       (``runs/derivative_3tap.rst``): 4,483.2 um² of cells, a 203.04-um
+       core and a 205.20-um die
+   * - D2
+     - The derivative places its bus pins by rule on a die 30 um shorter.
+       Next to a ``dpd_metal`` in one bus row, ``thru_out[k]`` of one block
+       could not meet ``thru_in[k]`` of the other unless pitch, layer and
+       order match.
+     - low
+     - The bus pins keep the layer, order and 0.64-um pitch of
+       ``dpd_metal``, so one vertical shift lines up every bit. The
+       integration notes give the shift, and the floorplan check holds the
+       offsets from ``thru_in[0]`` to those of the routed ``dpd_metal``. The
+       check found that the derivative's bus centre fell halfway between two
+       M6 tracks, so a third of the bits were placed 0.064 um off the pitch.
+       The pin stage now puts the first bit on its nearest track and steps
+       from there, which leaves the pins of ``dpd`` where they were.
+     - the floorplan check on the derivative's placed layout against the
+       routed DEF of ``dpd_metal`` (``make tap3-check``), and its planted
+       faults (``make tap3-bus-bad``)
+   * - D3
+     - At three taps the regions of taps 3 and 4 are unmapped, and the
+       register run checked the start and end of the tap 3 region only, so
+       a decode that aliased the tap 4 region onto a live tap would pass.
+       The RTL decodes a 3-bit tap index against the count, so it does not
+       alias.
+     - low
+     - The register run also writes and reads the start and end words of
+       every absent tap's region, expects the unmapped response, and then
+       reads taps 0 to 2 back unchanged.
+     - bench ``test=regs`` at ``dpd_3tap``
+
+One finding was not taken up. The early transient word is missed after seven
+or more empty slots before a switch. That reach is inherited from
+``dpd_eco``, the specification states the reach of six empty slots and what
+happens beyond it, and the bench's rails runs cover gaps of 0 to 8 slots.
+
+The pass found no fault in the macro count and area, the 52% arithmetic and
+its 2.16-um step, the stacks against the bands and the columns against the
+core width, the pins on each edge against the track pitch, the port budgets,
+the latency with fewer tap-sum terms and the guard bits for three terms, the
+fixed macro power, the static drop, the SLVT share, the cell ceiling, the
+scan chain split, the bank-swap flip stages and the reset sequence.

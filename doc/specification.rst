@@ -14,7 +14,7 @@ The block is implemented flat in ASAP7 as the module ``dpd``. The sign-off
 levels are ``dpd`` (the frozen design), ``dpd_eco`` (the transient change of
 the ECO) and ``dpd_metal`` (the early mark of the transmit capture, made in
 metal on the spare cells of the base). Ports, registers and the outcome of
-every access are given in :doc:`interface`.
+every access are given in ``doc/interface.rst``.
 
 Parameters
 ----------
@@ -361,7 +361,7 @@ Early mark
 
 The early mark exists at ``dpd_metal`` and reads 0 at ``dpd`` and
 ``dpd_eco``, where ``ID`` bits 15:8 tell the levels apart (see
-:doc:`interface`). The mark of a stored sample is 1 when the sample is the
+``doc/interface.rst``). The mark of a stored sample is 1 when the sample is the
 early sample of a switch within reach, that is, when the next sample follows
 it after at most six empty slots and is a switch sample. These are exactly the
 samples that read an early word while the tables are in use. Like the switch
@@ -426,7 +426,7 @@ until the next one. Each request is taken exactly once and each response is
 sampled before it changes.
 
 Both resets are synchronous and active low. The effects of each reset alone
-are given in :doc:`interface`.
+are given in ``doc/interface.rst``.
 
 * ``rst_n`` resets the core: pipelines, rail state, configuration, bank select
   (bank A active, tables not in use), frame count and capture state. Memory
@@ -630,6 +630,48 @@ samples often fall into the same bin on the same rail. The share depends on
 the signal. A signal whose bin changes at every sample gets no saving from
 the skip, and the grade then draws what its layout without the skip draws
 (``runs/power_recovery.rst``).
+
+Three-tap derivative ``dpd_3tap``
+---------------------------------
+
+The level ``dpd_3tap`` is a derivative for power amplifiers that need a
+shorter memory. It has the function of ``dpd_metal`` with ``NUM_TAPS`` at 3,
+the smallest count that the design accepts. Its own patch set
+(``derivative/``) sets the default of the top's ``NUM_TAPS`` and the tap
+count of the reference model, and changes nothing else. It is synthesized,
+scanned, placed and routed afresh at the base clocks, with the floorplan,
+power grid, spare and scan rules of ``dpd`` applied to its own netlist.
+
+=========================  ========================  ========================
+item                       ``dpd_metal``             ``dpd_3tap``
+=========================  ========================  ========================
+``NUM_TAPS``               5                         3
+macros                     24                        16
+``ID``                     0x4450_0205               0x4450_0203
+taps 3 and 4 (0x13000 to   mapped                    unmapped (DECERR)
+0x14FFF)
+die                        235.44 um square          205.20 um square
+core                       233.28 um square          203.04 um square
+cell ceiling               98,000                    85,000
+outline goal               55,433 um²                42,108 um²
+=========================  ========================  ========================
+
+The ports, the clocks (``clk`` 888.889 ps, ``axi_clk`` 1777.778 ps, scan
+shift 10 ns), the latency of exactly 45 cycles, the rail command's lead, the
+transient alignment and the port cycles are those of ``dpd_metal``. The tap
+sum keeps its stages, with fewer terms, so the latency does not change. Every
+other region of the address map stays where it is. An access to the regions
+of taps 3 and 4 is answered as every unmapped address is. Every limit other
+than the cell ceiling and the outline goal is that of ``dpd_metal``.
+
+The outline is square, and its core side comes from the 52% rule on the
+derivative's first synthesis. The columns are those of the floorplan rules
+with tap 2 in the place of tap 4, a single column with its channel east of
+it. Pins keep their edges and order, and ``thru_in[k]`` and ``thru_out[k]``
+lie at the same height. The pass-through pins keep the layer (M6), the order
+and the 0.64-um pitch of ``dpd_metal``, so the derivative's bus lines up bit
+for bit with that of a ``dpd_metal`` in the same row when the derivative is
+placed 15.168 um higher (``doc/integration.rst``).
 
 Hierarchy
 ---------
