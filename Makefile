@@ -171,7 +171,7 @@ ci-grade-early: grade-synth
 # Every document must build without a warning. The check is seen to fail on
 # a document with a short title underline and a malformed table.
 DOCS_PYTHON ?= /usr/bin/python3
-DOCS := $(shell git ls-files '*.rst' 2>/dev/null || find doc runs tools -name '*.rst')
+DOCS := $(shell git ls-files '*.rst' ':!tests/cases' 2>/dev/null || find doc runs tools -name '*.rst')
 DOCS_DIR := build/docs
 
 .PHONY: docs docs-bad ci-docs

@@ -212,18 +212,22 @@ Sign-off
 
 ``make signoff`` rebuilds synthesis, the layout through GDS (``flow-final``),
 the hand-off views, the ECO level (``eco-flow``), the metal level
-(``metal-flow``), the speed grade (``grade-flow``), the views of each and the
-project's equivalence run on the routed netlist of each level
-(``route-equiv``, ``eco-equiv``, ``metal-equiv``, ``grade-equiv``), and stops
-at the first build step that fails. It then runs ``signoff run --release`` on
-every configuration in ``signoff/`` in turn (``dpd``, ``dpd_1g25``,
+(``metal-flow``), the speed grade (``grade-flow``), the three-tap derivative
+(``tap3-flow``), the views of each and the project's equivalence run on the
+routed netlist of each level (``route-equiv``, ``eco-equiv``,
+``metal-equiv``, ``grade-equiv``, ``tap3-equiv``), and stops at the first
+build step that fails. It then runs ``signoff run --release`` on every
+configuration in ``signoff/`` in turn (``dpd``, ``dpd_1g25``, ``dpd_3tap``,
 ``dpd_eco`` and ``dpd_metal``), the own checks and the floorplan check on the
 routed layout of ``dpd`` (with the SS parasitics of the views for the clock
 trees), and the same on the layouts of ``dpd_eco``
 (``build/eco/flow/10_eco.*``), ``dpd_metal`` (``build/metal/flow/11_metal.*``)
 and ``dpd_1g25`` (``build/grade/flow/9_route.*``, with its own constraints
 for the clock trees, its placed layout for the floorplan check, and the tap
-read test), each with its patched RTL for the reset check. All of these run, and the target
+read test) and ``dpd_3tap`` (``build/tap3/flow/9_route.*``, with its placed
+layout for the floorplan check against the bus of the routed ``dpd_metal``
+and that check's planted faults), each with its patched RTL for the reset
+check. All of these run, and the target
 fails if any fails. A whole sign-off run takes up to 36 GB, so the levels
 never run side by side.
 
@@ -233,7 +237,8 @@ from ``steady_from_ns`` to ``steady_to_ns``, which the run prints (the
 specification's Workload and figures). The macros' power for the
 drop analysis is fixed in the locked limits (2.5 mW for every 256x64 macro
 and 4 mW for every 2048x39 macro). The supplies are fed only where the SoC's
-M8 stripes cross the block's M7 straps, 242 points a net, which
+M8 stripes cross the block's M7 straps (242 points a net on the outline of
+``dpd``, and 190 on VDD and 171 on VSS at the derivative), which
 ``make power-sources`` computes from the routed DEF and writes into each
 configuration. The grid that the SoC must give is in ``doc/integration.rst``.
 
@@ -289,3 +294,11 @@ three SPEF files hold the same parasitics.
 Every figure in the timing models that rests on an SRAM is an estimate,
 because the SRAM views are typical only and carry a 10% derate at every
 corner.
+
+Documents
+---------
+
+``make docs`` builds every reStructuredText document of the repository with
+docutils, taking a warning as an error, and ``make docs-bad`` sees the same
+build fail on ``tests/cases/docs/bad.rst`` (a short title underline and a
+malformed table). Both run in CI.

@@ -28,6 +28,16 @@ at 800 ps, and the reset and scan budgets, being shares of the period, are
 because a tap of the grade leaves out a read that repeats its last one
 (Power below).
 
+From release 1.4 the block also comes as the derivative ``dpd_3tap``, for
+transmit chains whose power amplifier needs a shorter memory. It has the
+function of ``dpd_metal`` with three memory taps in place of five, at the
+base clocks, and is laid out afresh on its own outline of 205.20 um square
+with 16 macros. Its ports, pin edges, pin order, latency, port budgets and
+clocks are those of ``dpd_metal``. What differs for the SoC is the outline
+and the pin positions, which its own LEF gives, the shift of its bus against
+``dpd_metal`` (Pass-through bus below), its ``ID`` and address map, its
+supply crossings and its power.
+
 The levels differ as firmware sees them:
 
 ===============  ===================  =======================================
@@ -40,7 +50,14 @@ level            ``ID``               transmit capture word
 ``dpd_metal``    0x445002NN           bit 35 is the early mark; the early
                                       words as at ``dpd_eco``
 ``dpd_1g25``     0x445002NN           as ``dpd_metal``
+``dpd_3tap``     0x44500203           as ``dpd_metal``
 ===============  ===================  =======================================
+
+NN is the tap count, 05 at the first four levels. At ``dpd_3tap`` the
+regions of taps 3 and 4 (0x13000 to 0x14FFF) are unmapped, and an access to
+them is answered with DECERR (read data 0), as for every unmapped address.
+The regions of taps 0 to 2, the capture memories, the transient tables and
+the registers stay where they are.
 
 The early mark is bit 35 of a transmit capture entry, read as bit 3 of the
 entry's upper word. It is set on a sample that took, or with the tables not
@@ -51,7 +68,8 @@ in use would have taken, the early word of the switch at the next sample
 ``make eco-views`` those of ``dpd_eco`` into ``build/eco/views``,
 ``make metal-views`` those of ``dpd_metal`` into ``build/metal/views`` and
 ``make grade-views`` those of ``dpd_1g25``, timed at 800 ps, into
-``build/grade/views``:
+``build/grade/views`` and ``make tap3-views`` those of ``dpd_3tap`` into
+``build/tap3/views``:
 
 ==================  ==========================================================
 file                contents
@@ -91,7 +109,9 @@ has a mean insertion delay at its flops of about 274 ps at SS and 162 ps at
 FF, and the ``axi_clk`` tree is built to the same mean, within 1.0 ps at SS
 and 2.5 ps at FF (``make check-clock-tree`` on the layout of ``dpd_metal``
 in release 1.2.1). At ``dpd_1g25`` the ``clk`` mean is 276.9 ps at SS and
-162.9 ps at FF, and ``axi_clk`` lies within 7.7 ps and 0.8 ps of it.
+162.9 ps at FF, and ``axi_clk`` lies within 7.7 ps and 0.8 ps of it. At
+``dpd_3tap`` the ``clk`` mean is 245.9 ps at SS and 144.1 ps at FF, and
+``axi_clk`` lies within 2.1 ps and 2.7 ps of it.
 
 Threshold voltages
 ------------------
@@ -99,15 +119,16 @@ Threshold voltages
 The block uses the LVT, RVT and SLVT cells of ASAP7. The flops and clock
 buffers are LVT. SLVT is used only where a path needs it.
 
-=============  ================  ================  ================  ================
-flavour        ``dpd``           ``dpd_eco``       ``dpd_metal``     ``dpd_1g25``
-=============  ================  ================  ================  ================
-LVT            12,974 (28.1%)    12,974 (28.1%)    12,974 (28.1%)    14,550 (31.7%)
-RVT            31,093 (67.4%)    31,139 (67.4%)    31,139 (67.4%)    27,957 (60.9%)
-SLVT           2,067 (4.5%)      2,069 (4.5%)      2,069 (4.5%)      3,365 (7.3%)
-=============  ================  ================  ================  ================
+=============  ================  ================  ================  ================  ================
+flavour        ``dpd``           ``dpd_eco``       ``dpd_metal``     ``dpd_1g25``      ``dpd_3tap``
+=============  ================  ================  ================  ================  ================
+LVT            12,974 (28.1%)    12,974 (28.1%)    12,974 (28.1%)    14,550 (31.7%)    9,817 (27.7%)
+RVT            31,093 (67.4%)    31,139 (67.4%)    31,139 (67.4%)    27,957 (60.9%)    24,805 (70.0%)
+SLVT           2,067 (4.5%)      2,069 (4.5%)      2,069 (4.5%)      3,365 (7.3%)      810 (2.3%)
+=============  ================  ================  ================  ================  ================
 
-The counts are those of the routed netlists of release 1.3
+The counts are those of the routed netlists of release 1.3, and of the
+derivative's routed netlist for release 1.4
 (``make check-slvt-share``, without fill and tap cells, spare cells
 included).
 
@@ -148,7 +169,8 @@ that rests on them is an estimate: the slack of paths into and out of the
 macros (derated by 10% at every corner), the power (82.1 mW of the 113.5 mW
 of ``dpd_metal`` over the workload's steady window is the macros', 63.0 mW of
 it the fixed figure per macro of the limits, and 77.6 mW of the 109.3 mW of
-``dpd_1g25``) and the static drop, which follows from that power.
+``dpd_1g25``, and 54.9 mW of the 78.1 mW of ``dpd_3tap``) and the static
+drop, which follows from that power.
 
 Clocks
 ------
@@ -187,15 +209,26 @@ Pass-through bus
 
 ``thru_in[k]`` on the west edge and ``thru_out[k]`` on the east edge lie at
 the same height, so the bus of the neighbouring chains abuts straight through
-the block. Its latency is 2 ``clk`` cycles.
+the block. Its latency is 2 ``clk`` cycles. The 256 bits lie on M6, 0.64 um
+apart, in order from ``thru_in[0]`` upwards, at every level.
+
+``dpd_3tap`` keeps the layer, order and pitch of ``dpd_metal``, on a shorter
+die. Its ``thru_in[0]`` lies 15.168 um (237 M6 tracks) lower above its
+origin than that of ``dpd_metal``, so a ``dpd_3tap`` placed 15.168 um higher
+than a ``dpd_metal`` in the same bus row lines up every bit with it. The
+floorplan check holds the derivative's bus to those offsets. Such a
+placement moves the SoC's M8 stripes against the derivative's straps (Supply
+from the SoC's grid below).
 
 Power
 -----
 
 In steady operation, with the tables in use and a sample in every slot, the
-block draws 113.5 mW at ``dpd_metal`` and 109.3 mW at ``dpd_1g25``
-(estimates, over the steady window of the specification's workload,
-``runs/power_recovery.rst``). The SoC's power budget should start from
+block draws 113.5 mW at ``dpd_metal``, 109.3 mW at ``dpd_1g25`` and
+78.1 mW at ``dpd_3tap`` (estimates, over the steady window of the
+specification's workload, ``runs/power_recovery.rst`` and
+``runs/derivative_3tap.rst``). The derivative's eight fewer macros take
+20 mW of the limits' fixed macro figure with them. The SoC's power budget should start from
 these figures. The grade's figure rests on the workload's signal, in which
 38% of the tap reads repeat the tap's last read and are left out. With a
 signal whose envelope bin changes at every sample the grade draws about
