@@ -117,3 +117,21 @@ runs/floorplan_routed_3tap.png: tap3-floorplan-image
 
 .PHONY: tap3-picture
 tap3-picture: runs/floorplan_routed_3tap.png
+
+# Static drop with the derivative placed 15.168 um above a dpd_metal in one
+# bus row, where the SoC's VDD stripes cross it at 15.632 + 21.6k um in place
+# of 9.2 + 21.6k um. A copy of the settings and of the configuration takes
+# the other grid, so the signed-off configuration stays as it is.
+DERIV_BUSROW_DIR := $(DERIV_DIR)/busrow
+DERIV_BUSROW_OFFSET := 15.632
+
+.PHONY: tap3-busrow-ir
+tap3-busrow-ir: $(DERIV_RESULTS)/9_route.def
+	@mkdir -p $(DERIV_BUSROW_DIR)
+	sed 's/^set soc_m8_stripe {\([^ ]*\) \([^ ]*\) \([^ ]*\) [^}]*}/set soc_m8_stripe {\1 \2 \3 $(DERIV_BUSROW_OFFSET)}/' flow/settings.tcl \
+	  > $(DERIV_BUSROW_DIR)/settings.tcl
+	grep -q "^set soc_m8_stripe {.* $(DERIV_BUSROW_OFFSET)}" $(DERIV_BUSROW_DIR)/settings.tcl
+	cp signoff/$(DERIV).toml $(DERIV_BUSROW_DIR)/$(DERIV)_busrow.toml
+	$(PYTHON) flow/power_sources.py --settings $(DERIV_BUSROW_DIR)/settings.tcl --def $(DERIV_RESULTS)/9_route.def \
+	  --config $(DERIV_BUSROW_DIR)/$(DERIV)_busrow.toml < /dev/null
+	$(SIGNOFF) run $(DERIV_BUSROW_DIR)/$(DERIV)_busrow.toml --only power,ir --out build/signoff/tap3-busrow

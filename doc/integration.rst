@@ -294,3 +294,15 @@ release 1.0, without spare cells, 1.00% (7.0 mV on VDD), and 1.53% with
 every second stripe pair left out. These figures are estimates, because the SRAMs' power is a
 configured figure. ``runs/ir_drop.rst`` has the runs. Another placement of
 the grid changes the points, and the drop must then be analysed again.
+
+``dpd_3tap`` has the same grid on its smaller die: 19 M7 straps of each net
+at the same x positions, from y = 1.071 um to 204.129 um, and the same rule
+for its origin, 9.2 um below the centre of a VDD stripe. That gives 10 VDD
+and 9 VSS stripes over the block, 190 and 171 crossings, and a drop of 0.94%
+on VDD (6.60 mV) and 1.00% on VSS (6.97 mV) at 78.1 mW (estimate, sign-off of
+the derivative, ``runs/derivative_3tap.rst``). Placed 15.168 um above a
+``dpd_metal`` in one bus row, the derivative's origin no longer lies 9.2 um
+below a VDD stripe: the VDD stripes then cross it at y = 15.632 + 21.6k um,
+with 171 crossings of each net. ``make tap3-busrow-ir`` analyses that
+placement too, and reads 0.91% on VDD (6.40 mV) and 0.96% on VSS (6.71 mV),
+so either placement is within the budget.

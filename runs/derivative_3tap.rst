@@ -188,7 +188,15 @@ power over the steady window       113.55 mW                   78.10 mW
 The port registers and clock figures are those of ``make check-clock-tree``
 (sign-off's ``port_skew`` reads 14.9 ps at the derivative). The drop is
 higher than at ``dpd_metal`` because the smaller die has 190 and 171
-crossings in place of 242 of each net, at two thirds of the power.
+crossings in place of 242 of each net, at two thirds of the power. Placed
+15.168 um above a ``dpd_metal`` in one bus row, the derivative meets the
+SoC's VDD stripes at 15.632 + 21.6k um in place of 9.2 + 21.6k um.
+``make tap3-busrow-ir`` runs the power and drop checks with the crossings of
+that placement (171 of each net), and reads 0.91% on VDD (6.40 mV) and 0.96%
+on VSS (6.71 mV)::
+
+    PASS  ir           2 of 2 items passed, 859 s
+            note: static, with ideal supplies: VDD at the 171 points of power.sources; VSS at the 171 points of power.sources
 
 The power by unit and kind (``make power-breakdown``, compared with
 ``flow/power_compare.py``) shows where the 35.45 mW went. The eight macros

@@ -67,6 +67,10 @@ NUM_TAPS  netlist   stage                                  WNS (ps)  TNS (ps)  h
 5         8,125     grade, gated multiply-add, route       26.6      0.0       8.8        0         0          29,632      ``power_recovery.rst``
 5         8,175     grade, tap read skip, placement        -25.6     -83.6     -10.1      0.099     not run    29,299      ``speed_grade.rst``
 5         8,175     grade, tap read skip, route            15.0      0.0       8.6        0         0          29,665      ``speed_grade.rst``
+3         6,770     derivative, placement, first pins      -32.1     -183.4    -4.2       not kept  not run    22,160      ``derivative_3tap.rst``
+3         6,770     derivative, route, first pins          20.6      0.0       8.9        0         0          not kept    ``derivative_3tap.rst``
+3         6,770     derivative, placement                  -25.0     -90.8     -11.0      0.099     not run    22,150      ``derivative_3tap.rst``
+3         6,770     derivative, route                      16.7      0.0       9.1        0         0          22,395      ``derivative_3tap.rst``
 ========  ========  =====================================  ========  ========  =========  ========  =========  ==========  =======================
 
 The first ECO row is the ECO stage on the routed layout of the row above
@@ -83,15 +87,19 @@ placement, route, ECO and metal stages. The last six rows are the speed grade
 ``dpd_1g25`` of release 1.3 at 800 ps, laid out afresh: the function of
 ``dpd_metal`` as it stands, then with the gated transient multiply-add and the
 later tap sample line, then with the skip of repeated tap reads as well, each
-in its placement and route. Runs that changed no layout are recorded apart:
+in its placement and route. The last four rows are the derivative
+``dpd_3tap`` of release 1.4 with three taps on its own outline, first with
+the pass-through pins as the pin stage placed them (a third of the bits off
+the pitch) and then with the first bit on its track. Runs that changed no layout are recorded apart:
 ``scan_en_timing.rst`` (``scan_en`` timed in ``shift``), ``ir_drop.rst``
 (supply fed at the M8 crossings) and the sign-off records, the last of
 which are ``signoff_release.rst`` (release 1.0) and
 ``signoff_release_1_1.rst`` (release 1.1, the three levels) and
 ``signoff_release_1_2.rst`` (release 1.2, the three levels with one tap macro
 read a slot), ``signoff_release_1_2_1.rst`` (release 1.2.1, power over the
-workload's steady window) and ``signoff_release_1_3.rst`` (release 1.3, the
-speed grade beside the three levels).
+workload's steady window), ``signoff_release_1_3.rst`` (release 1.3, the
+speed grade beside the three levels) and ``signoff_release_1_4.rst``
+(release 1.4, the derivative beside the four levels).
 
 The three-tap row and the first five-tap row come from the netlists of the
 synthesis sweep, run with the settings of the last four-tap row. The later
@@ -99,4 +107,5 @@ five-tap rows use the default synthesis, first of 8,584 flops, then of
 9,594 and of 9,286 after changes of the RTL for timing, then 8,376, 8,383
 and 8,410 after the power changes of releases 1.2 and 1.2.1. The grade's
 rows are synthesized at 800 ps from its own patched copy, with 8,410, 8,125
-and 8,175 flops.
+and 8,175 flops. The derivative's rows are synthesized at three taps from
+its own patched copy, with 6,770 flops.
