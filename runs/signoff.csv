@@ -31,6 +31,22 @@ dpd_1g25,setup_slack_ns,0.022971
 dpd_1g25,synth_cells,36838
 dpd_1g25,timed_endpoints,45051
 dpd_1g25,wire_length_um,523697
+dpd_3tap,bench_latency_cycles,45
+dpd_3tap,bench_samples_per_cycle,1
+dpd_3tap,bench_steady_from_ns,13141.5
+dpd_3tap,bench_steady_to_ns,17513.1
+dpd_3tap,cell_area_um2,5588.51
+dpd_3tap,core_area_um2,41225.2
+dpd_3tap,die_area_um2,42107
+dpd_3tap,excepted_endpoints,0
+dpd_3tap,exceptions,1
+dpd_3tap,hold_slack_ns,0.007873
+dpd_3tap,period_ns,0.888889
+dpd_3tap,power_mw,78.0961
+dpd_3tap,setup_slack_ns,0.025707
+dpd_3tap,synth_cells,28395
+dpd_3tap,timed_endpoints,36882
+dpd_3tap,wire_length_um,378203
 dpd_eco,bench_latency_cycles,45
 dpd_eco,bench_samples_per_cycle,1
 dpd_eco,bench_steady_from_ns,14514.4
