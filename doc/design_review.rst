@@ -1021,7 +1021,8 @@ and against the derivative's budgets.
      - The register run also writes and reads the start and end words of
        every absent tap's region, expects the unmapped response, and then
        reads taps 0 to 2 back unchanged.
-     - bench ``test=regs`` at ``dpd_3tap``
+     - bench ``test=regs`` at ``dpd_3tap``; a copy whose decode aliases
+       tap 4 onto tap 0 fails it with 8 errors (``runs/bench_1_4.rst``)
 
 One finding was not taken up. The early transient word is missed after seven
 or more empty slots before a switch. That reach is inherited from

@@ -642,7 +642,10 @@ register, and no test can see it; the sign-off command did not prove them
 equivalent either, so they stay listed as survivors. Mutant 110 (control)
 inverts the load condition of the transient unit's firmware bank copy, the
 survivor of the other levels (108 there), which no port can see. The bench is
-locked for this release, so none of them has a new test.
+locked for this release, so none of them has a new test. A later read
+of the mutated netlist showed that mutants 6 and 90 do not start a reset
+loop at index 0. Each lets one element of a tap delay line shift during core
+reset in place of clearing it (``runs/bench_1_4.rst``).
 
 What failed or went unchecked
 -----------------------------
