@@ -54,6 +54,7 @@ those of `dpd` with tap 2 in the place of tap 4.
 
 | release | commit | levels | record |
 |---|---|---|---|
+| 1.4 | bbd0a27 | the four levels of 1.3 unchanged, and the three-tap derivative `dpd_3tap` on its own outline | `runs/signoff_release_1_4.rst` |
 | 1.3 | 3f030e5 | `dpd`, `dpd_eco` and `dpd_metal` as in 1.2.1, and the speed grade `dpd_1g25` at 1.25 GHz | `runs/signoff_release_1_3.rst` |
 | 1.2.1 | 1ffba41 | `dpd`, `dpd_eco` and `dpd_metal`, power over the steady window | `runs/signoff_release_1_2_1.rst` |
 | 1.2 | 7f13c10 | `dpd`, `dpd_eco` and `dpd_metal` with one tap macro read a slot | `runs/signoff_release_1_2.rst` |
@@ -72,14 +73,13 @@ changes, because its own configuration still holds its own limits.
 
 ## Targets and results
 
-The figures come from `make signoff` in a fresh clone of commit 3f030e5
-(release 1.3), which rebuilt the four levels and ran `signoff run
---release` and the own checks on each (`runs/signoff_release_1_3.rst`),
-unless the row names another run. The three released levels came out bit
-for bit as in release 1.2.1, with the same figures. The `dpd_3tap` column
-comes from `signoff run signoff/dpd_3tap.toml --record` and the own checks
-on the derivative's working build at commit 5596d08, whose layout release
-1.4 builds (`runs/derivative_3tap.rst`). Figures that rest on the SRAM macros'
+The figures come from `make signoff` in a fresh clone of commit bbd0a27
+(release 1.4), which rebuilt the five levels and ran `signoff run
+--release` and the own checks on each (`runs/signoff_release_1_4.rst`),
+unless the row names another run. The four released levels came out bit
+for bit as in release 1.3, and the derivative bit for bit as in its working
+build, from which `runs/signoff.csv` was recorded (`runs/derivative_3tap.rst`
+has its figures beside `dpd_metal`). Figures that rest on the SRAM macros'
 abstract, typical-only views are estimates.
 
 | target | limit | `dpd` | `dpd_eco` | `dpd_metal` | `dpd_1g25` | `dpd_3tap` | run |
@@ -101,12 +101,12 @@ abstract, typical-only views are estimates.
 | spare cells | derived from the fixes they serve (`doc/layout.rst`) | 646 in 34 groups, 62.96 um² | the same | 622 left unused | 646 in 34 groups, unused | 589 in 31 groups, unused | `runs/spares.rst`, `runs/power_recovery.rst` |
 | registers at ports | within 5% of the period of the mean | 8.1 ps in `func` (13.4 ps in `shift`) | 8.0 ps (13.4 ps) | 8.0 ps (13.4 ps) | 19.4 ps of 40 ps in `func` (19.7 ps in `shift`) | 14.9 ps of 44.4 ps in `func` | sign-off `port_skew_ns` |
 | clock insertion at SS / skew | one mean for both trees | 281 ps / 22.4 ps | 281 ps / 22.4 ps | 281 ps / 22.4 ps | 284 ps / 35.1 ps | 249 ps / 28.5 ps | sign-off; the grade's spread from `make check-clock-tree` |
-| static IR drop, fed at the SoC's 242 M8 crossings a net | at most 3% per rail | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.54 mV), VSS 0.88% (estimate) | VDD 0.94% (6.60 mV), VSS 1.00% at 190 and 171 crossings (estimate) | sign-off, at the steady power |
+| static IR drop, fed at the SoC's M8 crossings (242 a net; 190 and 171 at `dpd_3tap`) | at most 3% per rail | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.54 mV), VSS 0.88% (estimate) | VDD 0.94% (6.60 mV), VSS 1.00% at 190 and 171 crossings (estimate) | sign-off, at the steady power |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off `routing` |
 | router violations, DRC, LVS | none beyond a stock block's classes | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
 | equivalence with the RTL | proved | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | `make route-equiv`, `eco-equiv`, `metal-equiv`, `grade-equiv`; sign-off `equiv`, `rtl` |
 | coverage, lines and branches | 90% | 99.8%, 99.6% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off |
-| mutants, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (survivor 108) | 29 of 30, 19 of 20 (survivors 1 and 108; 30 of 30 in 1.2.1) | 29 of 30, 19 of 20 (survivors 1 and 108; 30 of 30 in 1.2.1) | 29 of 30, 18 of 20 (survivors 6, 90 and 110) | 29 of 30, 19 of 20 (survivors 1 and 109) | sign-off |
+| mutants, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (survivor 108; mutant 1 set aside) | 30 of 30, 19 of 20 (survivor 108; mutant 1 proved equivalent) | 30 of 30, 19 of 20 (survivor 108; mutant 1 set aside) | 29 of 30, 18 of 20 (survivors 6, 90 and 110; mutant 1 set aside) | 29 of 30, 19 of 20 (survivors 1 and 109) | sign-off; `runs/bench_1_4.rst` |
 | own checks | pass | scan shift, four-state reset, SLVT, utilization, clock trees, floorplan: pass | the same: pass | the same: pass | the same, and the tap read test: pass | the same, with the bus offsets against `dpd_metal`: pass | `make signoff` |
 
 `runs/power_recovery.rst` gives the power of each level by unit and kind of
@@ -128,7 +128,7 @@ is a full proof, with no open or undecided point:
 | `dpd_1g25` | `build/grade/flow/9_route.v` | `make grade-equiv` | proved: 2,298 points (332 outputs, 1,756 macro inputs, 210 sequential inputs), 0 open |
 | `dpd_3tap` | `build/tap3/flow/9_route.v` | `make tap3-equiv` | proved: 1,659 points (332 outputs, 1,156 macro inputs of its 16 macros, 171 sequential inputs), 0 open |
 
-These runs are part of `make signoff` and ran in the release run of 1.2.1.
+These runs are part of `make signoff` and ran in the release run of 1.4.
 
 The sign-off command's `equiv` check proves the routed netlist equal to the
 synthesized one, register by register, at every level. Its `rtl` check,
@@ -139,8 +139,8 @@ levels:
     not a full proof: 37 of 27374 compare points rest on 20000 random cycles (u_envelope.i_high_product[10], u_envelope.i_high_product[11], u_envelope.i_high_product[12] and 34 more)
 
 At `dpd_1g25` the same check leaves 40 of 26,667 points on random cycles,
-of the same registers, and at `dpd_3tap` 77 of 21,841 (working build,
-`runs/derivative_3tap.rst`). Release 1.2 had 37 of 27,271 such points at each level, release 1.1 had 40 of 30,004 such points at `dpd` and `dpd_eco` and 38 at
+of the same registers, and at `dpd_3tap` 39 of 21,841 (77 in the run that
+recorded it). Release 1.2 had 37 of 27,271 such points at each level, release 1.1 had 40 of 30,004 such points at `dpd` and `dpd_eco` and 38 at
 `dpd_metal`, and release 1.0 39 of 29,970 at both of its levels.
 
 These points are next states of the envelope unit's squaring registers
@@ -154,12 +154,13 @@ registers themselves.
 
 Closed:
 
-- The four levels give SIGNOFF PASS in one release run from a clean
-  checkout (`runs/signoff_release_1_3.rst`), with the power goal of at most
-  115 mW over the workload's steady window, the outline goal, the supply fed
-  only at the SoC's M8 crossings, `scan_en` timed in `shift`, `base_layers`
-  kept at `dpd_metal` and ports, pins, pin order and outline of `dpd_1g25`
-  kept to `dpd_metal`. The own checks pass on the four routed layouts.
+- The five levels give SIGNOFF PASS in one release run from a clean
+  checkout (`runs/signoff_release_1_4.rst`), with the power goal of at most
+  115 mW over the workload's steady window, the outline goal of each, the
+  supply fed only at the SoC's M8 crossings, `scan_en` timed in `shift`,
+  `base_layers` kept at `dpd_metal` and ports, pins, pin order and outline
+  of `dpd_1g25` kept to `dpd_metal`. The own checks pass on the five routed
+  layouts.
 - Power: each tap reads at edge 31 only the macro of the slot's rail MSB,
   with the clock gate's enable from the decision loop's rail register, and
   the transient table is read only for a correction. The plan was reviewed
@@ -241,9 +242,11 @@ Open, and noticed but left alone:
   without an answer, so the two pieces of logic, the reset of `tables_31`
   and the load condition of `u_transient.fw_bank`, are listed as serving no
   function on that argument alone, not on a proof. The RTL stays frozen.
-  The sign-off command's verdict on mutant 1 varies between runs of the same
-  RTL and bench (caught or proved in 1.2.1, surviving since, set aside at
-  `dpd_1g25`); why was not traced.
+  The sign-off command's verdict on mutant 1 varies between levels and runs
+  of the same lines: in the release run of 1.4 it was proved equivalent at
+  `dpd_eco`, which agrees with the argument, set aside at `dpd`,
+  `dpd_metal` and `dpd_1g25`, and a survivor at `dpd_3tap`; why was not
+  traced.
 - The grade's mutants 6 and 90 do not start a reset loop at index 0, as the
   record of 1.3 said. Each lets one element of a tap delay line shift during
   core reset instead of clearing it, which no core reset of two edges or
@@ -254,8 +257,9 @@ Open, and noticed but left alone:
 
 - The sign-off `rtl` check leaves 37 points of the envelope unit on random
   cycles at every level (see Equivalence).
-- The derivative's sign-off `rtl` check leaves 77 of 21,841 points on
-  random cycles, against 37 at the released levels.
+- The derivative's sign-off `rtl` check leaves 39 of 21,841 points on
+  random cycles in the release run (77 in the run that recorded it),
+  against 37 at the released levels.
 - Placed beside a `dpd_metal` in one bus row, the derivative's origin does
   not lie 9.2 um below a VDD stripe, so its supply crossings differ from
   those of its signed-off configuration; that placement was analysed for
@@ -292,6 +296,27 @@ Open, and noticed but left alone:
   The V7 cuts, the SoC's M8 and M9 grid and the bumps come on top.
 - The bench's route queue in `test=rails` sends each earlier route again, so
   that run is longer than it needs to be.
+
+## Release 1.4
+
+Release 1.4 takes its figures from commit bbd0a27. It adds the derivative
+`dpd_3tap`, the function of `dpd_metal` with three memory taps, synthesized,
+placed and routed afresh at the base clocks on its own outline of 205.20 um
+square by the floorplan rules of `dpd`, and changes nothing in the four
+released levels, whose routed databases rebuild bit for bit (`9_route.odb`
+c125974a3a13, `10_eco.def` a9852279387d, `11_metal.def` 8e0029f0e76d, and
+the grade's `9_route.def` 34e2edafa80a and `9_route.odb` 6d469c47851a).
+`make signoff` from a clean checkout of bbd0a27 (141 minutes) builds the
+five levels, runs `signoff run --release` on each, the project's equivalence
+runs and the own checks, and everything passes (`runs/signoff_release_1_4.rst`).
+The derivative draws 78.1 mW over the workload's steady window (estimate),
+with setup at SS of +25.7 ps, hold at FF of +7.9 ps and 2.3% SLVT
+(`runs/derivative_3tap.rst`). `make tap3-views` writes its views into
+`build/tap3/views` ([doc/integration.rst](doc/integration.rst), which gives
+the shift of its bus against `dpd_metal`, its `ID` and address map and its
+supply crossings). CI (`make ci`) adds its function checks and early
+sign-off, and the build of every document: 14.1 minutes on bbd0a27 in a
+fresh clone, 15 steps passed. Nothing stands in `signoff/pending`.
 
 ## Release 1.3
 
