@@ -90,21 +90,21 @@ signoff:
 # placement with its own checks, equivalence of the placed netlist and the
 # early sign-off of the placed layout, then the function checks and early
 # sign-off of the ECO level, of the metal level, of the speed grade and of the
-# three-tap derivative; every step runs, and any failure fails
+# three-tap and four-tap derivatives; every step runs, and any failure fails
 CI_STEPS := ci-function ci-synth ci-layout ci-equiv ci-early ci-eco-function ci-eco-early \
   ci-metal-function ci-metal-early ci-grade-function ci-grade-tap-reads ci-grade-early \
-  ci-tap3-function ci-tap3-early ci-docs
+  ci-tap3-function ci-tap3-early ci-tap4-function ci-tap4-early ci-docs
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_OUT := build/signoff
 CI_LOG_DIR := build/ci
 
-# The five synthesis runs and patched trees come first, one at a time. The
+# The six synthesis runs and patched trees come first, one at a time. The
 # lanes below then share no file that they write, so they run side by side,
 # each on its own steps in order, to keep the whole run near 20 minutes.
-CI_PREPARE := ci-synth eco-synth metal-synth grade-synth tap3-synth
+CI_PREPARE := ci-synth eco-synth metal-synth grade-synth tap3-synth tap4-synth
 CI_LANES := ci-layout,ci-equiv,ci-early ci-function,ci-docs ci-eco-function,ci-eco-early \
   ci-metal-function,ci-metal-early ci-grade-function,ci-grade-tap-reads,ci-grade-early \
-  ci-tap3-function,ci-tap3-early
+  ci-tap3-function,ci-tap3-early ci-tap4-function,ci-tap4-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -203,6 +203,13 @@ ci-tap3-function: tap3-tree
 
 ci-tap3-early: tap3-synth
 	$(SIGNOFF) run signoff/$(DESIGN)_3tap.toml --early build/tap3/synth/$(DESIGN).v --out $(CI_OUT)/ci-tap3-early
+
+# the four-tap derivative likewise
+ci-tap4-function: tap4-tree
+	$(SIGNOFF) run signoff/$(DESIGN)_4tap.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/ci-tap4-function
+
+ci-tap4-early: tap4-synth
+	$(SIGNOFF) run signoff/$(DESIGN)_4tap.toml --early build/tap4/synth/$(DESIGN).v --out $(CI_OUT)/ci-tap4-early
 
 -include flow/flow.mk
 -include flow/power.mk

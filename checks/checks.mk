@@ -128,7 +128,7 @@ check-clock-tree-bad: $(CHECK_TREE_BAD_BASE)
 SIGNOFF_CONFIGS ?= $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
 SIGNOFF_ARGS ?= --release
 SIGNOFF_BUILD ?= synth flow-final views route-equiv eco-flow eco-views eco-equiv metal-flow metal-views metal-equiv \
-  grade-flow grade-views grade-equiv tap3-flow tap3-views tap3-equiv
+  grade-flow grade-views grade-equiv tap3-flow tap3-views tap3-equiv tap4-flow tap4-views tap4-equiv
 SIGNOFF_LAYOUT := CHECK_TREE_SPEF=$(VIEWS_DIR)/dpd_%.spef
 SIGNOFF_CHECKS := $(CHECKS) flow-check
 SIGNOFF_ECO_LAYOUT := CHECK_DESIGN_JSON=build/eco/design.json CHECKS_DIR=build/checks/eco \
@@ -147,7 +147,11 @@ SIGNOFF_GRADE_CHECKS := $(CHECKS) grade-check grade-tap-reads
 SIGNOFF_TAP3_LAYOUT := CHECK_DESIGN_JSON=build/tap3/design.json CHECKS_DIR=build/checks/tap3 \
   CHECK_NETLIST=build/tap3/flow/9_route.v CHECK_DEF=build/tap3/flow/9_route.def \
   CHECK_TREE_ODB=build/tap3/flow/9_route.odb CHECK_TREE_SPEF=build/tap3/views/dpd_%.spef
-SIGNOFF_TAP3_CHECKS := $(CHECKS) tap3-check tap3-bus-bad
+SIGNOFF_TAP3_CHECKS := $(CHECKS) tap3-check tap3-bus-bad tap3-power-check tap3-power-bad tap3-alias-bad
+SIGNOFF_TAP4_LAYOUT := CHECK_DESIGN_JSON=build/tap4/design.json CHECKS_DIR=build/checks/tap4 \
+  CHECK_NETLIST=build/tap4/flow/9_route.v CHECK_DEF=build/tap4/flow/9_route.def \
+  CHECK_TREE_ODB=build/tap4/flow/9_route.odb CHECK_TREE_SPEF=build/tap4/views/dpd_%.spef
+SIGNOFF_TAP4_CHECKS := $(CHECKS) tap4-check tap4-bus-bad tap4-power-check tap4-power-bad tap4-alias-bad
 
 .PHONY: signoff-all eco-flow-check metal-flow-check
 signoff: signoff-all
@@ -182,6 +186,9 @@ signoff-all:
 	done; \
 	for check in $(SIGNOFF_TAP3_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_TAP3_LAYOUT) || { failed=$$((failed + 1)); echo "signoff: $$check FAILED on dpd_3tap"; }; \
+	done; \
+	for check in $(SIGNOFF_TAP4_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_TAP4_LAYOUT) || { failed=$$((failed + 1)); echo "signoff: $$check FAILED on dpd_4tap"; }; \
 	done; \
 	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0

@@ -1,137 +1,169 @@
-# The three-tap derivative dpd_3tap has the function of dpd_metal with
-# NUM_TAPS at 3. Its tree is another copy with the patches of eco/ and
-# eco/metal/ applied, then those of derivative/, which set the default of the
-# top's NUM_TAPS and the model's tap count. It is synthesized and laid out
-# afresh at the base clocks in folders of its own, with the floorplan rules of
-# dpd applied to its own netlist, so its outline and pins are its own.
-DERIV := dpd_3tap
-DERIV_TAPS := 3
-DERIV_DIR ?= build/tap3
-DERIV_SRC := $(DERIV_DIR)/src
-DERIV_PATCHES := $(sort $(wildcard derivative/*.patch))
-DERIV_DESIGN_JSON := $(DERIV_DIR)/design.json
-
-$(DERIV_DIR)/tree.sha256: FORCE
-	$(call refresh_stamp,$(ECO_COPIED) $(ECO_PATCHES) $(METAL_PATCHES) $(DERIV_PATCHES) eco/design_json.py,"derivative tree")
-
-$(DERIV_DESIGN_JSON): $(DERIV_DIR)/tree.sha256
-	@rm -rf $(DERIV_SRC)
-	@mkdir -p $(DERIV_SRC)
-	@cp --parents $(ECO_COPIED) $(DERIV_SRC)
-	@for patch in $(ECO_PATCHES) $(METAL_PATCHES) $(DERIV_PATCHES); do \
-	  echo "derivative: applying $$patch"; \
-	  patch -p1 --no-backup-if-mismatch -d $(DERIV_SRC) < $$patch || exit 1; \
-	done
-	@grep -q "parameter int unsigned NUM_TAPS = $(DERIV_TAPS)$$" $(DERIV_SRC)/rtl/dpd.sv \
-	  || { echo "derivative: the top's NUM_TAPS is not $(DERIV_TAPS) after the patches"; exit 1; }
-	@grep -q "localparam int NUM_TAPS = $(DERIV_TAPS);" $(DERIV_SRC)/model/dpd_model.sv \
-	  || { echo "derivative: the model's NUM_TAPS is not $(DERIV_TAPS) after the patches"; exit 1; }
-	@$(PYTHON) eco/design_json.py --in $(DERIV_SRC)/design.json --prefix $(DERIV_SRC) --out $@
-
-# synthesis, at the tap count that the patched top gives by default
-DERIV_SYNTH_DIR := $(DERIV_DIR)/synth
-DERIV_NETLIST := $(DERIV_SYNTH_DIR)/$(DESIGN).v
-
-# every make of the derivative's own steps names all of its folders, files
-# and constraints, so that no step of it falls back on those of dpd; the
-# floorplan is sized from its own netlist
-DERIV_RESULTS := $(DERIV_DIR)/flow
-DERIV_VARS = DESIGN_JSON=$(DERIV_DESIGN_JSON) SYNTH_DIR=$(DERIV_SYNTH_DIR) SDC_FUNC=$(SDC_FUNC) NUM_TAPS=$(DERIV_TAPS) \
-  RESULTS_DIR=$(DERIV_RESULTS) REPORTS_DIR=$(DERIV_RESULTS)/reports LOG_DIR=$(DERIV_RESULTS)/logs \
-  SYNTH_NETLIST_FILES=$(DERIV_NETLIST) SDC_FILE=$(SDC_FUNC) FLOORPLAN_SIZES= \
-  IMAGE_DIR=$(DERIV_DIR)/images PICTURE_DIR=$(DERIV_DIR)/picture FLOW_BUS_REFERENCE=$(DERIV_BUS_REFERENCE)
+# The derivatives have the function of dpd_metal with another NUM_TAPS: the
+# three-tap dpd_3tap and the four-tap dpd_4tap. The tree of each is another
+# copy with the patches of eco/ and eco/metal/ applied, then those of its own
+# patch set, which set the default of the top's NUM_TAPS and the model's tap
+# count. Each is synthesized and laid out afresh at the base clocks in folders
+# of its own, with the floorplan rules of dpd applied to its own netlist, so
+# its outline and pins are its own. One set of rules below serves both, with
+# the tap count as a setting:
+#   $(1) the short name of the make targets and the build folder (tap3, tap4)
+#   $(2) the level, named like its sign-off configuration (dpd_3tap)
+#   $(3) the tap count
+#   $(4) the patch files of the derivative
+# The three-tap patch set lies in derivative/ and the four-tap set in
+# derivative/tap4/.
 
 # the bus pins keep the offsets of the routed dpd_metal
 DERIV_BUS_REFERENCE := $(METAL_RESULTS)/11_metal.def
 
-ifneq ($(SYNTH_DIR),$(DERIV_SYNTH_DIR))
-$(DERIV_NETLIST): $(DERIV_DESIGN_JSON) FORCE
-	@$(MAKE) --no-print-directory synth $(DERIV_VARS)
+define derivative_rules
+$(1)_DIR := build/$(1)
+$(1)_SRC := build/$(1)/src
+$(1)_DESIGN_JSON := build/$(1)/design.json
+
+build/$(1)/tree.sha256: FORCE
+	$$(call refresh_stamp,$$(ECO_COPIED) $$(ECO_PATCHES) $$(METAL_PATCHES) $(4) eco/design_json.py,"derivative tree")
+
+build/$(1)/design.json: build/$(1)/tree.sha256
+	@rm -rf build/$(1)/src
+	@mkdir -p build/$(1)/src
+	@cp --parents $$(ECO_COPIED) build/$(1)/src
+	@$$(foreach patch,$$(ECO_PATCHES) $$(METAL_PATCHES) $(4),echo "derivative: applying $$(patch)"; \
+	  patch -p1 --no-backup-if-mismatch -d build/$(1)/src < $$(patch) || exit 1;)
+	@grep -q "parameter int unsigned NUM_TAPS = $(3)$$$$" build/$(1)/src/rtl/dpd.sv \
+	  || { echo "derivative: the top's NUM_TAPS is not $(3) after the patches"; exit 1; }
+	@grep -q "localparam int NUM_TAPS = $(3);" build/$(1)/src/model/dpd_model.sv \
+	  || { echo "derivative: the model's NUM_TAPS is not $(3) after the patches"; exit 1; }
+	@$$(PYTHON) eco/design_json.py --in build/$(1)/src/design.json --prefix build/$(1)/src --out $$@
+
+# every make of the derivative's own steps names all of its folders, files
+# and constraints, so that no step of it falls back on those of dpd; the
+# floorplan is sized from its own netlist, at the tap count that the patched
+# top gives by default
+$(1)_VARS := DESIGN_JSON=build/$(1)/design.json SYNTH_DIR=build/$(1)/synth SDC_FUNC=$$(SDC_FUNC) NUM_TAPS=$(3) \
+  RESULTS_DIR=build/$(1)/flow REPORTS_DIR=build/$(1)/flow/reports LOG_DIR=build/$(1)/flow/logs \
+  SYNTH_NETLIST_FILES=build/$(1)/synth/$$(DESIGN).v SDC_FILE=$$(SDC_FUNC) FLOORPLAN_SIZES= \
+  IMAGE_DIR=build/$(1)/images PICTURE_DIR=build/$(1)/picture FLOW_BUS_REFERENCE=$$(DERIV_BUS_REFERENCE)
+$(1)_FLOW = $$(MAKE) --no-print-directory $$($(1)_VARS)
+
+ifneq ($$(SYNTH_DIR),build/$(1)/synth)
+build/$(1)/synth/$$(DESIGN).v: build/$(1)/design.json FORCE
+	@$$(MAKE) --no-print-directory synth $$($(1)_VARS)
 endif
 
-.PHONY: tap3-tree tap3-synth tap3-bench
-tap3-tree: $(DERIV_DESIGN_JSON)
+.PHONY: $(1)-tree $(1)-synth $(1)-bench
+$(1)-tree: build/$(1)/design.json
 
-tap3-synth: $(DERIV_NETLIST)
+$(1)-synth: build/$(1)/synth/$$(DESIGN).v
 
-tap3-bench: $(DERIV_DESIGN_JSON)
-	@$(MAKE) --no-print-directory bench $(DERIV_VARS) TB_DIR=$(DERIV_DIR)/tb
+$(1)-bench: build/$(1)/design.json
+	@$$(MAKE) --no-print-directory bench $$($(1)_VARS) TB_DIR=build/$(1)/tb
 
 # the layout, stage by stage as for dpd
-DERIV_FLOW = $(MAKE) --no-print-directory $(DERIV_VARS)
+ifneq ($$(RESULTS_DIR),build/$(1)/flow)
+.PHONY: $(1)-place $(1)-flow $(1)-check $(1)-classes $(1)-floorplan-image
+$(1)-place: build/$(1)/synth/$$(DESIGN).v $$(DERIV_BUS_REFERENCE)
+	@$$($(1)_FLOW) flow-timing flow-images flow-check
 
-ifneq ($(RESULTS_DIR),$(DERIV_RESULTS))
-.PHONY: tap3-place tap3-flow tap3-check tap3-classes tap3-floorplan-image
-tap3-place: $(DERIV_NETLIST) $(DERIV_BUS_REFERENCE)
-	@$(DERIV_FLOW) flow-timing flow-images flow-check
+$(1)-flow: build/$(1)/synth/$$(DESIGN).v
+	@$$($(1)_FLOW) flow-timing flow-images flow-final
 
-tap3-flow: $(DERIV_NETLIST)
-	@$(DERIV_FLOW) flow-timing flow-images flow-final
+$(1)-check: build/$(1)/synth/$$(DESIGN).v $$(DERIV_BUS_REFERENCE)
+	@$$($(1)_FLOW) flow-check
 
-tap3-check: $(DERIV_NETLIST) $(DERIV_BUS_REFERENCE)
-	@$(DERIV_FLOW) flow-check
+$(1)-classes: build/$(1)/synth/$$(DESIGN).v
+	@$$($(1)_FLOW) flow-classes
 
-tap3-classes: $(DERIV_NETLIST)
-	@$(DERIV_FLOW) flow-classes
-
-tap3-floorplan-image: $(DERIV_NETLIST)
-	@$(DERIV_FLOW) flow-floorplan-image
+$(1)-floorplan-image: build/$(1)/synth/$$(DESIGN).v
+	@$$($(1)_FLOW) flow-floorplan-image
 endif
 
 # The check must fail on a copy of the placed layout with one bus pin a track
 # off and another on the wrong layer.
-DERIV_BUS_BAD := $(DERIV_DIR)/bad/bus_offsets
-
-.PHONY: tap3-bus-bad
-tap3-bus-bad: tap3-place
-	@mkdir -p $(DERIV_BUS_BAD)
-	$(PYTHON) tests/cases/bus_offsets/plant_fault.py $(DERIV_RESULTS)/7_place_detail.def $(DERIV_BUS_BAD)/bad.def
-	@$(PYTHON) checks/floorplan_check.py --def $(DERIV_BUS_BAD)/bad.def --record $(DERIV_RESULTS)/floorplan.json \
-	  --settings flow/settings.tcl --platform $(PLATFORM_DIR) --bus-reference $(DERIV_BUS_REFERENCE) \
-	  > $(DERIV_BUS_BAD)/report.txt 2>&1; status=$$?; cat $(DERIV_BUS_BAD)/report.txt; \
-	  test $$status -eq 1 || { echo "tap3-bus-bad: the check did not fail as expected (exit $$status)"; exit 1; }; \
+.PHONY: $(1)-bus-bad
+$(1)-bus-bad: $(1)-place
+	@mkdir -p build/$(1)/bad/bus_offsets
+	$$(PYTHON) tests/cases/bus_offsets/plant_fault.py build/$(1)/flow/7_place_detail.def build/$(1)/bad/bus_offsets/bad.def
+	@$$(PYTHON) checks/floorplan_check.py --def build/$(1)/bad/bus_offsets/bad.def --record build/$(1)/flow/floorplan.json \
+	  --settings flow/settings.tcl --platform $$(PLATFORM_DIR) --bus-reference $$(DERIV_BUS_REFERENCE) \
+	  > build/$(1)/bad/bus_offsets/report.txt 2>&1; status=$$$$?; cat build/$(1)/bad/bus_offsets/report.txt; \
+	  test $$$$status -eq 1 || { echo "$(1)-bus-bad: the check did not fail as expected (exit $$$$status)"; exit 1; }; \
 	  while IFS= read -r line; do \
-	    grep -qF -- "$$line" $(DERIV_BUS_BAD)/report.txt || { echo "tap3-bus-bad: no line holds '$$line'"; exit 1; }; \
+	    grep -qF -- "$$$$line" build/$(1)/bad/bus_offsets/report.txt || { echo "$(1)-bus-bad: no line holds '$$$$line'"; exit 1; }; \
 	  done < tests/cases/bus_offsets/expected.txt; \
-	  echo "tap3-bus-bad: the check failed for the planted faults"
+	  echo "$(1)-bus-bad: the check failed for the planted faults"
 
-# the routed netlist against the derivative's rtl
-DERIV_EQUIV_DIR := $(DERIV_DIR)/equiv
+# the routed netlist against the derivative's rtl, and the hand-off views
+.PHONY: $(1)-equiv $(1)-views
+$(1)-equiv: $(1)-flow
+	@mkdir -p build/$(1)/equiv
+	@cp build/$(1)/flow/9_route.v build/$(1)/equiv/9_route.v
+	@$$($(1)_FLOW) equiv EQUIV_NETLIST=build/$(1)/equiv/9_route.v EQUIV_DIR=build/$(1)/equiv
 
-.PHONY: tap3-equiv tap3-views
-tap3-equiv: tap3-flow
-	@mkdir -p $(DERIV_EQUIV_DIR)
-	@cp $(DERIV_RESULTS)/9_route.v $(DERIV_EQUIV_DIR)/9_route.v
-	@$(DERIV_FLOW) equiv EQUIV_NETLIST=$(DERIV_EQUIV_DIR)/9_route.v EQUIV_DIR=$(DERIV_EQUIV_DIR)
+$(1)-views: $(1)-flow
+	@$$($(1)_FLOW) views VIEWS_ODB=build/$(1)/flow/9_route.odb VIEWS_GDS=build/$(1)/flow/$$(DESIGN).gds \
+	  VIEWS_DIR=build/$(1)/views VIEWS_FUNC_SDC=$$(SDC_FUNC)
 
-# hand-off views
-DERIV_VIEWS_DIR := $(DERIV_DIR)/views
+# Supply crossings in the bus row. In the SoC the derivative stands in one
+# bus row with a dpd_metal, its origin as far above that block's as lines up
+# their bus pins, and the SoC's M8 stripes (flow/settings.tcl, taken in the
+# frame of dpd_metal) cross it there. The sources of its sign-off are written
+# for that placement from its routed DEF, which is read as it stands. The
+# check fails when the configuration holds other sources, and is seen to
+# fail on a copy with the sources of a shift of zero.
+$(1)_POWER_SOURCES = $$(PYTHON) flow/power_sources.py --settings flow/settings.tcl --def build/$(1)/flow/9_route.def \
+  --bus-reference $$(DERIV_BUS_REFERENCE)
 
-tap3-views: tap3-flow
-	@$(DERIV_FLOW) views VIEWS_ODB=$(DERIV_RESULTS)/9_route.odb VIEWS_GDS=$(DERIV_RESULTS)/$(DESIGN).gds \
-	  VIEWS_DIR=$(DERIV_VIEWS_DIR) VIEWS_FUNC_SDC=$(SDC_FUNC)
+.PHONY: $(1)-power-sources $(1)-power-check $(1)-power-bad
+$(1)-power-sources:
+	$$($(1)_POWER_SOURCES) --config signoff/$(2).toml < /dev/null
 
-# the routed floorplan of the derivative for the README, beside dpd and the grade
-runs/floorplan_routed_3tap.png: tap3-floorplan-image
-	cp $(DERIV_DIR)/images/floorplan_routed.png $@
+$(1)-power-check: build/$(1)/flow/9_route.def $$(DERIV_BUS_REFERENCE)
+	$$($(1)_POWER_SOURCES) --config signoff/$(2).toml --check < /dev/null
 
-.PHONY: tap3-picture
-tap3-picture: runs/floorplan_routed_3tap.png
+$(1)-power-bad: build/$(1)/flow/9_route.def $$(DERIV_BUS_REFERENCE)
+	@mkdir -p build/$(1)/bad/power_row
+	cp signoff/$(2).toml build/$(1)/bad/power_row/$(2).toml
+	$$(PYTHON) flow/power_sources.py --settings flow/settings.tcl --def build/$(1)/flow/9_route.def \
+	  --config build/$(1)/bad/power_row/$(2).toml < /dev/null
+	@$$($(1)_POWER_SOURCES) --config build/$(1)/bad/power_row/$(2).toml --check < /dev/null \
+	  > build/$(1)/bad/power_row/report.txt 2>&1; status=$$$$?; cat build/$(1)/bad/power_row/report.txt; \
+	  test $$$$status -eq 1 || { echo "$(1)-power-bad: the check did not fail as expected (exit $$$$status)"; exit 1; }; \
+	  grep -qF "does not hold the sources of this placement" build/$(1)/bad/power_row/report.txt \
+	    || { echo "$(1)-power-bad: the report does not name the sources"; exit 1; }; \
+	  echo "$(1)-power-bad: the check failed on the sources of a shift of zero"
 
-# Static drop with the derivative placed 15.168 um above a dpd_metal in one
-# bus row, where the SoC's VDD stripes cross it at 15.632 + 21.6k um in place
-# of 9.2 + 21.6k um. A copy of the settings and of the configuration takes
-# the other grid, so the signed-off configuration stays as it is.
-DERIV_BUSROW_DIR := $(DERIV_DIR)/busrow
-DERIV_BUSROW_OFFSET := 15.632
+# Review row D3: a copy of the tree whose AXI decode takes only bits 13:12 of
+# the tap index, with every tap index up to 4 mapped, aliases the tap 4 region
+# onto tap 0. The register run must fail on it.
+.PHONY: $(1)-alias-bad
+$(1)-alias-bad: build/$(1)/design.json
+	@rm -rf build/$(1)/bad/alias
+	@mkdir -p build/$(1)/bad/alias
+	@cp -r build/$(1)/src build/$(1)/bad/alias/src
+	sed -i -e "s/(tap_index < TAP_LIMIT)/(tap_index < 3'd5)/" -e "s/(tap_index == 3'(k))/(tap_index[1:0] == 2'(k))/" \
+	  build/$(1)/bad/alias/src/rtl/dpd_axi.sv
+	@grep -q "tap_index\[1:0\] == 2'(k)" build/$(1)/bad/alias/src/rtl/dpd_axi.sv && grep -q "tap_index < 3'd5" build/$(1)/bad/alias/src/rtl/dpd_axi.sv \
+	  || { echo "$(1)-alias-bad: the decode was not found to plant the fault"; exit 1; }
+	@$$(PYTHON) eco/design_json.py --in build/$(1)/bad/alias/src/design.json --prefix build/$(1)/bad/alias/src \
+	  --out build/$(1)/bad/alias/design.json
+	@$$(MAKE) --no-print-directory build/$(1)/bad/alias/tb/files.f DESIGN_JSON=build/$(1)/bad/alias/design.json TB_DIR=build/$(1)/bad/alias/tb
+	@$$(SIM) -f build/$(1)/bad/alias/tb/files.f --top dpd_tb --seed 1 --timescale 1ns/1ps +test=regs +seed=8 \
+	  +period_ns=$$(TB_PERIOD_NS) > build/$(1)/bad/alias/regs.log 2>&1; \
+	  grep -m 12 'ERROR\|BENCH' build/$(1)/bad/alias/regs.log; \
+	  grep -q '^BENCH PASS' build/$(1)/bad/alias/regs.log && { echo "$(1)-alias-bad: the register run passed"; exit 1; }; \
+	  while IFS= read -r line; do \
+	    grep -qF -- "$$$$line" build/$(1)/bad/alias/regs.log || { echo "$(1)-alias-bad: no line holds '$$$$line'"; exit 1; }; \
+	  done < tests/cases/tap_alias/expected.txt; \
+	  echo "$(1)-alias-bad: the register run failed on the aliased decode"
 
-.PHONY: tap3-busrow-ir
-tap3-busrow-ir: $(DERIV_RESULTS)/9_route.def
-	@mkdir -p $(DERIV_BUSROW_DIR)
-	sed 's/^set soc_m8_stripe {\([^ ]*\) \([^ ]*\) \([^ ]*\) [^}]*}/set soc_m8_stripe {\1 \2 \3 $(DERIV_BUSROW_OFFSET)}/' flow/settings.tcl \
-	  > $(DERIV_BUSROW_DIR)/settings.tcl
-	grep -q "^set soc_m8_stripe {.* $(DERIV_BUSROW_OFFSET)}" $(DERIV_BUSROW_DIR)/settings.tcl
-	cp signoff/$(DERIV).toml $(DERIV_BUSROW_DIR)/$(DERIV)_busrow.toml
-	$(PYTHON) flow/power_sources.py --settings $(DERIV_BUSROW_DIR)/settings.tcl --def $(DERIV_RESULTS)/9_route.def \
-	  --config $(DERIV_BUSROW_DIR)/$(DERIV)_busrow.toml < /dev/null
-	$(SIGNOFF) run $(DERIV_BUSROW_DIR)/$(DERIV)_busrow.toml --only power,ir --out build/signoff/tap3-busrow
+# the routed floorplan for the README, beside dpd and the grade
+runs/floorplan_routed_$(3)tap.png: $(1)-floorplan-image
+	cp build/$(1)/images/floorplan_routed.png $$@
+
+.PHONY: $(1)-picture
+$(1)-picture: runs/floorplan_routed_$(3)tap.png
+endef
+
+$(eval $(call derivative_rules,tap3,dpd_3tap,3,$(sort $(wildcard derivative/*.patch))))
+$(eval $(call derivative_rules,tap4,dpd_4tap,4,$(sort $(wildcard derivative/tap4/*.patch))))
