@@ -82,6 +82,21 @@ def read_straps(path):
     return straps, [value / units for value in die]
 
 
+def first_bus_pin(path, pin="thru_in[0]"):
+    """Height in um of the first pass-through pin above the die's origin."""
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    place = re.search(r"^\s*- " + re.escape(pin) + r" \+ NET[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not units or not place:
+        raise Fault(f"{path} has no units or no placed pin {pin}")
+    return int(place.group(2)) / float(units.group(1))
+
+
+def bus_row_shift(own, reference):
+    """How far the block's origin stands above the reference's when their buses line up."""
+    return round(first_bus_pin(reference) - first_bus_pin(own), 4)
+
+
 def stripe_centres(offset, width, pitch, die):
     centre = offset
     while centre - pitch + width / 2 > die[1]:
@@ -114,7 +129,7 @@ def crossings(straps, die, width, offsets, pitch):
     return points
 
 
-def block_text(points, straps, settings, width, offsets, pitch):
+def block_text(points, straps, settings, width, offsets, pitch, placement=None):
     try:
         cut, cut_pitch = (float(value) for value in settings["soc_v7_cut"])
     except (KeyError, ValueError):
@@ -125,6 +140,8 @@ def block_text(points, straps, settings, width, offsets, pitch):
              f"# M8 stripes {width:g} um wide every {pitch:g} um, "
              + ", ".join(f"{net} at {offsets[net]:g} um" for net in NETS)
              + f", {across} x {along} V7 cuts a crossing"]
+    if placement:
+        lines.append(placement)
     for net in NETS:
         columns = {}
         for x, y in points[net]:
@@ -159,6 +176,10 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--config", required=True)
+    parser.add_argument("--bus-reference", help="routed DEF of the block whose bus this one lines up with in the bus row; "
+                        "the stripes' offset of the settings is taken in that block's frame")
+    parser.add_argument("--check", action="store_true",
+                        help="write nothing, and fail unless the configuration holds the sources that would be written")
     arguments = parser.parse_args()
 
     try:
@@ -167,11 +188,35 @@ def main():
                 raise Fault(f"{path} does not exist")
         settings = read_settings(arguments.settings)
         width, offsets, pitch = m8_grid(settings)
+        placement = None
+        if arguments.bus_reference:
+            if not Path(arguments.bus_reference).is_file():
+                raise Fault(f"{arguments.bus_reference} does not exist")
+            shift = bus_row_shift(arguments.def_path, arguments.bus_reference)
+            offsets = {net: round((offset - shift) % pitch, 4) for net, offset in offsets.items()}
+            placement = (f"# in the bus row the block stands {shift:g} um above the origin of the block of "
+                         f"{Path(arguments.bus_reference).name}, whose thru_in[0] it lines up with")
         straps, die = read_straps(arguments.def_path)
         points = crossings(straps, die, width, offsets, pitch)
 
         config = Path(arguments.config)
-        text = "\n".join(insert(config.read_text(), block_text(points, straps, settings, width, offsets, pitch))) + "\n"
+        block = block_text(points, straps, settings, width, offsets, pitch, placement)
+        if arguments.check:
+            lines = config.read_text().splitlines()
+            if lines.count(BEGIN) != 1 or lines.count(END) != 1 or lines.index(BEGIN) > lines.index(END):
+                raise Fault(f"{config} has no single block of power sources")
+            held = lines[lines.index(BEGIN):lines.index(END) + 1]
+            if held != block:
+                differing = next(index for index in range(max(len(held), len(block)))
+                                 if index >= len(held) or index >= len(block) or held[index] != block[index])
+                raise Fault(f"{config} does not hold the sources of this placement; first difference in line "
+                            f"{differing + 1} of the block: "
+                            f"'{held[differing] if differing < len(held) else ''}' where "
+                            f"'{block[differing] if differing < len(block) else ''}' is due")
+            for net in NETS:
+                print(f"power_sources: {config} holds the {len(points[net])} {net} crossings of this placement")
+            return
+        text = "\n".join(insert(config.read_text(), block)) + "\n"
         try:
             written = tomllib.loads(text)
         except tomllib.TOMLDecodeError as error:

@@ -29,52 +29,55 @@ stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
 
 # The derivative has its own outline and pin positions, so nothing is frozen.
-# flow/power_sources.py writes the sources below, from its routed DEF
+# flow/power_sources.py writes the sources below from its routed DEF, at the
+# crossings of the SoC's M8 stripes where its place in the bus row beside a
+# dpd_metal puts them (make tap3-power-sources; make tap3-power-check holds them)
 [power]
 workload = "+test=workload +seed=1"
 # power sources written by flow/power_sources.py from the routed DEF, not to be edited by hand
-# M8 stripes 1.6 um wide every 21.6 um, VDD at 9.2 um, VSS at 12.4 um, 7 x 21 V7 cuts a crossing
+# M8 stripes 1.6 um wide every 21.6 um, VDD at 15.632 um, VSS at 18.832 um, 7 x 21 V7 cuts a crossing
+# in the bus row the block stands 15.168 um above the origin of the block of 11_metal.def, whose thru_in[0] it lines up with
 sources.VDD = [
-  ["M7", 4.168, 9.2], ["M7", 4.168, 30.8], ["M7", 4.168, 52.4], ["M7", 4.168, 74], ["M7", 4.168, 95.6], ["M7", 4.168, 117.2], ["M7", 4.168, 138.8], ["M7", 4.168, 160.4], ["M7", 4.168, 182], ["M7", 4.168, 203.6],
-  ["M7", 14.968, 9.2], ["M7", 14.968, 30.8], ["M7", 14.968, 52.4], ["M7", 14.968, 74], ["M7", 14.968, 95.6], ["M7", 14.968, 117.2], ["M7", 14.968, 138.8], ["M7", 14.968, 160.4], ["M7", 14.968, 182], ["M7", 14.968, 203.6],
-  ["M7", 25.768, 9.2], ["M7", 25.768, 30.8], ["M7", 25.768, 52.4], ["M7", 25.768, 74], ["M7", 25.768, 95.6], ["M7", 25.768, 117.2], ["M7", 25.768, 138.8], ["M7", 25.768, 160.4], ["M7", 25.768, 182], ["M7", 25.768, 203.6],
-  ["M7", 36.568, 9.2], ["M7", 36.568, 30.8], ["M7", 36.568, 52.4], ["M7", 36.568, 74], ["M7", 36.568, 95.6], ["M7", 36.568, 117.2], ["M7", 36.568, 138.8], ["M7", 36.568, 160.4], ["M7", 36.568, 182], ["M7", 36.568, 203.6],
-  ["M7", 47.368, 9.2], ["M7", 47.368, 30.8], ["M7", 47.368, 52.4], ["M7", 47.368, 74], ["M7", 47.368, 95.6], ["M7", 47.368, 117.2], ["M7", 47.368, 138.8], ["M7", 47.368, 160.4], ["M7", 47.368, 182], ["M7", 47.368, 203.6],
-  ["M7", 58.168, 9.2], ["M7", 58.168, 30.8], ["M7", 58.168, 52.4], ["M7", 58.168, 74], ["M7", 58.168, 95.6], ["M7", 58.168, 117.2], ["M7", 58.168, 138.8], ["M7", 58.168, 160.4], ["M7", 58.168, 182], ["M7", 58.168, 203.6],
-  ["M7", 68.968, 9.2], ["M7", 68.968, 30.8], ["M7", 68.968, 52.4], ["M7", 68.968, 74], ["M7", 68.968, 95.6], ["M7", 68.968, 117.2], ["M7", 68.968, 138.8], ["M7", 68.968, 160.4], ["M7", 68.968, 182], ["M7", 68.968, 203.6],
-  ["M7", 79.768, 9.2], ["M7", 79.768, 30.8], ["M7", 79.768, 52.4], ["M7", 79.768, 74], ["M7", 79.768, 95.6], ["M7", 79.768, 117.2], ["M7", 79.768, 138.8], ["M7", 79.768, 160.4], ["M7", 79.768, 182], ["M7", 79.768, 203.6],
-  ["M7", 90.568, 9.2], ["M7", 90.568, 30.8], ["M7", 90.568, 52.4], ["M7", 90.568, 74], ["M7", 90.568, 95.6], ["M7", 90.568, 117.2], ["M7", 90.568, 138.8], ["M7", 90.568, 160.4], ["M7", 90.568, 182], ["M7", 90.568, 203.6],
-  ["M7", 101.368, 9.2], ["M7", 101.368, 30.8], ["M7", 101.368, 52.4], ["M7", 101.368, 74], ["M7", 101.368, 95.6], ["M7", 101.368, 117.2], ["M7", 101.368, 138.8], ["M7", 101.368, 160.4], ["M7", 101.368, 182], ["M7", 101.368, 203.6],
-  ["M7", 112.168, 9.2], ["M7", 112.168, 30.8], ["M7", 112.168, 52.4], ["M7", 112.168, 74], ["M7", 112.168, 95.6], ["M7", 112.168, 117.2], ["M7", 112.168, 138.8], ["M7", 112.168, 160.4], ["M7", 112.168, 182], ["M7", 112.168, 203.6],
-  ["M7", 122.968, 9.2], ["M7", 122.968, 30.8], ["M7", 122.968, 52.4], ["M7", 122.968, 74], ["M7", 122.968, 95.6], ["M7", 122.968, 117.2], ["M7", 122.968, 138.8], ["M7", 122.968, 160.4], ["M7", 122.968, 182], ["M7", 122.968, 203.6],
-  ["M7", 133.768, 9.2], ["M7", 133.768, 30.8], ["M7", 133.768, 52.4], ["M7", 133.768, 74], ["M7", 133.768, 95.6], ["M7", 133.768, 117.2], ["M7", 133.768, 138.8], ["M7", 133.768, 160.4], ["M7", 133.768, 182], ["M7", 133.768, 203.6],
-  ["M7", 144.568, 9.2], ["M7", 144.568, 30.8], ["M7", 144.568, 52.4], ["M7", 144.568, 74], ["M7", 144.568, 95.6], ["M7", 144.568, 117.2], ["M7", 144.568, 138.8], ["M7", 144.568, 160.4], ["M7", 144.568, 182], ["M7", 144.568, 203.6],
-  ["M7", 155.368, 9.2], ["M7", 155.368, 30.8], ["M7", 155.368, 52.4], ["M7", 155.368, 74], ["M7", 155.368, 95.6], ["M7", 155.368, 117.2], ["M7", 155.368, 138.8], ["M7", 155.368, 160.4], ["M7", 155.368, 182], ["M7", 155.368, 203.6],
-  ["M7", 166.168, 9.2], ["M7", 166.168, 30.8], ["M7", 166.168, 52.4], ["M7", 166.168, 74], ["M7", 166.168, 95.6], ["M7", 166.168, 117.2], ["M7", 166.168, 138.8], ["M7", 166.168, 160.4], ["M7", 166.168, 182], ["M7", 166.168, 203.6],
-  ["M7", 176.968, 9.2], ["M7", 176.968, 30.8], ["M7", 176.968, 52.4], ["M7", 176.968, 74], ["M7", 176.968, 95.6], ["M7", 176.968, 117.2], ["M7", 176.968, 138.8], ["M7", 176.968, 160.4], ["M7", 176.968, 182], ["M7", 176.968, 203.6],
-  ["M7", 187.768, 9.2], ["M7", 187.768, 30.8], ["M7", 187.768, 52.4], ["M7", 187.768, 74], ["M7", 187.768, 95.6], ["M7", 187.768, 117.2], ["M7", 187.768, 138.8], ["M7", 187.768, 160.4], ["M7", 187.768, 182], ["M7", 187.768, 203.6],
-  ["M7", 198.568, 9.2], ["M7", 198.568, 30.8], ["M7", 198.568, 52.4], ["M7", 198.568, 74], ["M7", 198.568, 95.6], ["M7", 198.568, 117.2], ["M7", 198.568, 138.8], ["M7", 198.568, 160.4], ["M7", 198.568, 182], ["M7", 198.568, 203.6],
+  ["M7", 4.168, 15.632], ["M7", 4.168, 37.232], ["M7", 4.168, 58.832], ["M7", 4.168, 80.432], ["M7", 4.168, 102.032], ["M7", 4.168, 123.632], ["M7", 4.168, 145.232], ["M7", 4.168, 166.832], ["M7", 4.168, 188.432],
+  ["M7", 14.968, 15.632], ["M7", 14.968, 37.232], ["M7", 14.968, 58.832], ["M7", 14.968, 80.432], ["M7", 14.968, 102.032], ["M7", 14.968, 123.632], ["M7", 14.968, 145.232], ["M7", 14.968, 166.832], ["M7", 14.968, 188.432],
+  ["M7", 25.768, 15.632], ["M7", 25.768, 37.232], ["M7", 25.768, 58.832], ["M7", 25.768, 80.432], ["M7", 25.768, 102.032], ["M7", 25.768, 123.632], ["M7", 25.768, 145.232], ["M7", 25.768, 166.832], ["M7", 25.768, 188.432],
+  ["M7", 36.568, 15.632], ["M7", 36.568, 37.232], ["M7", 36.568, 58.832], ["M7", 36.568, 80.432], ["M7", 36.568, 102.032], ["M7", 36.568, 123.632], ["M7", 36.568, 145.232], ["M7", 36.568, 166.832], ["M7", 36.568, 188.432],
+  ["M7", 47.368, 15.632], ["M7", 47.368, 37.232], ["M7", 47.368, 58.832], ["M7", 47.368, 80.432], ["M7", 47.368, 102.032], ["M7", 47.368, 123.632], ["M7", 47.368, 145.232], ["M7", 47.368, 166.832], ["M7", 47.368, 188.432],
+  ["M7", 58.168, 15.632], ["M7", 58.168, 37.232], ["M7", 58.168, 58.832], ["M7", 58.168, 80.432], ["M7", 58.168, 102.032], ["M7", 58.168, 123.632], ["M7", 58.168, 145.232], ["M7", 58.168, 166.832], ["M7", 58.168, 188.432],
+  ["M7", 68.968, 15.632], ["M7", 68.968, 37.232], ["M7", 68.968, 58.832], ["M7", 68.968, 80.432], ["M7", 68.968, 102.032], ["M7", 68.968, 123.632], ["M7", 68.968, 145.232], ["M7", 68.968, 166.832], ["M7", 68.968, 188.432],
+  ["M7", 79.768, 15.632], ["M7", 79.768, 37.232], ["M7", 79.768, 58.832], ["M7", 79.768, 80.432], ["M7", 79.768, 102.032], ["M7", 79.768, 123.632], ["M7", 79.768, 145.232], ["M7", 79.768, 166.832], ["M7", 79.768, 188.432],
+  ["M7", 90.568, 15.632], ["M7", 90.568, 37.232], ["M7", 90.568, 58.832], ["M7", 90.568, 80.432], ["M7", 90.568, 102.032], ["M7", 90.568, 123.632], ["M7", 90.568, 145.232], ["M7", 90.568, 166.832], ["M7", 90.568, 188.432],
+  ["M7", 101.368, 15.632], ["M7", 101.368, 37.232], ["M7", 101.368, 58.832], ["M7", 101.368, 80.432], ["M7", 101.368, 102.032], ["M7", 101.368, 123.632], ["M7", 101.368, 145.232], ["M7", 101.368, 166.832], ["M7", 101.368, 188.432],
+  ["M7", 112.168, 15.632], ["M7", 112.168, 37.232], ["M7", 112.168, 58.832], ["M7", 112.168, 80.432], ["M7", 112.168, 102.032], ["M7", 112.168, 123.632], ["M7", 112.168, 145.232], ["M7", 112.168, 166.832], ["M7", 112.168, 188.432],
+  ["M7", 122.968, 15.632], ["M7", 122.968, 37.232], ["M7", 122.968, 58.832], ["M7", 122.968, 80.432], ["M7", 122.968, 102.032], ["M7", 122.968, 123.632], ["M7", 122.968, 145.232], ["M7", 122.968, 166.832], ["M7", 122.968, 188.432],
+  ["M7", 133.768, 15.632], ["M7", 133.768, 37.232], ["M7", 133.768, 58.832], ["M7", 133.768, 80.432], ["M7", 133.768, 102.032], ["M7", 133.768, 123.632], ["M7", 133.768, 145.232], ["M7", 133.768, 166.832], ["M7", 133.768, 188.432],
+  ["M7", 144.568, 15.632], ["M7", 144.568, 37.232], ["M7", 144.568, 58.832], ["M7", 144.568, 80.432], ["M7", 144.568, 102.032], ["M7", 144.568, 123.632], ["M7", 144.568, 145.232], ["M7", 144.568, 166.832], ["M7", 144.568, 188.432],
+  ["M7", 155.368, 15.632], ["M7", 155.368, 37.232], ["M7", 155.368, 58.832], ["M7", 155.368, 80.432], ["M7", 155.368, 102.032], ["M7", 155.368, 123.632], ["M7", 155.368, 145.232], ["M7", 155.368, 166.832], ["M7", 155.368, 188.432],
+  ["M7", 166.168, 15.632], ["M7", 166.168, 37.232], ["M7", 166.168, 58.832], ["M7", 166.168, 80.432], ["M7", 166.168, 102.032], ["M7", 166.168, 123.632], ["M7", 166.168, 145.232], ["M7", 166.168, 166.832], ["M7", 166.168, 188.432],
+  ["M7", 176.968, 15.632], ["M7", 176.968, 37.232], ["M7", 176.968, 58.832], ["M7", 176.968, 80.432], ["M7", 176.968, 102.032], ["M7", 176.968, 123.632], ["M7", 176.968, 145.232], ["M7", 176.968, 166.832], ["M7", 176.968, 188.432],
+  ["M7", 187.768, 15.632], ["M7", 187.768, 37.232], ["M7", 187.768, 58.832], ["M7", 187.768, 80.432], ["M7", 187.768, 102.032], ["M7", 187.768, 123.632], ["M7", 187.768, 145.232], ["M7", 187.768, 166.832], ["M7", 187.768, 188.432],
+  ["M7", 198.568, 15.632], ["M7", 198.568, 37.232], ["M7", 198.568, 58.832], ["M7", 198.568, 80.432], ["M7", 198.568, 102.032], ["M7", 198.568, 123.632], ["M7", 198.568, 145.232], ["M7", 198.568, 166.832], ["M7", 198.568, 188.432],
 ]
 sources.VSS = [
-  ["M7", 3.08, 12.4], ["M7", 3.08, 34], ["M7", 3.08, 55.6], ["M7", 3.08, 77.2], ["M7", 3.08, 98.8], ["M7", 3.08, 120.4], ["M7", 3.08, 142], ["M7", 3.08, 163.6], ["M7", 3.08, 185.2],
-  ["M7", 13.88, 12.4], ["M7", 13.88, 34], ["M7", 13.88, 55.6], ["M7", 13.88, 77.2], ["M7", 13.88, 98.8], ["M7", 13.88, 120.4], ["M7", 13.88, 142], ["M7", 13.88, 163.6], ["M7", 13.88, 185.2],
-  ["M7", 24.68, 12.4], ["M7", 24.68, 34], ["M7", 24.68, 55.6], ["M7", 24.68, 77.2], ["M7", 24.68, 98.8], ["M7", 24.68, 120.4], ["M7", 24.68, 142], ["M7", 24.68, 163.6], ["M7", 24.68, 185.2],
-  ["M7", 35.48, 12.4], ["M7", 35.48, 34], ["M7", 35.48, 55.6], ["M7", 35.48, 77.2], ["M7", 35.48, 98.8], ["M7", 35.48, 120.4], ["M7", 35.48, 142], ["M7", 35.48, 163.6], ["M7", 35.48, 185.2],
-  ["M7", 46.28, 12.4], ["M7", 46.28, 34], ["M7", 46.28, 55.6], ["M7", 46.28, 77.2], ["M7", 46.28, 98.8], ["M7", 46.28, 120.4], ["M7", 46.28, 142], ["M7", 46.28, 163.6], ["M7", 46.28, 185.2],
-  ["M7", 57.08, 12.4], ["M7", 57.08, 34], ["M7", 57.08, 55.6], ["M7", 57.08, 77.2], ["M7", 57.08, 98.8], ["M7", 57.08, 120.4], ["M7", 57.08, 142], ["M7", 57.08, 163.6], ["M7", 57.08, 185.2],
-  ["M7", 67.88, 12.4], ["M7", 67.88, 34], ["M7", 67.88, 55.6], ["M7", 67.88, 77.2], ["M7", 67.88, 98.8], ["M7", 67.88, 120.4], ["M7", 67.88, 142], ["M7", 67.88, 163.6], ["M7", 67.88, 185.2],
-  ["M7", 78.68, 12.4], ["M7", 78.68, 34], ["M7", 78.68, 55.6], ["M7", 78.68, 77.2], ["M7", 78.68, 98.8], ["M7", 78.68, 120.4], ["M7", 78.68, 142], ["M7", 78.68, 163.6], ["M7", 78.68, 185.2],
-  ["M7", 89.48, 12.4], ["M7", 89.48, 34], ["M7", 89.48, 55.6], ["M7", 89.48, 77.2], ["M7", 89.48, 98.8], ["M7", 89.48, 120.4], ["M7", 89.48, 142], ["M7", 89.48, 163.6], ["M7", 89.48, 185.2],
-  ["M7", 100.28, 12.4], ["M7", 100.28, 34], ["M7", 100.28, 55.6], ["M7", 100.28, 77.2], ["M7", 100.28, 98.8], ["M7", 100.28, 120.4], ["M7", 100.28, 142], ["M7", 100.28, 163.6], ["M7", 100.28, 185.2],
-  ["M7", 111.08, 12.4], ["M7", 111.08, 34], ["M7", 111.08, 55.6], ["M7", 111.08, 77.2], ["M7", 111.08, 98.8], ["M7", 111.08, 120.4], ["M7", 111.08, 142], ["M7", 111.08, 163.6], ["M7", 111.08, 185.2],
-  ["M7", 121.88, 12.4], ["M7", 121.88, 34], ["M7", 121.88, 55.6], ["M7", 121.88, 77.2], ["M7", 121.88, 98.8], ["M7", 121.88, 120.4], ["M7", 121.88, 142], ["M7", 121.88, 163.6], ["M7", 121.88, 185.2],
-  ["M7", 132.68, 12.4], ["M7", 132.68, 34], ["M7", 132.68, 55.6], ["M7", 132.68, 77.2], ["M7", 132.68, 98.8], ["M7", 132.68, 120.4], ["M7", 132.68, 142], ["M7", 132.68, 163.6], ["M7", 132.68, 185.2],
-  ["M7", 143.48, 12.4], ["M7", 143.48, 34], ["M7", 143.48, 55.6], ["M7", 143.48, 77.2], ["M7", 143.48, 98.8], ["M7", 143.48, 120.4], ["M7", 143.48, 142], ["M7", 143.48, 163.6], ["M7", 143.48, 185.2],
-  ["M7", 154.28, 12.4], ["M7", 154.28, 34], ["M7", 154.28, 55.6], ["M7", 154.28, 77.2], ["M7", 154.28, 98.8], ["M7", 154.28, 120.4], ["M7", 154.28, 142], ["M7", 154.28, 163.6], ["M7", 154.28, 185.2],
-  ["M7", 165.08, 12.4], ["M7", 165.08, 34], ["M7", 165.08, 55.6], ["M7", 165.08, 77.2], ["M7", 165.08, 98.8], ["M7", 165.08, 120.4], ["M7", 165.08, 142], ["M7", 165.08, 163.6], ["M7", 165.08, 185.2],
-  ["M7", 175.88, 12.4], ["M7", 175.88, 34], ["M7", 175.88, 55.6], ["M7", 175.88, 77.2], ["M7", 175.88, 98.8], ["M7", 175.88, 120.4], ["M7", 175.88, 142], ["M7", 175.88, 163.6], ["M7", 175.88, 185.2],
-  ["M7", 186.68, 12.4], ["M7", 186.68, 34], ["M7", 186.68, 55.6], ["M7", 186.68, 77.2], ["M7", 186.68, 98.8], ["M7", 186.68, 120.4], ["M7", 186.68, 142], ["M7", 186.68, 163.6], ["M7", 186.68, 185.2],
-  ["M7", 197.48, 12.4], ["M7", 197.48, 34], ["M7", 197.48, 55.6], ["M7", 197.48, 77.2], ["M7", 197.48, 98.8], ["M7", 197.48, 120.4], ["M7", 197.48, 142], ["M7", 197.48, 163.6], ["M7", 197.48, 185.2],
+  ["M7", 3.08, 18.832], ["M7", 3.08, 40.432], ["M7", 3.08, 62.032], ["M7", 3.08, 83.632], ["M7", 3.08, 105.232], ["M7", 3.08, 126.832], ["M7", 3.08, 148.432], ["M7", 3.08, 170.032], ["M7", 3.08, 191.632],
+  ["M7", 13.88, 18.832], ["M7", 13.88, 40.432], ["M7", 13.88, 62.032], ["M7", 13.88, 83.632], ["M7", 13.88, 105.232], ["M7", 13.88, 126.832], ["M7", 13.88, 148.432], ["M7", 13.88, 170.032], ["M7", 13.88, 191.632],
+  ["M7", 24.68, 18.832], ["M7", 24.68, 40.432], ["M7", 24.68, 62.032], ["M7", 24.68, 83.632], ["M7", 24.68, 105.232], ["M7", 24.68, 126.832], ["M7", 24.68, 148.432], ["M7", 24.68, 170.032], ["M7", 24.68, 191.632],
+  ["M7", 35.48, 18.832], ["M7", 35.48, 40.432], ["M7", 35.48, 62.032], ["M7", 35.48, 83.632], ["M7", 35.48, 105.232], ["M7", 35.48, 126.832], ["M7", 35.48, 148.432], ["M7", 35.48, 170.032], ["M7", 35.48, 191.632],
+  ["M7", 46.28, 18.832], ["M7", 46.28, 40.432], ["M7", 46.28, 62.032], ["M7", 46.28, 83.632], ["M7", 46.28, 105.232], ["M7", 46.28, 126.832], ["M7", 46.28, 148.432], ["M7", 46.28, 170.032], ["M7", 46.28, 191.632],
+  ["M7", 57.08, 18.832], ["M7", 57.08, 40.432], ["M7", 57.08, 62.032], ["M7", 57.08, 83.632], ["M7", 57.08, 105.232], ["M7", 57.08, 126.832], ["M7", 57.08, 148.432], ["M7", 57.08, 170.032], ["M7", 57.08, 191.632],
+  ["M7", 67.88, 18.832], ["M7", 67.88, 40.432], ["M7", 67.88, 62.032], ["M7", 67.88, 83.632], ["M7", 67.88, 105.232], ["M7", 67.88, 126.832], ["M7", 67.88, 148.432], ["M7", 67.88, 170.032], ["M7", 67.88, 191.632],
+  ["M7", 78.68, 18.832], ["M7", 78.68, 40.432], ["M7", 78.68, 62.032], ["M7", 78.68, 83.632], ["M7", 78.68, 105.232], ["M7", 78.68, 126.832], ["M7", 78.68, 148.432], ["M7", 78.68, 170.032], ["M7", 78.68, 191.632],
+  ["M7", 89.48, 18.832], ["M7", 89.48, 40.432], ["M7", 89.48, 62.032], ["M7", 89.48, 83.632], ["M7", 89.48, 105.232], ["M7", 89.48, 126.832], ["M7", 89.48, 148.432], ["M7", 89.48, 170.032], ["M7", 89.48, 191.632],
+  ["M7", 100.28, 18.832], ["M7", 100.28, 40.432], ["M7", 100.28, 62.032], ["M7", 100.28, 83.632], ["M7", 100.28, 105.232], ["M7", 100.28, 126.832], ["M7", 100.28, 148.432], ["M7", 100.28, 170.032], ["M7", 100.28, 191.632],
+  ["M7", 111.08, 18.832], ["M7", 111.08, 40.432], ["M7", 111.08, 62.032], ["M7", 111.08, 83.632], ["M7", 111.08, 105.232], ["M7", 111.08, 126.832], ["M7", 111.08, 148.432], ["M7", 111.08, 170.032], ["M7", 111.08, 191.632],
+  ["M7", 121.88, 18.832], ["M7", 121.88, 40.432], ["M7", 121.88, 62.032], ["M7", 121.88, 83.632], ["M7", 121.88, 105.232], ["M7", 121.88, 126.832], ["M7", 121.88, 148.432], ["M7", 121.88, 170.032], ["M7", 121.88, 191.632],
+  ["M7", 132.68, 18.832], ["M7", 132.68, 40.432], ["M7", 132.68, 62.032], ["M7", 132.68, 83.632], ["M7", 132.68, 105.232], ["M7", 132.68, 126.832], ["M7", 132.68, 148.432], ["M7", 132.68, 170.032], ["M7", 132.68, 191.632],
+  ["M7", 143.48, 18.832], ["M7", 143.48, 40.432], ["M7", 143.48, 62.032], ["M7", 143.48, 83.632], ["M7", 143.48, 105.232], ["M7", 143.48, 126.832], ["M7", 143.48, 148.432], ["M7", 143.48, 170.032], ["M7", 143.48, 191.632],
+  ["M7", 154.28, 18.832], ["M7", 154.28, 40.432], ["M7", 154.28, 62.032], ["M7", 154.28, 83.632], ["M7", 154.28, 105.232], ["M7", 154.28, 126.832], ["M7", 154.28, 148.432], ["M7", 154.28, 170.032], ["M7", 154.28, 191.632],
+  ["M7", 165.08, 18.832], ["M7", 165.08, 40.432], ["M7", 165.08, 62.032], ["M7", 165.08, 83.632], ["M7", 165.08, 105.232], ["M7", 165.08, 126.832], ["M7", 165.08, 148.432], ["M7", 165.08, 170.032], ["M7", 165.08, 191.632],
+  ["M7", 175.88, 18.832], ["M7", 175.88, 40.432], ["M7", 175.88, 62.032], ["M7", 175.88, 83.632], ["M7", 175.88, 105.232], ["M7", 175.88, 126.832], ["M7", 175.88, 148.432], ["M7", 175.88, 170.032], ["M7", 175.88, 191.632],
+  ["M7", 186.68, 18.832], ["M7", 186.68, 40.432], ["M7", 186.68, 62.032], ["M7", 186.68, 83.632], ["M7", 186.68, 105.232], ["M7", 186.68, 126.832], ["M7", 186.68, 148.432], ["M7", 186.68, 170.032], ["M7", 186.68, 191.632],
+  ["M7", 197.48, 18.832], ["M7", 197.48, 40.432], ["M7", 197.48, 62.032], ["M7", 197.48, 83.632], ["M7", 197.48, 105.232], ["M7", 197.48, 126.832], ["M7", 197.48, 148.432], ["M7", 197.48, 170.032], ["M7", 197.48, 191.632],
 ]
 # end of the power sources written by flow/power_sources.py
 
