@@ -194,8 +194,8 @@ def main():
                 raise Fault(f"{arguments.bus_reference} does not exist")
             shift = bus_row_shift(arguments.def_path, arguments.bus_reference)
             offsets = {net: round((offset - shift) % pitch, 4) for net, offset in offsets.items()}
-            placement = (f"# in the bus row the block stands {shift:g} um above the origin of the block of "
-                         f"{Path(arguments.bus_reference).name}, whose thru_in[0] it lines up with")
+            placement = (f"# in the bus row its origin stands {shift:g} um above that of the block routed as "
+                         f"{Path(arguments.bus_reference).name}, so that the thru_in[0] pins are level")
         straps, die = read_straps(arguments.def_path)
         points = crossings(straps, die, width, offsets, pitch)
 

@@ -36,7 +36,7 @@ reason = "the scan chains are stitched by location after global placement"
 workload = "+test=workload +seed=1"
 # power sources written by flow/power_sources.py from the routed DEF, not to be edited by hand
 # M8 stripes 1.6 um wide every 21.6 um, VDD at 15.632 um, VSS at 18.832 um, 7 x 21 V7 cuts a crossing
-# in the bus row the block stands 15.168 um above the origin of the block of 11_metal.def, whose thru_in[0] it lines up with
+# in the bus row its origin stands 15.168 um above that of the block routed as 11_metal.def, so that the thru_in[0] pins are level
 sources.VDD = [
   ["M7", 4.168, 15.632], ["M7", 4.168, 37.232], ["M7", 4.168, 58.832], ["M7", 4.168, 80.432], ["M7", 4.168, 102.032], ["M7", 4.168, 123.632], ["M7", 4.168, 145.232], ["M7", 4.168, 166.832], ["M7", 4.168, 188.432],
   ["M7", 14.968, 15.632], ["M7", 14.968, 37.232], ["M7", 14.968, 58.832], ["M7", 14.968, 80.432], ["M7", 14.968, 102.032], ["M7", 14.968, 123.632], ["M7", 14.968, 145.232], ["M7", 14.968, 166.832], ["M7", 14.968, 188.432],
