@@ -1021,8 +1021,11 @@ and against the derivative's budgets.
      - The register run also writes and reads the start and end words of
        every absent tap's region, expects the unmapped response, and then
        reads taps 0 to 2 back unchanged.
-     - bench ``test=regs`` at ``dpd_3tap``; a copy whose decode aliases
-       tap 4 onto tap 0 fails it with 8 errors (``runs/bench_1_4.rst``)
+     - bench ``test=regs`` at ``dpd_3tap`` and ``dpd_4tap``; a copy whose
+       decode aliases tap 4 onto tap 0 fails it, with 8 errors at three
+       taps and 14 at four (``runs/bench_1_4.rst``,
+       ``runs/derivative_4tap.rst``; ``make tap3-alias-bad`` and
+       ``make tap4-alias-bad``)
 
 One finding was not taken up. The early transient word is missed after seven
 or more empty slots before a switch. That reach is inherited from
@@ -1035,3 +1038,91 @@ core width, the pins on each edge against the track pitch, the port budgets,
 the latency with fewer tap-sum terms and the guard bits for three terms, the
 fixed macro power, the static drop, the SLVT share, the cell ceiling, the
 scan chain split, the bank-swap flip stages and the reset sequence.
+
+Review of the compact outline plan
+----------------------------------
+
+A first plan for release 1.5 kept five taps on a 220.32-um outline, reached
+by channels denser than the 52% rule, narrower pin keep-outs and logic moved
+into the bands. One pass that had only the requirements and the plan looked
+for faults against the budgets, in ordinary operation and at the limits.
+Finding C1 withdrew that plan. Release 1.5 builds instead the four-tap
+derivative ``dpd_4tap``, whose outline the 52% rule gives at four taps, so
+findings C2 to C5 have no plan left to apply to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - C1
+     - The five-tap netlist (5,775.3 um² of cells and 22,223 um² of macros)
+       gives a 233.28-um core and a 235.44-um die by the 52% rule, so a
+       220.32-um die starts at 58.8% and relaxes the specification's
+       starting utilization of 52%. The 218.16-um core comes from the rule
+       only at four taps (about 5,129 um² of cells and 19,414 um² of
+       macros).
+     - high
+     - Plan withdrawn. The four-tap derivative ``dpd_4tap``, the planned
+       four taps and 20 macros, takes its outline from the 52% rule on its
+       own first synthesis. Cell areas from 4,847 to 5,334 um² keep the
+       218.16-um core; outside that band the rule would stand and the
+       outline goal would be listed as a limit that misstates it.
+     - the four-tap first synthesis and its floorplan arithmetic, recorded
+       before the layout (``runs/derivative_4tap.rst``): 5,124.6 um² of
+       cells, 19,414.3 um² of macros, a 218.16-um core and a 220.32-um die
+   * - C2
+     - At 60% at synthesis and the measured growth of 1.29 to the routed
+       layout, a pair channel would hold about 1,600 um² in 2,058 um² of
+       rows (78%), over the 65% placed ceiling that the plan checked only
+       over the whole core.
+     - medium
+     - Not taken up: the compact plan was withdrawn. A later compaction
+       states and checks a placed ceiling for each channel.
+     - none
+   * - C3
+     - The tap sum's roughly 400 nets moved into a band grow by about 97 um
+       each (about 8.9 pF, about 1 mW), against about 0.1 mW saved on the
+       shorter bus, which takes the compact level from 113.55 mW to about
+       114.5 mW, and past 115 mW with the 0.8 mW that placement moves.
+     - medium
+     - Not taken up: the compact plan was withdrawn. A later compaction
+       estimates power at placement before it moves data-flow logic.
+     - none
+   * - C4
+     - The firmware read registers and macro input drivers are tied to the
+       macro pins, so placing the firmware paths in the bands adds an 85-um
+       branch to each of the 1,280 macro output nets.
+     - medium
+     - Not taken up: the compact plan was withdrawn. Only the register
+       decode and the read-modify-write merge can leave the pins.
+     - none
+   * - C5
+     - Channels at 60% give back 6.1 um on the measured areas, not about
+       7 um, so the width budget closed by 1.0 um only with every keep-out
+       at 2.16 um.
+     - low
+     - Not taken up: the compact plan was withdrawn.
+     - none
+
+The four-tap plan keeps one rule of the withdrawn plan. A derivative's
+sign-off analyses the M8 crossings of its place in the SoC's bus row, where
+its bus lines up with that of a ``dpd_metal``: either with a bus shift of
+zero, or with power sources written for the shift. ``dpd_3tap`` of release
+1.4 was signed off at an origin 9.2 um below a VDD stripe while the
+integration notes shift it by 15.168 um; its sign-off configuration now takes
+the crossings of that placement, with its layout unchanged. Both
+derivatives take their sources from ``make tap3-power-sources`` and
+``make tap4-power-sources``, which read the shift from the routed DEFs, and
+the sign-off's own checks fail when a configuration holds other sources.
+
+The pass found no fault in the 220.32-um arithmetic (48,540.9 um²), the
+bands of about 23.9 um and the capture and transient stacks, the bus span of
+163.2 um inside the core and the other pins on each edge (west 289, east
+291, north 122, south 66), the M8 crossings (about 200 against 242), the
+port budgets at 888.9 ps, the tap clock-gate enable path, the SLVT share,
+the cell ceiling, the latency and the 16 scan chains.

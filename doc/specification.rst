@@ -631,47 +631,56 @@ the signal. A signal whose bin changes at every sample gets no saving from
 the skip, and the grade then draws what its layout without the skip draws
 (``runs/power_recovery.rst``).
 
-Three-tap derivative ``dpd_3tap``
----------------------------------
+Derivatives ``dpd_3tap`` and ``dpd_4tap``
+-----------------------------------------
 
 The level ``dpd_3tap`` is a derivative for power amplifiers that need a
-shorter memory. It has the function of ``dpd_metal`` with ``NUM_TAPS`` at 3,
-the smallest count that the design accepts. Its own patch set
-(``derivative/``) sets the default of the top's ``NUM_TAPS`` and the tap
-count of the reference model, and changes nothing else. It is synthesized,
-scanned, placed and routed afresh at the base clocks, with the floorplan,
-power grid, spare and scan rules of ``dpd`` applied to its own netlist.
+shorter memory, and ``dpd_4tap`` is the configuration that the requirements
+plan, with four taps and 20 macros. Each has the function of ``dpd_metal``
+with another ``NUM_TAPS``: 3, the smallest count that the design accepts, or
+4. Each has a patch set of its own (``derivative/`` for three taps,
+``derivative/tap4/`` for four) that sets the default of the top's
+``NUM_TAPS`` and the tap count of the reference model, and changes nothing
+else. Each is synthesized, scanned, placed and routed afresh at the base
+clocks, with the floorplan, power grid, spare and scan rules of ``dpd``
+applied to its own netlist.
 
-=========================  ========================  ========================
-item                       ``dpd_metal``             ``dpd_3tap``
-=========================  ========================  ========================
-``NUM_TAPS``               5                         3
-macros                     24                        16
-``ID``                     0x4450_0205               0x4450_0203
-taps 3 and 4 (0x13000 to   mapped                    unmapped (DECERR)
+=========================  ==================  ==================  ==================
+item                       ``dpd_metal``       ``dpd_4tap``        ``dpd_3tap``
+=========================  ==================  ==================  ==================
+``NUM_TAPS``               5                   4                   3
+macros                     24                  20                  16
+``ID``                     0x4450_0205         0x4450_0204         0x4450_0203
+tap 3 (0x13000 to          mapped              mapped              unmapped (DECERR)
+0x13FFF)
+tap 4 (0x14000 to          mapped              unmapped (DECERR)   unmapped (DECERR)
 0x14FFF)
-die                        235.44 um square          205.20 um square
-core                       233.28 um square          203.04 um square
-cell ceiling               98,000                    85,000
-outline goal               55,433 um²                42,108 um²
-=========================  ========================  ========================
+die                        235.44 um square    220.32 um square    205.20 um square
+core                       233.28 um square    218.16 um square    203.04 um square
+cell ceiling               98,000              98,000              85,000
+outline goal               55,433 um²          48,541 um²          42,108 um²
+=========================  ==================  ==================  ==================
 
 The ports, the clocks (``clk`` 888.889 ps, ``axi_clk`` 1777.778 ps, scan
 shift 10 ns), the latency of exactly 45 cycles, the rail command's lead, the
 transient alignment and the port cycles are those of ``dpd_metal``. The tap
 sum keeps its stages, with fewer terms, so the latency does not change. Every
-other region of the address map stays where it is. An access to the regions
-of taps 3 and 4 is answered as every unmapped address is. Every limit other
+other region of the address map stays where it is. An access to the region of
+an absent tap is answered as every unmapped address is. Every limit other
 than the cell ceiling and the outline goal is that of ``dpd_metal``.
 
 The outline is square, and its core side comes from the 52% rule on the
 derivative's first synthesis. The columns are those of the floorplan rules
-with tap 2 in the place of tap 4, a single column with its channel east of
-it. Pins keep their edges and order, and ``thru_in[k]`` and ``thru_out[k]``
-lie at the same height. The pass-through pins keep the layer (M6), the order
-and the 0.64-um pitch of ``dpd_metal``, so the derivative's bus lines up bit
-for bit with that of a ``dpd_metal`` in the same row when the derivative is
-placed 15.168 um higher (``doc/integration.rst``).
+for its tap count: at four taps pair A, the capture pair and pair B, then the
+transient tables and the east strip, with three channels; at three taps tap 2
+stands in the place of tap 4, a single column with its channel east of it.
+Pins keep their edges and order, and ``thru_in[k]`` and ``thru_out[k]`` lie
+at the same height. The pass-through pins keep the layer (M6), the order and
+the 0.64-um pitch of ``dpd_metal``, so a derivative's bus lines up bit for
+bit with that of a ``dpd_metal`` in the same bus row when the derivative is
+placed higher by the shift that ``doc/integration.rst`` gives. The SoC's M8
+stripes then cross the derivative where that placement puts them, and its
+sign-off takes its supply at those crossings.
 
 Hierarchy
 ---------
