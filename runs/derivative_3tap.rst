@@ -191,9 +191,11 @@ higher than at ``dpd_metal`` because the smaller die has 190 and 171
 crossings in place of 242 of each net, at two thirds of the power. Placed
 15.168 um above a ``dpd_metal`` in one bus row, the derivative meets the
 SoC's VDD stripes at 15.632 + 21.6k um in place of 9.2 + 21.6k um.
-``make tap3-busrow-ir`` runs the power and drop checks with the crossings of
-that placement (171 of each net), and reads 0.91% on VDD (6.40 mV) and 0.96%
-on VSS (6.71 mV)::
+``make tap3-busrow-ir`` ran the power and drop checks with the crossings of
+that placement (171 of each net), and read 0.91% on VDD (6.40 mV) and 0.96%
+on VSS (6.71 mV). From release 1.5 the sign-off configuration takes those
+crossings itself (``runs/derivative_4tap.rst``, section Pins and the bus
+row), and that make target is gone::
 
     PASS  ir           2 of 2 items passed, 859 s
             note: static, with ideal supplies: VDD at the 171 points of power.sources; VSS at the 171 points of power.sources
@@ -211,10 +213,10 @@ unit                                ``dpd_metal``   ``dpd_3tap``
 taps 0, 1 and 2                     19.31 mW        19.41 mW
 taps 3 and 4                        12.69 mW        none
 predistorter sum                    1.73 mW         1.22 mW
-envelope                            1.22 m  W          1.18 mW
+envelope                            1.22 mW         1.18 mW
 look-ahead                          1.56 mW         1.50 mW
 transient                           4.54 mW         4.38 mW
-capture                             0.62 m  W          0.60 mW
+capture                             0.62 mW         0.60 mW
 register and AXI units              0.33 mW         0.31 mW
 pass-through                        4.07 mW         3.18 mW
 clock tree                          4.42 mW         3.27 mW

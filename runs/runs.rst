@@ -71,6 +71,8 @@ NUM_TAPS  netlist   stage                                  WNS (ps)  TNS (ps)  h
 3         6,770     derivative, route, first pins          20.6      0.0       8.9        0         0          not kept    ``derivative_3tap.rst``
 3         6,770     derivative, placement                  -25.0     -90.8     -11.0      0.099     not run    22,150      ``derivative_3tap.rst``
 3         6,770     derivative, route                      16.7      0.0       9.1        0         0          22,395      ``derivative_3tap.rst``
+4         7,590     four-tap derivative, placement         -76.6     -584.8    -6.5       0.099     not run    25,719      ``derivative_4tap.rst``
+4         7,590     four-tap derivative, route             36.5      0.0       5.2        0         0          26,001      ``derivative_4tap.rst``
 ========  ========  =====================================  ========  ========  =========  ========  =========  ==========  =======================
 
 The first ECO row is the ECO stage on the routed layout of the row above
@@ -90,7 +92,8 @@ later tap sample line, then with the skip of repeated tap reads as well, each
 in its placement and route. The last four rows are the derivative
 ``dpd_3tap`` of release 1.4 with three taps on its own outline, first with
 the pass-through pins as the pin stage placed them (a third of the bits off
-the pitch) and then with the first bit on its track. Runs that changed no layout are recorded apart:
+the pitch) and then with the first bit on its track. The last two rows are
+the four-tap derivative ``dpd_4tap`` of release 1.5 on its own outline. Runs that changed no layout are recorded apart:
 ``scan_en_timing.rst`` (``scan_en`` timed in ``shift``), ``ir_drop.rst``
 (supply fed at the M8 crossings) and the sign-off records, the last of
 which are ``signoff_release.rst`` (release 1.0) and
@@ -98,8 +101,10 @@ which are ``signoff_release.rst`` (release 1.0) and
 ``signoff_release_1_2.rst`` (release 1.2, the three levels with one tap macro
 read a slot), ``signoff_release_1_2_1.rst`` (release 1.2.1, power over the
 workload's steady window), ``signoff_release_1_3.rst`` (release 1.3, the
-speed grade beside the three levels) and ``signoff_release_1_4.rst``
-(release 1.4, the derivative beside the four levels).
+speed grade beside the three levels), ``signoff_release_1_4.rst``
+(release 1.4, the derivative beside the four levels) and
+``signoff_release_1_5.rst`` (release 1.5, the four-tap derivative beside the
+five levels, and ``dpd_3tap`` at its bus-row crossings).
 
 The three-tap row and the first five-tap row come from the netlists of the
 synthesis sweep, run with the settings of the last four-tap row. The later

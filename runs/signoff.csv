@@ -47,6 +47,22 @@ dpd_3tap,setup_slack_ns,0.025707
 dpd_3tap,synth_cells,28395
 dpd_3tap,timed_endpoints,36882
 dpd_3tap,wire_length_um,378203
+dpd_4tap,bench_latency_cycles,45
+dpd_4tap,bench_samples_per_cycle,1
+dpd_4tap,bench_steady_from_ns,13804.8
+dpd_4tap,bench_steady_to_ns,18177.4
+dpd_4tap,cell_area_um2,6366.84
+dpd_4tap,core_area_um2,47593.8
+dpd_4tap,die_area_um2,48540.9
+dpd_4tap,excepted_endpoints,0
+dpd_4tap,exceptions,1
+dpd_4tap,hold_slack_ns,0.008322
+dpd_4tap,period_ns,0.888889
+dpd_4tap,power_mw,95.3572
+dpd_4tap,setup_slack_ns,0.047106
+dpd_4tap,synth_cells,32460
+dpd_4tap,timed_endpoints,41545
+dpd_4tap,wire_length_um,435813
 dpd_eco,bench_latency_cycles,45
 dpd_eco,bench_samples_per_cycle,1
 dpd_eco,bench_steady_from_ns,14514.4
