@@ -212,21 +212,26 @@ Sign-off
 
 ``make signoff`` rebuilds synthesis, the layout through GDS (``flow-final``),
 the hand-off views, the ECO level (``eco-flow``), the metal level
-(``metal-flow``), the speed grade (``grade-flow``), the three-tap derivative
-(``tap3-flow``), the views of each and the project's equivalence run on the
-routed netlist of each level (``route-equiv``, ``eco-equiv``,
-``metal-equiv``, ``grade-equiv``, ``tap3-equiv``), and stops at the first
-build step that fails. It then runs ``signoff run --release`` on every
-configuration in ``signoff/`` in turn (``dpd``, ``dpd_1g25``, ``dpd_3tap``,
+(``metal-flow``), the speed grade (``grade-flow``), the three-tap and
+four-tap derivatives (``tap3-flow``, ``tap4-flow``), the views of each and
+the project's equivalence run on the routed netlist of each level
+(``route-equiv``, ``eco-equiv``, ``metal-equiv``, ``grade-equiv``,
+``tap3-equiv``, ``tap4-equiv``), and stops at the first build step that
+fails. It then runs ``signoff run --release`` on every configuration in
+``signoff/`` in turn (``dpd``, ``dpd_1g25``, ``dpd_3tap``, ``dpd_4tap``,
 ``dpd_eco`` and ``dpd_metal``), the own checks and the floorplan check on the
 routed layout of ``dpd`` (with the SS parasitics of the views for the clock
 trees), and the same on the layouts of ``dpd_eco``
 (``build/eco/flow/10_eco.*``), ``dpd_metal`` (``build/metal/flow/11_metal.*``)
 and ``dpd_1g25`` (``build/grade/flow/9_route.*``, with its own constraints
 for the clock trees, its placed layout for the floorplan check, and the tap
-read test) and ``dpd_3tap`` (``build/tap3/flow/9_route.*``, with its placed
-layout for the floorplan check against the bus of the routed ``dpd_metal``
-and that check's planted faults), each with its patched RTL for the reset
+read test), ``dpd_3tap`` (``build/tap3/flow/9_route.*``) and ``dpd_4tap``
+(``build/tap4/flow/9_route.*``), each derivative with its placed layout for
+the floorplan check against the bus of the routed ``dpd_metal`` and that
+check's planted faults, the check of its supply sources against its place in
+the bus row and that check's planted fault (``tapN-power-check``,
+``tapN-power-bad``), and the register run on a copy with the tap decode
+aliased (``tapN-alias-bad``), each level with its patched RTL for the reset
 check. All of these run, and the target
 fails if any fails. A whole sign-off run takes up to 36 GB, so the levels
 never run side by side.
@@ -238,9 +243,12 @@ specification's Workload and figures). The macros' power for the
 drop analysis is fixed in the locked limits (2.5 mW for every 256x64 macro
 and 4 mW for every 2048x39 macro). The supplies are fed only where the SoC's
 M8 stripes cross the block's M7 straps (242 points a net on the outline of
-``dpd``, and 190 on VDD and 171 on VSS at the derivative), which
-``make power-sources`` computes from the routed DEF and writes into each
-configuration. The grid that the SoC must give is in ``doc/integration.rst``.
+``dpd``), which ``make power-sources`` computes from the routed DEF and
+writes into each configuration. A derivative is fed where the stripes cross
+it in its place in the SoC's bus row beside a ``dpd_metal`` (171 of each net
+at ``dpd_3tap``, 220 on VDD and 210 on VSS at ``dpd_4tap``), which
+``make tap3-power-sources`` and ``make tap4-power-sources`` compute from the
+routed DEFs of the derivative and of ``dpd_metal``. The grid that the SoC must give is in ``doc/integration.rst``.
 
 ``make power-breakdown`` splits the power of one sign-off run (``IR_RUN``,
 default ``build/signoff/dpd``) by unit and by kind of cell, and traces the

@@ -38,6 +38,14 @@ and the pin positions, which its own LEF gives, the shift of its bus against
 ``dpd_metal`` (Pass-through bus below), its ``ID`` and address map, its
 supply crossings and its power.
 
+From release 1.5 the block also comes as the derivative ``dpd_4tap``, the
+configuration that the requirements plan: the function of ``dpd_metal`` with
+four memory taps and 20 macros, at the base clocks, laid out afresh on its
+own outline of 220.32 um square. As for ``dpd_3tap``, its ports, pin edges,
+pin order, latency, port budgets and clocks are those of ``dpd_metal``, and
+its outline, pin positions, bus shift, ``ID``, address map, supply crossings
+and power are its own.
+
 The levels differ as firmware sees them:
 
 ===============  ===================  =======================================
@@ -51,13 +59,15 @@ level            ``ID``               transmit capture word
                                       words as at ``dpd_eco``
 ``dpd_1g25``     0x445002NN           as ``dpd_metal``
 ``dpd_3tap``     0x44500203           as ``dpd_metal``
+``dpd_4tap``     0x44500204           as ``dpd_metal``
 ===============  ===================  =======================================
 
 NN is the tap count, 05 at the first four levels. At ``dpd_3tap`` the
-regions of taps 3 and 4 (0x13000 to 0x14FFF) are unmapped, and an access to
-them is answered with DECERR (read data 0), as for every unmapped address.
-The regions of taps 0 to 2, the capture memories, the transient tables and
-the registers stay where they are.
+regions of taps 3 and 4 (0x13000 to 0x14FFF) are unmapped, and at
+``dpd_4tap`` the region of tap 4 (0x14000 to 0x14FFF). An access to an
+unmapped region is answered with DECERR (read data 0), as for every unmapped
+address. The regions of the live taps, the capture memories, the transient
+tables and the registers stay where they are.
 
 The early mark is bit 35 of a transmit capture entry, read as bit 3 of the
 entry's upper word. It is set on a sample that took, or with the tables not
@@ -68,8 +78,9 @@ in use would have taken, the early word of the switch at the next sample
 ``make eco-views`` those of ``dpd_eco`` into ``build/eco/views``,
 ``make metal-views`` those of ``dpd_metal`` into ``build/metal/views`` and
 ``make grade-views`` those of ``dpd_1g25``, timed at 800 ps, into
-``build/grade/views`` and ``make tap3-views`` those of ``dpd_3tap`` into
-``build/tap3/views``:
+``build/grade/views``, ``make tap3-views`` those of ``dpd_3tap`` into
+``build/tap3/views`` and ``make tap4-views`` those of ``dpd_4tap`` into
+``build/tap4/views``:
 
 ==================  ==========================================================
 file                contents
@@ -111,7 +122,9 @@ and 2.5 ps at FF (``make check-clock-tree`` on the layout of ``dpd_metal``
 in release 1.2.1). At ``dpd_1g25`` the ``clk`` mean is 276.9 ps at SS and
 162.9 ps at FF, and ``axi_clk`` lies within 7.7 ps and 0.8 ps of it. At
 ``dpd_3tap`` the ``clk`` mean is 245.9 ps at SS and 144.1 ps at FF, and
-``axi_clk`` lies within 2.1 ps and 2.7 ps of it.
+``axi_clk`` lies within 2.1 ps and 2.7 ps of it. At ``dpd_4tap`` the ``clk``
+mean is 255.8 ps at SS and 151.8 ps at FF, and ``axi_clk`` lies within
+9.4 ps and 3.5 ps of it (``runs/derivative_4tap.rst``).
 
 Threshold voltages
 ------------------
@@ -119,16 +132,17 @@ Threshold voltages
 The block uses the LVT, RVT and SLVT cells of ASAP7. The flops and clock
 buffers are LVT. SLVT is used only where a path needs it.
 
-=============  ================  ================  ================  ================  ================
-flavour        ``dpd``           ``dpd_eco``       ``dpd_metal``     ``dpd_1g25``      ``dpd_3tap``
-=============  ================  ================  ================  ================  ================
-LVT            12,974 (28.1%)    12,974 (28.1%)    12,974 (28.1%)    14,550 (31.7%)    9,817 (27.7%)
-RVT            31,093 (67.4%)    31,139 (67.4%)    31,139 (67.4%)    27,957 (60.9%)    24,805 (70.0%)
-SLVT           2,067 (4.5%)      2,069 (4.5%)      2,069 (4.5%)      3,365 (7.3%)      810 (2.3%)
-=============  ================  ================  ================  ================  ================
+=============  ================  ================  ================  ================  ================  ================
+flavour        ``dpd``           ``dpd_eco``       ``dpd_metal``     ``dpd_1g25``      ``dpd_3tap``      ``dpd_4tap``
+=============  ================  ================  ================  ================  ================  ================
+LVT            12,974 (28.1%)    12,974 (28.1%)    12,974 (28.1%)    14,550 (31.7%)    9,817 (27.7%)     11,634 (28.8%)
+RVT            31,093 (67.4%)    31,139 (67.4%)    31,139 (67.4%)    27,957 (60.9%)    24,805 (70.0%)    27,244 (67.5%)
+SLVT           2,067 (4.5%)      2,069 (4.5%)      2,069 (4.5%)      3,365 (7.3%)      810 (2.3%)        1,477 (3.7%)
+=============  ================  ================  ================  ================  ================  ================
 
-The counts are those of the routed netlists of release 1.3, and of the
-derivative's routed netlist for release 1.4
+The counts are those of the routed netlists of release 1.3, of the
+three-tap derivative's routed netlist for release 1.4 and of the four-tap
+derivative's for release 1.5
 (``make check-slvt-share``, without fill and tap cells, spare cells
 included).
 
@@ -169,7 +183,8 @@ that rests on them is an estimate: the slack of paths into and out of the
 macros (derated by 10% at every corner), the power (82.1 mW of the 113.5 mW
 of ``dpd_metal`` over the workload's steady window is the macros', 63.0 mW of
 it the fixed figure per macro of the limits, and 77.6 mW of the 109.3 mW of
-``dpd_1g25``, and 54.9 mW of the 78.1 mW of ``dpd_3tap``) and the static
+``dpd_1g25``, 54.9 mW of the 78.1 mW of ``dpd_3tap`` and 68.5 mW of the
+95.4 mW of ``dpd_4tap``) and the static
 drop, which follows from that power.
 
 Clocks
@@ -216,19 +231,23 @@ apart, in order from ``thru_in[0]`` upwards, at every level.
 die. Its ``thru_in[0]`` lies 15.168 um (237 M6 tracks) lower above its
 origin than that of ``dpd_metal``, so a ``dpd_3tap`` placed 15.168 um higher
 than a ``dpd_metal`` in the same bus row lines up every bit with it. The
-floorplan check holds the derivative's bus to those offsets. Such a
-placement moves the SoC's M8 stripes against the derivative's straps (Supply
-from the SoC's grid below).
+floorplan check holds the derivative's bus to those offsets. ``dpd_4tap``
+does the same on its own die: its ``thru_in[0]`` lies 6.528 um (102 M6
+tracks) lower above its origin than that of ``dpd_metal``, so it is placed
+6.528 um higher. Either placement moves the SoC's M8 stripes against the
+derivative's straps, and each derivative is signed off with the crossings of
+that placement (Supply from the SoC's grid below).
 
 Power
 -----
 
 In steady operation, with the tables in use and a sample in every slot, the
 block draws 113.5 mW at ``dpd_metal``, 109.3 mW at ``dpd_1g25`` and
-78.1 mW at ``dpd_3tap`` (estimates, over the steady window of the
-specification's workload, ``runs/power_recovery.rst`` and
-``runs/derivative_3tap.rst``). The derivative's eight fewer macros take
-20 mW of the limits' fixed macro figure with them. The SoC's power budget should start from
+78.1 mW at ``dpd_3tap`` and 95.4 mW at ``dpd_4tap`` (estimates, over the
+steady window of the specification's workload, ``runs/power_recovery.rst``,
+``runs/derivative_3tap.rst`` and ``runs/derivative_4tap.rst``). The
+derivatives' eight and four fewer macros take 20 mW and 10 mW of the limits'
+fixed macro figure with them. The SoC's power budget should start from
 these figures. The grade's figure rests on the workload's signal, in which
 38% of the tap reads repeat the tap's last read and are left out. With a
 signal whose envelope bin changes at every sample the grade draws about
@@ -295,14 +314,32 @@ every second stripe pair left out. These figures are estimates, because the SRAM
 configured figure. ``runs/ir_drop.rst`` has the runs. Another placement of
 the grid changes the points, and the drop must then be analysed again.
 
-``dpd_3tap`` has the same grid on its smaller die: 19 M7 straps of each net
-at the same x positions, from y = 1.071 um to 204.129 um, and the same rule
-for its origin, 9.2 um below the centre of a VDD stripe. That gives 10 VDD
-and 9 VSS stripes over the block, 190 and 171 crossings, and a drop of 0.94%
-on VDD (6.60 mV) and 1.00% on VSS (6.97 mV) at 78.1 mW (estimate, sign-off of
-the derivative, ``runs/derivative_3tap.rst``). Placed 15.168 um above a
-``dpd_metal`` in one bus row, the derivative's origin no longer lies 9.2 um
-below a VDD stripe: the VDD stripes then cross it at y = 15.632 + 21.6k um,
-with 171 crossings of each net. ``make tap3-busrow-ir`` analyses that
-placement too, and reads 0.91% on VDD (6.40 mV) and 0.96% on VSS (6.71 mV),
-so either placement is within the budget.
+The derivatives have the same grid on their smaller dies, with the straps
+at the same x positions, and are signed off with their supplies fed where
+the SoC's stripes cross them in their place in the bus row beside a
+``dpd_metal`` (Pass-through bus above). There the origin no longer lies
+9.2 um below a VDD stripe centre:
+
+===============================  ==========================  ==========================
+item                             ``dpd_3tap``                ``dpd_4tap``
+===============================  ==========================  ==========================
+M7 straps VDD / VSS              19 / 19, y = 1.071 um to    20 / 21, y = 1.071 um to
+                                 204.129 um                  219.249 um
+origin above that of             15.168 um                   6.528 um
+``dpd_metal`` in the bus row
+VDD stripe centres               y = 15.632 + 21.6k um, 9    y = 2.672 + 21.6k um, 11
+VSS stripe centres               y = 18.832 + 21.6k um, 9    y = 5.872 + 21.6k um, 10
+crossings VDD / VSS              171 / 171                   220 / 210
+static drop VDD / VSS            0.91% (6.40 mV) /           0.89% (6.26 mV) /
+                                 0.96% (6.71 mV)             0.97% (6.77 mV)
+power over the steady window     78.1 mW                     95.4 mW
+===============================  ==========================  ==========================
+
+``make tap3-power-sources`` and ``make tap4-power-sources`` write the points
+from the routed DEFs of the derivative and of ``dpd_metal``, and
+``make tap3-power-check`` and ``make tap4-power-check`` fail when the
+configuration holds other points. The drops come from the sign-off runs
+that recorded release 1.5 (estimates; ``runs/derivative_4tap.rst``). Release 1.4 signed ``dpd_3tap`` off with
+its origin 9.2 um below a VDD stripe (190 and 171 crossings, 0.94% and
+1.00%), and analysed the bus-row placement only apart (0.91% and 0.96%).
+Placed elsewhere in the SoC's grid, a derivative must be analysed again.

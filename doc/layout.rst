@@ -157,9 +157,13 @@ ports                                edge     layer  placement
 The first pass-through bit goes on the M6 track nearest to the position that
 centres the bus on the stacks, and every further bit is 0.64 um (ten tracks)
 above the one before. A centre that falls halfway between two tracks would
-otherwise round some bits up and others down. The derivative's die is such a
-case, and its bus must keep the offsets of ``dpd_metal`` to line up with it
-in one bus row.
+otherwise round some bits up and others down. The three-tap derivative's die
+is such a case, and a derivative's bus must keep the offsets of
+``dpd_metal`` to line up with it in one bus row. The bus of ``dpd_3tap``
+then stands 15.168 um and that of ``dpd_4tap`` 6.528 um lower above the
+origin than that of ``dpd_metal``, and each derivative's supply sources are
+written for its origin raised by that much in the SoC's grid
+(``flow/power_sources.py --bus-reference``).
 
 Power grid
 ----------
@@ -510,7 +514,7 @@ pin_sides             every port is on its edge, the clocks and resets lie withi
                       ``thru_out[k]`` are at the same height
 bus_offsets           with ``--bus-reference``, every pass-through pin lies on the layer and at the
                       offset from ``thru_in[0]`` of that pin in the reference layout (the routed
-                      ``dpd_metal`` for the derivative)
+                      ``dpd_metal`` for the derivatives)
 macro_orientation     each column faces its channel, stands in one line and is stacked with the
                       gap of the settings, and the columns lie in the order above
 chains                16 chains from ``scan_in[k]`` to ``scan_out[k]``, each on one clock (chain 15
@@ -522,8 +526,9 @@ routing_layers        no layer above M7 in the settings, the ports or the wires
 ``make flow-check-bad`` runs the check on ``tests/cases/floorplan_bad``, a
 small layout in which each of five rules is broken once, and passes only if
 the check fails on every rule listed in its ``expected.txt``. ``make
-tap3-bus-bad`` moves one bus pin of the derivative's placed layout a track up
-and another onto M5, and passes only if ``bus_offsets`` fails on both.
+tap3-bus-bad`` and ``make tap4-bus-bad`` move one bus pin of a derivative's
+placed layout a track up and another onto M5, and pass only if
+``bus_offsets`` fails on both.
 
 Make targets
 ------------

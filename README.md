@@ -20,10 +20,14 @@ over the same window (estimate), because its taps also leave out a read that
 repeats the last one. From release 1.4 a derivative, `dpd_3tap`, has the same
 function with three memory taps for power amplifiers that need a shorter
 memory, on its own outline of 205.20 um square with 16 macros, and draws
-78.1 mW over the same window (estimate).
+78.1 mW over the same window (estimate). From release 1.5 the derivative
+`dpd_4tap` has the same function in the configuration that the requirements
+plan, four memory taps and 20 macros, on its own outline of 220.32 um square,
+and draws 95.4 mW over the same window (estimate).
 
 It exists at three levels, each made on the routed database of the one
-before, as a speed grade laid out afresh and as a derivative with fewer taps:
+before, as a speed grade laid out afresh and as two derivatives with fewer
+taps:
 
 | level | what it is |
 |---|---|
@@ -32,10 +36,11 @@ before, as a speed grade laid out afresh and as a derivative with fewer taps:
 | `dpd_metal` | a metal-only change on spare cells that marks those early samples in bit 35 of the transmit capture and sets the level field of `ID` to 2; the level handed over |
 | `dpd_1g25` | the function of `dpd_metal` synthesized, placed and routed afresh with `clk` at 800 ps, on the same outline, floorplan and pins, with its own patch set (`grade/`) that gates the transient multiply-add, shares the tap sample line and skips repeated tap reads |
 | `dpd_3tap` | the function of `dpd_metal` with `NUM_TAPS` at 3 (its own patch set, `derivative/`), synthesized, placed and routed afresh at the base clocks on its own outline by the floorplan rules of `dpd`; `ID` reads 0x44500203 and the regions of taps 3 and 4 are unmapped |
+| `dpd_4tap` | the planned configuration: the function of `dpd_metal` with `NUM_TAPS` at 4 and 20 macros (its own patch set, `derivative/tap4/`), laid out afresh as `dpd_3tap` is on its own outline; `ID` reads 0x44500204 and the region of tap 4 is unmapped |
 
-| `dpd` | `dpd_1g25` | `dpd_3tap` |
-|---|---|---|
-| ![routed floorplan of dpd](runs/floorplan_routed.png) | ![routed floorplan of dpd_1g25](runs/floorplan_routed_1g25.png) | ![routed floorplan of dpd_3tap](runs/floorplan_routed_3tap.png) |
+| `dpd` | `dpd_1g25` | `dpd_4tap` | `dpd_3tap` |
+|---|---|---|---|
+| ![routed floorplan of dpd](runs/floorplan_routed.png) | ![routed floorplan of dpd_1g25](runs/floorplan_routed_1g25.png) | ![routed floorplan of dpd_4tap](runs/floorplan_routed_4tap.png) | ![routed floorplan of dpd_3tap](runs/floorplan_routed_3tap.png) |
 
 The pictures show the routed block without its wiring: the tap, transient
 and capture macros with their names, the standard cells in the channels
@@ -45,10 +50,12 @@ and pass-through east, AXI, clocks and reset north, feedback and scan south).
 `make flow-floorplan-image` draws the first from the routed DEF of `dpd`,
 whose floorplan the ECO and metal levels keep, `make grade-picture` the
 second from that of `dpd_1g25`, whose macros and pins are the same and whose
-cells were placed afresh, and `make tap3-picture` the third from that of
-`dpd_3tap`. Each picture fills the same frame, so the derivative's die,
-205.20 um against 235.44 um, is drawn at a larger scale. Its columns are
-those of `dpd` with tap 2 in the place of tap 4.
+cells were placed afresh, and `make tap4-picture` and `make tap3-picture`
+the third and fourth from those of `dpd_4tap` and `dpd_3tap`. Each picture
+fills the same frame, so the derivatives' dies, 220.32 and 205.20 um against
+235.44 um, are drawn at a larger scale. Their columns are those of `dpd`
+without the fifth tap column at four taps, and with tap 2 in the place of
+tap 4 at three.
 
 ## Releases
 
@@ -73,41 +80,44 @@ changes, because its own configuration still holds its own limits.
 
 ## Targets and results
 
-The figures come from `make signoff` in a fresh clone of commit bbd0a27
-(release 1.4), which rebuilt the five levels and ran `signoff run
---release` and the own checks on each (`runs/signoff_release_1_4.rst`),
-unless the row names another run. The four released levels came out bit
-for bit as in release 1.3, and the derivative bit for bit as in its working
-build, from which `runs/signoff.csv` was recorded (`runs/derivative_3tap.rst`
-has its figures beside `dpd_metal`). Figures that rest on the SRAM macros'
-abstract, typical-only views are estimates.
+The figures of the five levels of release 1.4 come from `make signoff` in a
+fresh clone of commit bbd0a27 (release 1.4), which rebuilt them and ran
+`signoff run --release` and the own checks on each
+(`runs/signoff_release_1_4.rst`), unless the row names another run. The
+figures of `dpd_4tap`, and the static drop of `dpd_3tap` at its bus-row
+crossings, come from the runs that recorded `runs/signoff.csv` for release
+1.5 (`signoff run signoff/dpd_4tap.toml --record` on the working build of
+commit 2c58946, and the same of `dpd_3tap` on its unchanged layout), with
+the own checks on the four-tap layout; `runs/derivative_4tap.rst` has its
+figures beside `dpd_metal` and `dpd_3tap`. Figures that rest on the SRAM
+macros' abstract, typical-only views are estimates.
 
-| target | limit | `dpd` | `dpd_eco` | `dpd_metal` | `dpd_1g25` | `dpd_3tap` | run |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | sign-off, `--release` |
-| power, workload's steady window | at most 115.0 mW | 113.5 mW, 82.1 of it macros (estimate) | 113.5 mW, 82.1 of it macros (estimate) | 113.5 mW, 82.1 of it macros (estimate) | 109.3 mW, 77.6 of it macros (estimate); 115.4 mW without the read skip | 78.1 mW, 54.9 of it macros (estimate) | sign-off goal `power_mw` over `steady_from_ns` to `steady_to_ns`; 115.6 mW at each level on the layouts of release 1.2, whose whole-run mean was 96.7 mW |
-| setup at SS, `func` (888.889 ps; 800 ps at `dpd_1g25`) | 0 ps | +21.7 ps | +21.7 ps | +21.7 ps | +23.0 ps at 800 ps | +25.7 ps | sign-off (estimate at macro paths) |
-| hold at FF, `func` | 0 ps | +6.5 ps | +6.5 ps | +6.5 ps | +7.9 ps | +7.9 ps | sign-off |
-| setup at FF / hold at SS, `func` | 0 ps | +239.8 ps / +25.5 ps | +239.8 ps / +25.5 ps | +240.0 ps / +25.5 ps | +190.6 ps / +27.5 ps | +264.1 ps / +27.1 ps | sign-off |
-| scan shift at 100 MHz, setup at SS / FF | 0 ps | +5,066.4 ps / +5,457.3 ps | +5,065.7 ps / +5,457.3 ps | +5,066.0 ps / +5,457.5 ps | +4,975.5 ps / +5,396.4 ps | +5,083.9 ps / +5,495.2 ps | sign-off; the worst path is `scan_en` |
-| scan shift, hold at SS / FF | 0 ps | +25.5 ps / +6.5 ps | +25.5 ps / +6.5 ps | +25.5 ps / +6.5 ps | +27.5 ps / +7.9 ps | +27.1 ps / +7.9 ps | sign-off |
-| throughput | at least 1.0 sample per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | bench `test=workload` |
-| latency, port to port | at most 46 cycles; exactly 45 at `dpd_eco`, `dpd_metal` and `dpd_1g25` | 45 for every sample | 45 for every sample | 45 for every sample | 45 for every sample | 45 for every sample | bench `test=workload` |
-| changed cells against the start | `dpd_eco`: under 3% of 46,134; `dpd_metal`: none |  | 56 (52 added, 4 removed, 0 resized, 0 moved), 0.12% | 0 added, removed, resized or moved; 63 nets rerouted; 24 spare gates used | laid out afresh, not an ECO | laid out afresh, not an ECO | sign-off `frozen` and goals, `runs/power_recovery.rst` |
-| frozen against the start | ports, pins, pin order, outline, placement, clock tree; base layers at `dpd_metal`; ports, pins, pin order and outline of `dpd_metal` at `dpd_1g25` |  | kept (4 swept cells excepted) | kept, base layers too | kept | nothing frozen, own outline and pins | sign-off `frozen` |
-| outline | at most 55,433 um² | 235.44 um side, 55,432 um² | the same | the same | the same | 205.20 um side, 42,107 um² (goal at most 42,108 um²) | sign-off goal `die_area_um2` |
-| utilization | 52% at synthesis, at most 65% placed | 51.4% at synthesis, 54.6% routed | 54.6% routed | 54.6% routed | sized as `dpd`, 54.5% routed | 51.2% at synthesis, 54.3% routed | sign-off `utilisation_pct`, `make check-utilization` |
-| SLVT share | at most 28% of cells | 4.5% (2,067 of 46,134) | 4.5% (2,069 of 46,182) | 4.5% (2,069 of 46,182) | 7.3% (3,365 of 45,872) | 2.3% (810 of 35,432) | `make check-slvt-share` |
-| spare cells | derived from the fixes they serve (`doc/layout.rst`) | 646 in 34 groups, 62.96 um² | the same | 622 left unused | 646 in 34 groups, unused | 589 in 31 groups, unused | `runs/spares.rst`, `runs/power_recovery.rst` |
-| registers at ports | within 5% of the period of the mean | 8.1 ps in `func` (13.4 ps in `shift`) | 8.0 ps (13.4 ps) | 8.0 ps (13.4 ps) | 19.4 ps of 40 ps in `func` (19.7 ps in `shift`) | 14.9 ps of 44.4 ps in `func` | sign-off `port_skew_ns` |
-| clock insertion at SS / skew | one mean for both trees | 281 ps / 22.4 ps | 281 ps / 22.4 ps | 281 ps / 22.4 ps | 284 ps / 35.1 ps | 249 ps / 28.5 ps | sign-off; the grade's spread from `make check-clock-tree` |
-| static IR drop, fed at the SoC's M8 crossings (242 a net; 190 and 171 at `dpd_3tap`) | at most 3% per rail | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.54 mV), VSS 0.88% (estimate) | VDD 0.94% (6.60 mV), VSS 1.00% at 190 and 171 crossings (estimate) | sign-off, at the steady power |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off `routing` |
-| router violations, DRC, LVS | none beyond a stock block's classes | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
-| equivalence with the RTL | proved | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | `make route-equiv`, `eco-equiv`, `metal-equiv`, `grade-equiv`; sign-off `equiv`, `rtl` |
-| coverage, lines and branches | 90% | 99.8%, 99.6% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off |
-| mutants, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (survivor 108; mutant 1 set aside) | 30 of 30, 19 of 20 (survivor 108; mutant 1 proved equivalent) | 30 of 30, 19 of 20 (survivor 108; mutant 1 set aside) | 29 of 30, 18 of 20 (survivors 6, 90 and 110; mutant 1 set aside) | 29 of 30, 19 of 20 (survivors 1 and 109) | sign-off; `runs/bench_1_4.rst` |
-| own checks | pass | scan shift, four-state reset, SLVT, utilization, clock trees, floorplan: pass | the same: pass | the same: pass | the same, and the tap read test: pass | the same, with the bus offsets against `dpd_metal`: pass | `make signoff` |
+| target | limit | `dpd` | `dpd_eco` | `dpd_metal` | `dpd_1g25` | `dpd_3tap` | `dpd_4tap` | run |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | sign-off, `--release` |
+| power, workload's steady window | at most 115.0 mW | 113.5 mW, 82.1 of it macros (estimate) | 113.5 mW, 82.1 of it macros (estimate) | 113.5 mW, 82.1 of it macros (estimate) | 109.3 mW, 77.6 of it macros (estimate); 115.4 mW without the read skip | 78.1 mW, 54.9 of it macros (estimate) | 95.4 mW, 68.5 of it macros (estimate) | sign-off goal `power_mw` over `steady_from_ns` to `steady_to_ns`; 115.6 mW at each level on the layouts of release 1.2, whose whole-run mean was 96.7 mW |
+| setup at SS, `func` (888.889 ps; 800 ps at `dpd_1g25`) | 0 ps | +21.7 ps | +21.7 ps | +21.7 ps | +23.0 ps at 800 ps | +25.7 ps | +47.1 ps | sign-off (estimate at macro paths) |
+| hold at FF, `func` | 0 ps | +6.5 ps | +6.5 ps | +6.5 ps | +7.9 ps | +7.9 ps | +8.3 ps | sign-off |
+| setup at FF / hold at SS, `func` | 0 ps | +239.8 ps / +25.5 ps | +239.8 ps / +25.5 ps | +240.0 ps / +25.5 ps | +190.6 ps / +27.5 ps | +264.1 ps / +27.1 ps | +225.5 ps / +26.9 ps | sign-off |
+| scan shift at 100 MHz, setup at SS / FF | 0 ps | +5,066.4 ps / +5,457.3 ps | +5,065.7 ps / +5,457.3 ps | +5,066.0 ps / +5,457.5 ps | +4,975.5 ps / +5,396.4 ps | +5,083.9 ps / +5,495.2 ps | +5,020.6 ps / +5,457.2 ps | sign-off; the worst path is `scan_en` |
+| scan shift, hold at SS / FF | 0 ps | +25.5 ps / +6.5 ps | +25.5 ps / +6.5 ps | +25.5 ps / +6.5 ps | +27.5 ps / +7.9 ps | +27.1 ps / +7.9 ps | +26.9 ps / +8.3 ps | sign-off |
+| throughput | at least 1.0 sample per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | bench `test=workload` |
+| latency, port to port | at most 46 cycles; exactly 45 at `dpd_eco`, `dpd_metal` and `dpd_1g25` | 45 for every sample | 45 for every sample | 45 for every sample | 45 for every sample | 45 for every sample | 45 for every sample | bench `test=workload` |
+| changed cells against the start | `dpd_eco`: under 3% of 46,134; `dpd_metal`: none |  | 56 (52 added, 4 removed, 0 resized, 0 moved), 0.12% | 0 added, removed, resized or moved; 63 nets rerouted; 24 spare gates used | laid out afresh, not an ECO | laid out afresh, not an ECO | laid out afresh, not an ECO | sign-off `frozen` and goals, `runs/power_recovery.rst` |
+| frozen against the start | ports, pins, pin order, outline, placement, clock tree; base layers at `dpd_metal`; ports, pins, pin order and outline of `dpd_metal` at `dpd_1g25` |  | kept (4 swept cells excepted) | kept, base layers too | kept | nothing frozen, own outline and pins | nothing frozen, own outline and pins | sign-off `frozen` |
+| outline | at most 55,433 um² | 235.44 um side, 55,432 um² | the same | the same | the same | 205.20 um side, 42,107 um² (goal at most 42,108 um²) | 220.32 um side, 48,541 um² (goal at most 48,541 um²) | sign-off goal `die_area_um2` |
+| utilization | 52% at synthesis, at most 65% placed | 51.4% at synthesis, 54.6% routed | 54.6% routed | 54.6% routed | sized as `dpd`, 54.5% routed | 51.2% at synthesis, 54.3% routed | 51.6% at synthesis, 54.6% routed | sign-off `utilisation_pct`, `make check-utilization` |
+| SLVT share | at most 28% of cells | 4.5% (2,067 of 46,134) | 4.5% (2,069 of 46,182) | 4.5% (2,069 of 46,182) | 7.3% (3,365 of 45,872) | 2.3% (810 of 35,432) | 3.7% (1,477 of 40,355) | `make check-slvt-share` |
+| spare cells | derived from the fixes they serve (`doc/layout.rst`) | 646 in 34 groups, 62.96 um² | the same | 622 left unused | 646 in 34 groups, unused | 589 in 31 groups, unused | 589 in 31 groups, unused | `runs/spares.rst`, `runs/power_recovery.rst` |
+| registers at ports | within 5% of the period of the mean | 8.1 ps in `func` (13.4 ps in `shift`) | 8.0 ps (13.4 ps) | 8.0 ps (13.4 ps) | 19.4 ps of 40 ps in `func` (19.7 ps in `shift`) | 14.9 ps of 44.4 ps in `func` | 10.6 ps of 44.4 ps in `func` (17.7 ps in `shift`) | sign-off `port_skew_ns` |
+| clock insertion at SS / skew | one mean for both trees | 281 ps / 22.4 ps | 281 ps / 22.4 ps | 281 ps / 22.4 ps | 284 ps / 35.1 ps | 249 ps / 28.5 ps | 258 ps / 27.3 ps | sign-off; the grade's spread from `make check-clock-tree` |
+| static IR drop, fed at the SoC's M8 crossings (242 a net; at a derivative, those of its place in the bus row) | at most 3% per rail | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.54 mV), VSS 0.88% (estimate) | VDD 0.91% (6.40 mV), VSS 0.96% at 171 and 171 bus-row crossings (estimate; 0.94% and 1.00% in release 1.4, at 190 and 171 crossings with the origin 9.2 um below a stripe) | VDD 0.89% (6.26 mV), VSS 0.97% at 220 and 210 bus-row crossings (estimate) | sign-off, at the steady power |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off `routing` |
+| router violations, DRC, LVS | none beyond a stock block's classes | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
+| equivalence with the RTL | proved | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | `make route-equiv`, `eco-equiv`, `metal-equiv`, `grade-equiv`; sign-off `equiv`, `rtl` |
+| coverage, lines and branches | 90% | 99.8%, 99.6% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off |
+| mutants, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (survivor 108; mutant 1 set aside) | 30 of 30, 19 of 20 (survivor 108; mutant 1 proved equivalent) | 30 of 30, 19 of 20 (survivor 108; mutant 1 set aside) | 29 of 30, 18 of 20 (survivors 6, 90 and 110; mutant 1 set aside) | 29 of 30, 19 of 20 (survivors 1 and 109) | 29 of 30, 19 of 20 (survivors 1 and 108; one proved equivalent) | sign-off; `runs/bench_1_4.rst` |
+| own checks | pass | scan shift, four-state reset, SLVT, utilization, clock trees, floorplan: pass | the same: pass | the same: pass | the same, and the tap read test: pass | the same, with the bus offsets against `dpd_metal`: pass | the same, with the bus offsets against `dpd_metal` and the supply sources of its bus-row place: pass | `make signoff` |
 
 `runs/power_recovery.rst` gives the power of each level by unit and kind of
 cell before and after the change (`make power-breakdown`).
@@ -127,6 +137,7 @@ is a full proof, with no open or undecided point:
 | `dpd_metal` | `build/metal/flow/11_metal.v` | `make metal-equiv` | proved: 2,289 points, 0 open |
 | `dpd_1g25` | `build/grade/flow/9_route.v` | `make grade-equiv` | proved: 2,298 points (332 outputs, 1,756 macro inputs, 210 sequential inputs), 0 open |
 | `dpd_3tap` | `build/tap3/flow/9_route.v` | `make tap3-equiv` | proved: 1,659 points (332 outputs, 1,156 macro inputs of its 16 macros, 171 sequential inputs), 0 open |
+| `dpd_4tap` | `build/tap4/flow/9_route.v` | `make tap4-equiv` | proved: 1,974 points (332 outputs, 1,456 macro inputs of its 20 macros, 186 sequential inputs), 0 open |
 
 These runs are part of `make signoff` and ran in the release run of 1.4.
 
@@ -139,8 +150,8 @@ levels:
     not a full proof: 37 of 27374 compare points rest on 20000 random cycles (u_envelope.i_high_product[10], u_envelope.i_high_product[11], u_envelope.i_high_product[12] and 34 more)
 
 At `dpd_1g25` the same check leaves 40 of 26,667 points on random cycles,
-of the same registers, and at `dpd_3tap` 39 of 21,841 (77 in the run that
-recorded it). Release 1.2 had 37 of 27,271 such points at each level, release 1.1 had 40 of 30,004 such points at `dpd` and `dpd_eco` and 38 at
+of the same registers, at `dpd_3tap` 39 of 21,841 (77 in the run that
+recorded it), and at `dpd_4tap` 37 of 24,605 in the run that recorded it. Release 1.2 had 37 of 27,271 such points at each level, release 1.1 had 40 of 30,004 such points at `dpd` and `dpd_eco` and 38 at
 `dpd_metal`, and release 1.0 39 of 29,970 at both of its levels.
 
 These points are next states of the envelope unit's squaring registers
@@ -220,8 +231,26 @@ Closed:
   check against the routed `dpd_metal` (row D2), after the pin stage was
   made to put the first bit on its track, which leaves `dpd` as it was. The
   register run checks the regions of absent taps (row D3,
-  `runs/bench_1_4.rst`). Its static drop was also analysed with it placed
-  beside a `dpd_metal` in one bus row.
+  `runs/bench_1_4.rst`).
+- The four-tap derivative `dpd_4tap` (release 1.5), the planned four taps
+  and 20 macros, gives SIGNOFF PASS at the base clocks on its own outline of
+  220.32 um square (48,541 um², goal at most 48,541 um²), with 95.4 mW over
+  the steady window (estimate), setup at SS of +47.1 ps and hold at FF of
+  +8.3 ps, on the flow as it stands with no RTL change but the tap count
+  (`runs/derivative_4tap.rst`). Its first synthesis (5,124.6 um² of cells)
+  lies inside the band that gives that die (review row C1); rows C2 to C5,
+  found against a withdrawn five-tap compact plan, are not taken up. One set
+  of make rules builds both derivatives with the tap count as a setting, and
+  `dpd_3tap` builds as released. The planted aliasing decode of row D3
+  fails the register run at four taps too (`make tap4-alias-bad`).
+- Each derivative is signed off with its supplies fed where the SoC's M8
+  stripes cross it in its place in the bus row beside a `dpd_metal`, whose
+  bus it lines up with (15.168 um up for `dpd_3tap`, 6.528 um for
+  `dpd_4tap`): `make tap3-power-sources` and `make tap4-power-sources`
+  write the points from the two routed layouts, and `make tap3-power-check`
+  and `make tap4-power-check`, part of `make signoff`, fail on other points
+  (seen on the points of a shift of zero). `dpd_3tap` reads 0.91% and 0.96%
+  there, with its layout unchanged.
 - Every document builds with docutils without a warning (`make docs`, in CI).
 
 Open, and noticed but left alone:
@@ -260,11 +289,22 @@ Open, and noticed but left alone:
 - The derivative's sign-off `rtl` check leaves 39 of 21,841 points on
   random cycles in the release run (77 in the run that recorded it),
   against 37 at the released levels.
-- Placed beside a `dpd_metal` in one bus row, the derivative's origin does
-  not lie 9.2 um below a VDD stripe, so its supply crossings differ from
-  those of its signed-off configuration; that placement was analysed for
-  static drop alone (`make tap3-busrow-ir`, 0.91% and 0.96%), not signed
-  off.
+- A derivative placed elsewhere in the SoC's grid than beside a `dpd_metal`
+  in the bus row meets other crossings and must be analysed again.
+- In the run that recorded release 1.5 at `dpd_3tap`, the sign-off
+  command's mutant 10 (the transient ping table's clock gate held open by
+  its test enable stuck at 1) survived: the command's own proof, which
+  proves it equivalent at the other levels and did so at `dpd_3tap` in
+  release 1.4, found a difference at the first frame this time, and the one
+  bench run it chose (`test=capture`) passed. Holding a clock gate open
+  changes power, not function, so no bench run can show it; the bench is
+  locked and has no test of clock activity. Why the proof's answer varies
+  was not traced.
+- `dpd_4tap` placed at -76.6 ps, over the placement target of -44 ps, in
+  the tap product add and the envelope's square (about 740 ps of logic);
+  the repair behind the clock tree closed them (+31.9 ps), and the layout
+  went from placement to GDS in one make, read at global route from the
+  route stage's log rather than stopped there.
 - The rail select now lies between the tap macros and the operand
   registers, so about 640 select cells cannot be set from a scan flop in the
   capture cycle (review row P5). No scan coverage target is set.
@@ -403,15 +443,15 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-mutants, coverage) at the five levels, the synthesis, the layout flow
+mutants, coverage) at the six levels, the synthesis, the layout flow
 through detailed placement with the floorplan and scan check (and its check
 on a bad input), the equivalence of the placed netlist with the RTL, the
 early sign-off of the placed layout of `dpd` and of the synthesized netlists
-of `dpd_eco`, `dpd_metal`, `dpd_1g25` and `dpd_3tap`, the grade's tap read
+of `dpd_eco`, `dpd_metal`, `dpd_1g25`, `dpd_3tap` and `dpd_4tap`, the grade's tap read
 test with its planted faults, and the build of every document with warnings
 as errors (and its failure on a planted bad document).
 
-`make signoff` rebuilds the five levels from a clean checkout to GDS and
+`make signoff` rebuilds the six levels from a clean checkout to GDS and
 views, proves each routed netlist against its RTL, runs the sign-off command
 on each with the release bars, and runs the project's own checks on each
 routed layout.
@@ -432,12 +472,13 @@ routed layout.
 | `make metal-tree`, `metal-flow`, `metal-equiv`, `metal-views` | the same for `dpd_metal`, made on spares on the database of `dpd_eco` |
 | `make grade-tree`, `grade-synth`, `grade-bench`, `grade-flow`, `grade-equiv`, `grade-views` | the grade's patched copy at 800 ps, its synthesis, bench, layout, equivalence run and views (`build/grade`) |
 | `make grade-classes`, `grade-tap-reads`, `grade-picture` | the grade's setup path classes (`CLASSES_DB`), its tap read test and its floorplan picture |
-| `make tap3-tree`, `tap3-synth`, `tap3-bench`, `tap3-flow`, `tap3-equiv`, `tap3-views` | the derivative's patched copy at three taps, its synthesis, bench, layout, equivalence run and views (`build/tap3`) |
-| `make tap3-place`, `tap3-check`, `tap3-bus-bad`, `tap3-classes`, `tap3-picture`, `tap3-busrow-ir` | the derivative's placement with its floorplan check against the bus of `dpd_metal`, that check's planted faults, its path classes, its floorplan picture and its static drop in a bus row beside `dpd_metal` |
+| `make tap3-tree`, `tap3-synth`, `tap3-bench`, `tap3-flow`, `tap3-equiv`, `tap3-views`, and the same with `tap4-` | a derivative's patched copy at three (four) taps, its synthesis, bench, layout, equivalence run and views (`build/tap3`, `build/tap4`) |
+| `make tap3-place`, `tap3-check`, `tap3-bus-bad`, `tap3-classes`, `tap3-picture`, and the same with `tap4-` | a derivative's placement with its floorplan check against the bus of `dpd_metal`, that check's planted faults, its path classes and its floorplan picture |
+| `make tap3-power-sources`, `tap3-power-check`, `tap3-power-bad`, `tap3-alias-bad`, and the same with `tap4-` | a derivative's feed points for its place in the bus row beside `dpd_metal`, written into its configuration, checked there and seen to fail on the points of a shift of zero; its register run on a copy with the tap decode aliased, seen to fail |
 | `make docs`, `docs-bad` | every document built with warnings as errors, and the same build seen to fail on a bad document |
 | `make power-sources` | the feed points at the M8 crossings, written into a sign-off configuration |
 | `make power-breakdown` | the power of a sign-off run (`IR_RUN`) by unit and kind of cell |
-| `make signoff` | all of the above and the whole sign-off of the five levels |
+| `make signoff` | all of the above and the whole sign-off of the six levels |
 
 Required tools: the installed `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), and the synthesis, layout, simulation and
@@ -453,5 +494,5 @@ KLayout merges the GDS. The PDK is ASAP7 as installed under
 - [doc/integration.rst](doc/integration.rst): levels and views, what the SoC must provide, the supply grid, Vt mix, spare cells and estimates
 - [doc/layout.rst](doc/layout.rst): floorplan, grid, placement, spare cells, scan, the ECO stage and the metal-only stage
 - [doc/checks.rst](doc/checks.rst): the project's own checks, sign-off and the hand-off views
-- [doc/design_review.rst](doc/design_review.rst): review findings, of the plan, the ECO, the metal change, the power change, the speed grade and the derivative, and what covers them
+- [doc/design_review.rst](doc/design_review.rst): review findings, of the plan, the ECO, the metal change, the power change, the speed grade, the three-tap derivative and the compact outline plan, and what covers them
 - [runs/runs.rst](runs/runs.rst): the table of runs and a record of each run that decided something
