@@ -61,6 +61,7 @@ tap 4 at three.
 
 | release | commit | levels | record |
 |---|---|---|---|
+| 1.5 | 825b016 | the five levels of 1.4 unchanged, `dpd_3tap` signed off at its bus-row supply crossings, and the four-tap derivative `dpd_4tap` on its own outline | `runs/signoff_release_1_5.rst` |
 | 1.4 | bbd0a27 | the four levels of 1.3 unchanged, and the three-tap derivative `dpd_3tap` on its own outline | `runs/signoff_release_1_4.rst` |
 | 1.3 | 3f030e5 | `dpd`, `dpd_eco` and `dpd_metal` as in 1.2.1, and the speed grade `dpd_1g25` at 1.25 GHz | `runs/signoff_release_1_3.rst` |
 | 1.2.1 | 1ffba41 | `dpd`, `dpd_eco` and `dpd_metal`, power over the steady window | `runs/signoff_release_1_2_1.rst` |
@@ -80,17 +81,14 @@ changes, because its own configuration still holds its own limits.
 
 ## Targets and results
 
-The figures of the five levels of release 1.4 come from `make signoff` in a
-fresh clone of commit bbd0a27 (release 1.4), which rebuilt them and ran
-`signoff run --release` and the own checks on each
-(`runs/signoff_release_1_4.rst`), unless the row names another run. The
-figures of `dpd_4tap`, and the static drop of `dpd_3tap` at its bus-row
-crossings, come from the runs that recorded `runs/signoff.csv` for release
-1.5 (`signoff run signoff/dpd_4tap.toml --record` on the working build of
-commit 2c58946, and the same of `dpd_3tap` on its unchanged layout), with
-the own checks on the four-tap layout; `runs/derivative_4tap.rst` has its
-figures beside `dpd_metal` and `dpd_3tap`. Figures that rest on the SRAM
-macros' abstract, typical-only views are estimates.
+The figures come from `make signoff` in a fresh clone of commit 825b016
+(release 1.5), which rebuilt the six levels and ran `signoff run --release`
+and the own checks on each (`runs/signoff_release_1_5.rst`), unless the row
+names another run. The five levels of release 1.4 came out bit for bit as
+released, and `dpd_4tap` bit for bit as in its working build, from which
+`runs/signoff.csv` was recorded (`runs/derivative_4tap.rst` has its figures
+beside `dpd_metal` and `dpd_3tap`). Figures that rest on the SRAM macros'
+abstract, typical-only views are estimates.
 
 | target | limit | `dpd` | `dpd_eco` | `dpd_metal` | `dpd_1g25` | `dpd_3tap` | `dpd_4tap` | run |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -116,7 +114,7 @@ macros' abstract, typical-only views are estimates.
 | router violations, DRC, LVS | none beyond a stock block's classes | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
 | equivalence with the RTL | proved | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | `make route-equiv`, `eco-equiv`, `metal-equiv`, `grade-equiv`; sign-off `equiv`, `rtl` |
 | coverage, lines and branches | 90% | 99.8%, 99.6% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off |
-| mutants, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (survivor 108; mutant 1 set aside) | 30 of 30, 19 of 20 (survivor 108; mutant 1 proved equivalent) | 30 of 30, 19 of 20 (survivor 108; mutant 1 set aside) | 29 of 30, 18 of 20 (survivors 6, 90 and 110; mutant 1 set aside) | 29 of 30, 19 of 20 (survivors 1 and 109) | 29 of 30, 19 of 20 (survivors 1 and 108; one proved equivalent) | sign-off; `runs/bench_1_4.rst` |
+| mutants, all and control | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (survivors 1 and 108) | 29 of 30, 19 of 20 (survivors 1 and 108) | 29 of 30, 19 of 20 (survivors 1 and 108) | 29 of 30, 18 of 20 (survivors 6, 90 and 110; mutant 1 set aside) | 30 of 30, 19 of 20 (survivor 109; mutant 1 proved equivalent) | 30 of 30, 19 of 20 (survivor 108; mutant 1 set aside) | sign-off; `runs/bench_1_4.rst`, `runs/signoff_release_1_5.rst` |
 | own checks | pass | scan shift, four-state reset, SLVT, utilization, clock trees, floorplan: pass | the same: pass | the same: pass | the same, and the tap read test: pass | the same, with the bus offsets against `dpd_metal`: pass | the same, with the bus offsets against `dpd_metal` and the supply sources of its bus-row place: pass | `make signoff` |
 
 `runs/power_recovery.rst` gives the power of each level by unit and kind of
@@ -139,7 +137,7 @@ is a full proof, with no open or undecided point:
 | `dpd_3tap` | `build/tap3/flow/9_route.v` | `make tap3-equiv` | proved: 1,659 points (332 outputs, 1,156 macro inputs of its 16 macros, 171 sequential inputs), 0 open |
 | `dpd_4tap` | `build/tap4/flow/9_route.v` | `make tap4-equiv` | proved: 1,974 points (332 outputs, 1,456 macro inputs of its 20 macros, 186 sequential inputs), 0 open |
 
-These runs are part of `make signoff` and ran in the release run of 1.4.
+These runs are part of `make signoff` and ran in the release run of 1.5.
 
 The sign-off command's `equiv` check proves the routed netlist equal to the
 synthesized one, register by register, at every level. Its `rtl` check,
@@ -151,7 +149,7 @@ levels:
 
 At `dpd_1g25` the same check leaves 40 of 26,667 points on random cycles,
 of the same registers, at `dpd_3tap` 39 of 21,841 (77 in the run that
-recorded it), and at `dpd_4tap` 37 of 24,605 in the run that recorded it. Release 1.2 had 37 of 27,271 such points at each level, release 1.1 had 40 of 30,004 such points at `dpd` and `dpd_eco` and 38 at
+recorded it), and at `dpd_4tap` 37 of 24,605, in the release run of 1.5. Release 1.2 had 37 of 27,271 such points at each level, release 1.1 had 40 of 30,004 such points at `dpd` and `dpd_eco` and 38 at
 `dpd_metal`, and release 1.0 39 of 29,970 at both of its levels.
 
 These points are next states of the envelope unit's squaring registers
@@ -165,12 +163,12 @@ registers themselves.
 
 Closed:
 
-- The five levels give SIGNOFF PASS in one release run from a clean
-  checkout (`runs/signoff_release_1_4.rst`), with the power goal of at most
+- The six levels give SIGNOFF PASS in one release run from a clean
+  checkout (`runs/signoff_release_1_5.rst`), with the power goal of at most
   115 mW over the workload's steady window, the outline goal of each, the
   supply fed only at the SoC's M8 crossings, `scan_en` timed in `shift`,
   `base_layers` kept at `dpd_metal` and ports, pins, pin order and outline
-  of `dpd_1g25` kept to `dpd_metal`. The own checks pass on the five routed
+  of `dpd_1g25` kept to `dpd_metal`. The own checks pass on the six routed
   layouts.
 - Power: each tap reads at edge 31 only the macro of the slot's rail MSB,
   with the clock gate's enable from the decision loop's rail register, and
@@ -272,10 +270,11 @@ Open, and noticed but left alone:
   and the load condition of `u_transient.fw_bank`, are listed as serving no
   function on that argument alone, not on a proof. The RTL stays frozen.
   The sign-off command's verdict on mutant 1 varies between levels and runs
-  of the same lines: in the release run of 1.4 it was proved equivalent at
-  `dpd_eco`, which agrees with the argument, set aside at `dpd`,
-  `dpd_metal` and `dpd_1g25`, and a survivor at `dpd_3tap`; why was not
-  traced.
+  of the same lines: in the release run of 1.5 it was proved equivalent at
+  `dpd_3tap`, which agrees with the argument, set aside at `dpd_1g25` and
+  `dpd_4tap`, and a survivor at `dpd`, `dpd_eco` and `dpd_metal` (in the
+  release run of 1.4, proved equivalent at `dpd_eco` and a survivor at
+  `dpd_3tap`); why was not traced.
 - The grade's mutants 6 and 90 do not start a reset loop at index 0, as the
   record of 1.3 said. Each lets one element of a tap delay line shift during
   core reset instead of clearing it, which no core reset of two edges or
@@ -286,17 +285,18 @@ Open, and noticed but left alone:
 
 - The sign-off `rtl` check leaves 37 points of the envelope unit on random
   cycles at every level (see Equivalence).
-- The derivative's sign-off `rtl` check leaves 39 of 21,841 points on
-  random cycles in the release run (77 in the run that recorded it),
-  against 37 at the released levels.
+- The sign-off `rtl` check leaves 39 of 21,841 points on random cycles at
+  `dpd_3tap` and 37 of 24,605 at `dpd_4tap` in the release run of 1.5,
+  against 37 at the other released levels.
 - A derivative placed elsewhere in the SoC's grid than beside a `dpd_metal`
   in the bus row meets other crossings and must be analysed again.
 - In the run that recorded release 1.5 at `dpd_3tap`, the sign-off
   command's mutant 10 (the transient ping table's clock gate held open by
   its test enable stuck at 1) survived: the command's own proof, which
   proves it equivalent at the other levels and did so at `dpd_3tap` in
-  release 1.4, found a difference at the first frame this time, and the one
-  bench run it chose (`test=capture`) passed. Holding a clock gate open
+  release 1.4 and in the release run of 1.5, found a difference at the
+  first frame that time, and the one bench run it chose (`test=capture`)
+  passed. Holding a clock gate open
   changes power, not function, so no bench run can show it; the bench is
   locked and has no test of clock activity. Why the proof's answer varies
   was not traced.
@@ -336,6 +336,33 @@ Open, and noticed but left alone:
   The V7 cuts, the SoC's M8 and M9 grid and the bumps come on top.
 - The bench's route queue in `test=rails` sends each earlier route again, so
   that run is longer than it needs to be.
+
+## Release 1.5
+
+Release 1.5 takes its figures from commit 825b016. It adds the four-tap
+derivative `dpd_4tap`, the configuration that the requirements plan (four
+memory taps, 20 macros), with the function of `dpd_metal`, synthesized,
+placed and routed afresh at the base clocks on its own outline of 220.32 um
+square by the floorplan rules of `dpd`, from the same make rules as
+`dpd_3tap` with the tap count as a setting. `dpd_3tap` is now signed off
+with its supplies fed where the SoC's M8 stripes cross it in its place in
+the bus row beside a `dpd_metal` (0.91% and 0.96% of static drop), as
+`dpd_4tap` is (0.89% and 0.97%). Nothing else changes in the five released
+levels, whose routed databases rebuild bit for bit (`9_route.odb`
+c125974a3a13, `10_eco.def` a9852279387d, `11_metal.def` 8e0029f0e76d, the
+grade's `9_route.def` 34e2edafa80a and `9_route.odb` 6d469c47851a, and
+`dpd_3tap`'s `9_route.def` bdb80beb4d60 and `9_route.odb` 5287ae5fa564).
+`make signoff` from a clean checkout of 825b016 (166 minutes) builds the six
+levels, runs `signoff run --release` on each, the project's equivalence runs
+and the own checks, and everything passes (`runs/signoff_release_1_5.rst`).
+The four-tap derivative draws 95.4 mW over the workload's steady window
+(estimate), with setup at SS of +47.1 ps, hold at FF of +8.3 ps and 3.7%
+SLVT (`runs/derivative_4tap.rst`). `make tap4-views` writes its views into
+`build/tap4/views` ([doc/integration.rst](doc/integration.rst) gives its
+outline, bus shift, `ID`, address map, power and supply crossings). CI
+(`make ci`) adds its function checks and early sign-off: 17.0 minutes on
+825b016 in a fresh clone, 17 steps passed. Nothing stands in
+`signoff/pending`.
 
 ## Release 1.4
 
