@@ -1,5 +1,13 @@
 source [file join [file dirname [info script]] lib.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
+
+# a level's own metal settings
+set metal_changed {}
+set metal_new_registers {}
+set metal_equivalents {}
+set metal_cone_exclude {}
+set level_settings [flow_env METAL_SETTINGS none]
+if {$level_settings ne "none"} { source $level_settings }
 flow_start metal
 set ::clock_tree_built 1
 flow_read_corner_libraries
@@ -51,16 +59,73 @@ foreach bterm [$block getBTerms] {
 interp recursionlimit {} 20000
 set new_netlist [eco_read_netlist [flow_env METAL_NETLIST]]
 set old_netlist [eco_db_netlist]
+
+# A register that the change adds goes onto the spare flop that the level's
+# settings name for it. The new netlist's register takes the spare's name,
+# and the spare joins the layout's netlist with its D still tied, so that D
+# reads as a changed endpoint and QN carries the register's word on both sides.
+set new_registers [dict create]
+foreach {pattern spare} $metal_new_registers {
+  set found [lsearch -all -inline -glob [lmap name [dict keys [dict get $new_netlist cells]] { flow_plain_name $name }] $pattern]
+  if {[llength $found] != 1} { flow_fail "new register $pattern matches [llength $found] cells of the new netlist, not one" }
+  set register [lindex [dict keys [dict get $new_netlist cells]] [lsearch -exact [lmap name [dict keys [dict get $new_netlist cells]] { flow_plain_name $name }] [lindex $found 0]]]
+  if {[dict exists $old_netlist cells $register]} { flow_fail "[flow_plain_name $register] is in the layout already" }
+  set inst [$block findInst $spare]
+  if {$inst eq "NULL" || ![eco_free_spare $inst] || ![dict get [eco_master [[$inst getMaster] getName]] sequential]} { flow_fail "$spare is not a free spare flop" }
+  set cell [dict get $new_netlist cells $register]
+  if {[lsort [dict keys [dict get $cell pins]]] ne {CLK D QN}} { flow_fail "new register [flow_plain_name $register] has pins other than D, CLK and QN" }
+  if {[dict get $cell pins CLK] ne "clk" || [[$inst findITerm CLK] getNet] eq "NULL"} { flow_fail "new register [flow_plain_name $register] is not on clk, which clocks the spare flops" }
+  set pins [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set pins [[$iterm getMTerm] getName] [$net getName]
+  }
+  if {![dict exists $pins QN]} { flow_fail "spare $spare drives no net from QN" }
+  dict set old_netlist cells $spare [dict create master [[$inst getMaster] getName] pins $pins]
+  dict unset new_netlist cells $register
+  dict set new_netlist cells $spare $cell
+  dict set new_registers $spare $register
+  puts "flow: new register [flow_plain_name $register] goes onto spare flop $spare"
+}
 eco_index new $new_netlist
 eco_index old $old_netlist
 set new_values [eco_endpoints new $new_netlist]
 set old_values [eco_endpoints old $old_netlist]
 puts "flow: [dict size $new_values] endpoints compared over $eco_patterns random patterns"
 
+# The level's settings name endpoints that the change reaches through input
+# values that the patterns hit too rarely. They are taken as changed, and the
+# synthesis of the corrections below shows whether they are.
+proc metal_point_names {point} {
+  lassign [eco_split $point] name pin
+  set names [list [flow_plain_name $point]]
+  if {[dict exists $::new_registers $name]} { lappend names [flow_plain_name [dict get $::new_registers $name]]/$pin }
+  return $names
+}
+
 set changed {}
+set named [dict create]
 dict for {point value} $new_values {
-  if {![dict exists $old_values $point]} { flow_fail "[flow_plain_name $point] is new, and a metal-only change adds no register" }
-  if {[dict get $old_values $point] != $value} { lappend changed $point }
+  if {![dict exists $old_values $point]} { flow_fail "[flow_plain_name $point] is new, and a metal-only change adds no register but on a spare flop" }
+  set listed 0
+  foreach pattern $metal_changed {
+    foreach name [metal_point_names $point] {
+      if {[string match $pattern $name]} {
+        set listed 1
+        dict incr named $pattern
+      }
+    }
+  }
+  if {[dict get $old_values $point] != $value} {
+    lappend changed $point
+  } elseif {$listed} {
+    lappend changed $point
+    puts "flow: [flow_plain_name $point] taken as changed by the settings, though the patterns show no difference"
+  }
+}
+foreach pattern $metal_changed {
+  if {![dict exists $named $pattern]} { flow_fail "changed endpoint $pattern of the settings matches no endpoint" }
 }
 dict for {point value} $old_values {
   if {![dict exists $new_values $point]} { flow_fail "[flow_plain_name $point] is gone from the new netlist, and a metal-only change removes no register" }
@@ -72,6 +137,7 @@ foreach point $changed {
   foreach pattern $metal_scope {
     if {[string match $pattern $point]} { set inside 1 }
   }
+  if {[dict exists $new_registers [lindex [eco_split $point] 0]]} { set inside 1 }
   if {!$inside} { flow_fail "[flow_plain_name $point] changed outside the metal ECO scope $metal_scope" }
 }
 if {![llength $changed]} { flow_fail "the new netlist changes no endpoint" }
@@ -177,12 +243,58 @@ foreach inst [$block getInsts] {
 puts "flow: $spare_count free spare gates of [dict size $free] functions"
 if {!$spare_count} { flow_fail "the layout has no free spare gate" }
 
+# A spare of another function can stand in for a cone cell where the
+# settings map the cell's pins onto some of its inputs, the rest staying on
+# the group's tie. Each such use is checked against the cell's function.
+proc metal_ways {master} {
+  set ways [list [list $master {}]]
+  foreach {reference alternative map} $::metal_equivalents {
+    if {[metal_signature $reference] eq [metal_signature $master]} { lappend ways [list $alternative $map] }
+  }
+  return $ways
+}
+
+foreach {reference alternative map} $metal_equivalents {
+  set info [eco_master $reference]
+  set other [eco_master $alternative]
+  if {[llength [dict get $info outputs]] != 1 || [llength [dict get $other outputs]] != 1} { flow_fail "equivalent $alternative for $reference: one output each is needed" }
+  set inputs [dict get $info inputs]
+  set rows [expr {1 << [llength $inputs]}]
+  set words [dict create]
+  for {set bit 0} {$bit < [llength $inputs]} {incr bit} {
+    set word 0
+    for {set row 0} {$row < $rows} {incr row} {
+      if {($row >> $bit) & 1} { set word [expr {$word | (1 << $row)}] }
+    }
+    dict set words [lindex $inputs $bit] $word
+  }
+  dict for {pin used} $map {
+    if {$pin ni [dict get $other inputs]} { flow_fail "equivalent $alternative for $reference names $pin, which is no input of it" }
+  }
+  set arguments {}
+  foreach pin [dict get $other inputs] {
+    if {[dict exists $map $pin]} {
+      if {![dict exists $words [dict get $map $pin]]} { flow_fail "equivalent $alternative for $reference maps $pin to no input of $reference" }
+      lappend arguments [dict get $words [dict get $map $pin]]
+    } else {
+      lappend arguments 0
+    }
+  }
+  set expected [[dict get $info functions [lindex [dict get $info outputs] 0]] {*}[dict values $words]]
+  set found [[dict get $other functions [lindex [dict get $other outputs] 0]] {*}$arguments]
+  if {($expected ^ $found) & ((1 << $rows) - 1)} { flow_fail "$alternative with pins $map does not have the function of $reference" }
+}
+
 proc metal_missing {cells} {
   global free
   set missing {}
   dict for {name cell} $cells {
     set master [dict get $cell master]
-    if {![dict exists $free [metal_signature $master]]} { lappend missing $master }
+    set found 0
+    foreach way [metal_ways $master] {
+      if {[dict exists $free [metal_signature [lindex $way 0]]]} { set found 1 }
+    }
+    if {!$found} { lappend missing $master }
   }
   lsort -unique $missing
 }
@@ -493,6 +605,7 @@ if {$command ne "none"} {
     metal_verilog_output out_$index [dict get [list or "$new & ~$old" and "$new | ~$old" xor "$new ^ $old"] $mode]
   }
   set masters [lsort -unique [lmap inst [concat {*}[dict values $free]] { [$inst getMaster] getName }]]
+  foreach pattern $metal_cone_exclude { set masters [lsearch -all -inline -not -glob $masters $pattern] }
   set netlist [metal_synthesize spares $masters]
 
   # Nets of the synthesized cones that the layout already carries are taken
@@ -590,6 +703,7 @@ dict for {net names} $loads {
 # the spares already chosen for its neighbours. Later passes take every cell
 # in turn and choose again with all its neighbours known.
 set chosen [dict create]
+set chosen_map [dict create]
 set taken [dict create]
 
 proc metal_target {name} {
@@ -631,20 +745,26 @@ proc metal_target {name} {
 }
 
 proc metal_choose {name} {
-  global cone chosen taken free
+  global cone chosen chosen_map taken free
   set target [metal_target $name]
   set best Inf
   set nearest ""
-  foreach inst [dict get $free [metal_signature [dict get $cone cells $name master]]] {
-    if {[dict exists $taken [$inst getName]]} continue
-    set distance [metal_distance $target [metal_inst_point $inst]]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $inst
+  foreach way [metal_ways [dict get $cone cells $name master]] {
+    lassign $way master map
+    if {![dict exists $free [metal_signature $master]]} continue
+    foreach inst [dict get $free [metal_signature $master]] {
+      if {[dict exists $taken [$inst getName]]} continue
+      set distance [metal_distance $target [metal_inst_point $inst]]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $inst
+        set nearest_map $map
+      }
     }
   }
   if {$nearest eq ""} { flow_fail "no free spare is left for [dict get $cone cells $name master] ($name)" }
   dict set chosen $name $nearest
+  dict set chosen_map $name $nearest_map
   dict set taken [$nearest getName] $name
 }
 
@@ -718,7 +838,16 @@ set used {}
 dict for {name inst} $chosen {
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
-  dict for {pin net} [dict get $cone cells $name pins] {
+  set pins [dict get $cone cells $name pins]
+  set map [dict get $chosen_map $name]
+  if {[llength $map]} {
+    set info [eco_master [dict get $cone cells $name master]]
+    set other [eco_master [[$inst getMaster] getName]]
+    set spare_pins [dict create [lindex [dict get $other outputs] 0] [dict get $pins [lindex [dict get $info outputs] 0]]]
+    dict for {spare_pin pin} $map { dict set spare_pins $spare_pin [dict get $pins $pin] }
+    set pins $spare_pins
+  }
+  dict for {pin net} $pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { flow_fail "spare [$inst getName] has no pin $pin" }
     metal_connect $iterm [dict get $net_map $net]
@@ -860,16 +989,20 @@ eco_path_report metal_paths.txt "metal layout, changed endpoints" $changed_pins 
 # records of the change
 set spares_used [concat $used $hold_buffers]
 set channel [open [file join $reports_dir metal_spares.txt] w]
-puts $channel [format "%-34s %-22s %-28s %8s %8s %8s" spare master "cell of the cone" x y "to logic"]
+puts $channel [format "%-34s %-22s %-28s %8s %8s %8s  %s" spare master "cell of the cone" x y "to logic" "as"]
 dict for {name inst} $chosen {
   lassign [metal_inst_point $inst] x y
-  puts $channel [format "%-34s %-22s %-28s %8.2f %8.2f %8.2f" [$inst getName] [[$inst getMaster] getName] $name \
-    [um $x] [um $y] [um [metal_distance [list $x $y] [metal_target $name]]]]
+  set as [expr {[llength [dict get $chosen_map $name]] ? [dict get $cone cells $name master] : "-"}]
+  puts $channel [format "%-34s %-22s %-28s %8.2f %8.2f %8.2f  %s" [$inst getName] [[$inst getMaster] getName] $name \
+    [um $x] [um $y] [um [metal_distance [list $x $y] [metal_target $name]]] $as]
 }
 foreach inst $hold_buffers {
   lassign [metal_inst_point $inst] x y
   puts $channel [format "%-34s %-22s %-28s %8.2f %8.2f %8s" [$inst getName] [[$inst getMaster] getName] "hold buffer" [um $x] [um $y] -]
 }
+close $channel
+set channel [open [file join $reports_dir metal_registers.txt] w]
+dict for {spare register} $new_registers { puts $channel "$spare [flow_plain_name $register]" }
 close $channel
 set channel [open [file join $reports_dir metal_cells.txt] w]
 foreach inst $spares_used { puts $channel "spare [$inst getName]" }
