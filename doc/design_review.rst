@@ -1126,3 +1126,86 @@ bands of about 23.9 um and the capture and transient stacks, the bus span of
 291, north 122, south 66), the M8 crossings (about 200 against 242), the
 port budgets at 888.9 ps, the tap clock-gate enable path, the SLVT share,
 the cell ceiling, the latency and the 16 scan chains.
+
+Review of the metal change of the four-tap derivative
+-----------------------------------------------------
+
+Release 1.6 adds the level ``dpd_4tap_metal``, which gives ``dpd_4tap`` the
+sticky full-scale flag ``CLIP`` in ``CAPTURE`` bit 2 and the ``ID`` level 3,
+made on spare cells of its routed layout. It is the first metal change that
+uses a spare flop. One pass that had only the requirements, the plan and the
+documents of the released design looked for faults in ordinary operation, at
+limits and mode changes, and against the level's budgets. The plan was fixed
+as the table states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - F1
+     - The metal stage finds changed endpoints by 2,048 weighted random
+       patterns, and the ``ID`` read select of ``dpd_metal`` showed a
+       difference in only 2 of them. A read of ``CAPTURE`` (0x18) with the
+       flag at 1 needs about ten input bits at 0 and five at 1, about 0.02
+       expected hits. Read data bit 2 would then most likely keep its old
+       logic, and ``CLIP`` would read 0 at all times without stopping the
+       stage. Bit 8 of ``ID`` is missed about one time in seven.
+     - high
+     - The level's metal settings
+       (``derivative/tap4_metal/metal_settings.tcl``) name the changed
+       endpoints (the flag's next state and read data bits 2 and 8), and
+       the stage takes them as changed whatever the patterns show. The list
+       is empty for ``dpd_metal``, which rebuilds bit for bit.
+     - the equivalence run of the routed netlist against the patched RTL
+       (``make tap4m-equiv``); the bench's flag monitor and the ``CLIP``
+       cases of ``test=regs``, also on the routed netlist (sign-off
+       ``gatesim``)
+   * - F2
+     - The planned 40 to 50 gates undercount the change. The full-scale
+       compare reduces 33 register outputs, and a spare group offers only a
+       few cells that reduce. With the read and clear decodes, the ``ID``
+       bit, repeaters and hold buffers the change takes about 60 to 80
+       cells over eight to ten groups, against the seven groups within
+       reach of the DAC port registers. Those registers lie about 200 um of
+       route from the read data registers, whose margin the single ``ID``
+       select of ``dpd_metal`` nearly used up.
+     - medium
+     - The spare budget is derived on the group's functions, by group and
+       distance, from the synthesized difference before the metal stage
+       runs, and it decides the form of the compare and the flop chosen.
+       The set, DAC port, clear and read paths are each timed at SS and FF,
+       the read path against the base's margin on the read data registers,
+       with spare buffers for hold and repeaters where a leg needs them.
+     - the spare budget and the metal stage's timing in
+       ``runs/metal_4tap.rst``
+   * - F3
+     - ``CLIP`` cannot screen a capture. A write of 0x5 or 0x4 while a
+       capture runs is ignored as a start but clears the flag, so a
+       full-scale entry already stored is lost to it. Samples before the
+       first entry and after the last also set it.
+     - medium
+     - The specification states that ``CLIP`` covers the time since the
+       last clear and serves the gain check between captures, and that
+       firmware screens a capture by its stored samples, which are the DAC
+       values. The interface's table of meeting requests gains a clear
+       while a capture runs.
+     - the specification (Full-scale flag of ``dpd_4tap_metal``); the
+       ``CLIP`` cases of ``test=regs``: a clear while a capture runs
+   * - F4
+     - The specification's firmware rule for the early mark names levels 1
+       and 2 only, so firmware written to it has no rule for the level
+       field 3 of ``dpd_4tap_metal``, which keeps the mark.
+     - low
+     - Level 3 is level 2 with ``CLIP``, and the rule applies at level 2
+       and above.
+     - the specification's rule (Capture, Early mark); ``test=regs``:
+       ``ID`` read at the level (0x44500304)
+
+The pass reported these four faults and no others. It did not list what it
+found sound, so the resets, scan shift and the frozen table rest on the bench
+and the level's sign-off rather than on this review.

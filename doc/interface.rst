@@ -84,17 +84,29 @@ address 0x08000 + 0x280·f + 8·t + 4·h. In a tap bank, r is the rail.
 Taps k of ``NUM_TAPS`` and above are unmapped. In a capture memory, e is the
 entry (0 to 2,047) and h selects bits 31:0 (0) or bits 38:32 in bits 6:0 of
 the word (1). For the transmit capture the upper word holds the rail in bits
-1:0, the switch flag in bit 2 and the early mark in bit 3 (``dpd_metal``
-only). Every other address is unmapped.
+1:0, the switch flag in bit 2 and the early mark in bit 3 (level 2 and
+above). Every other address is unmapped.
 
 Registers
 ---------
 
 Unused bits read as 0 and ignore writes. Every register is reset by
-``rst_n``. The level field of ``ID`` is 0x01 at ``dpd`` and ``dpd_eco`` and
-0x02 at ``dpd_metal``, whose transmit capture carries the early mark. The
-speed grade ``dpd_1g25`` has the function of ``dpd_metal`` and reads 0x02 as
-well, so firmware cannot tell the two apart; the clock they run at does.
+``rst_n``. The level field of ``ID`` tells firmware which function it faces.
+
+====================  ============  ==========================================
+level                 ``ID``        function
+====================  ============  ==========================================
+``dpd``, ``dpd_eco``  0x44500105    level 1, no early mark
+``dpd_metal``         0x44500205    level 2, early mark in the transmit
+                                    capture
+``dpd_1g25``          0x44500205    as ``dpd_metal``
+``dpd_3tap``          0x44500203    as ``dpd_metal``, three taps
+``dpd_4tap``          0x44500204    as ``dpd_metal``, four taps
+``dpd_4tap_metal``    0x44500304    level 3, as ``dpd_4tap`` with ``CLIP``
+====================  ============  ==========================================
+
+Firmware cannot tell the speed grade from ``dpd_metal`` by ``ID``, only by
+the clock they run at.
 
 =========  =============  ======  ===========  ===================================
 offset     register       access  reset        fields
@@ -109,14 +121,20 @@ offset     register       access  reset        fields
                                                armed 0, active bank 1 (0 = A),
                                                tables in use 2
 0x18       ``CAPTURE``    RW      0x00000000   write 1 to bit 0 starts a capture;
-                                               read: busy 0, done 1
+                                               write 1 to bit 2 clears ``CLIP``
+                                               (level 3); read: busy 0, done 1,
+                                               ``CLIP`` 2 (0 below level 3)
 0x1C       ``FB_DELAY``   RW      0x00000000   feedback start delay in slots, 11:0
 =========  =============  ======  ===========  ===================================
 
 Writes honour ``s_axi_wstrb``: a byte whose strobe is low keeps its value. A
-command bit (``SWAP`` bit 0, ``CAPTURE`` bit 0) acts only when byte 0 is
-strobed and the bit is 1. A configuration write takes effect from the
-``clk`` cycle after the core performs it.
+command bit (``SWAP`` bit 0, ``CAPTURE`` bits 0 and 2) acts only when byte 0
+is strobed and the bit is 1. A configuration write takes effect from the
+``clk`` cycle after the core performs it. With no other access under way,
+the core performs a register access at the second ``clk`` edge after the
+``axi_clk`` edge that accepts it (``s_axi_arvalid`` with ``s_axi_arready``,
+or ``s_axi_awvalid`` and ``s_axi_wvalid`` with ``s_axi_awready``). A read
+returns the value that the register holds just before that edge.
 
 Values:
 
@@ -177,6 +195,16 @@ read and write in one cycle       the read is accepted first
 configuration change in traffic   takes effect from the next slot; a rail
                                   decision uses one consistent set of
                                   thresholds
+full-scale sample and a clear of  ``CLIP`` is 1 after the clear; a full-scale
+``CLIP`` in one cycle             sample on the DAC port in the cycle before
+                                  the clear takes effect wins over it
+write of 0x5 to ``CAPTURE``       starts a capture as a write of 0x1 does,
+while no capture runs             and clears ``CLIP``
+clear of ``CLIP`` while a         ``CLIP`` is cleared and the capture goes
+capture runs                      on; a start bit in the same write is
+                                  ignored, and full-scale entries stored
+                                  before the clear no longer show in
+                                  ``CLIP``
 ================================  =============================================
 
 Resets
@@ -202,8 +230,13 @@ end of core reset                 the sample presented at the first ``clk``
                                   port opens at the first ``axi_clk`` edge
                                   with ``rst_n`` high, and a transfer
                                   accepted then is performed
+core reset with ``CLIP`` set      ``CLIP`` is 0 from the edge at which the
+                                  core's registers take their reset values,
+                                  whatever the DAC port held before
 ``axi_rst_n`` low                 ``dpd_axi`` is reset, ``bvalid``, ``rvalid``
                                   and the readies low; the core keeps running
+``axi_rst_n`` alone with          ``CLIP`` stays set, and full-scale samples
+``CLIP`` set                      go on setting it
 transfer in flight at an          no response is given; a table access still
 ``axi_rst_n`` reset               waiting for a swap is cancelled, one that has
                                   started completes, and a register write

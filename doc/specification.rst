@@ -388,11 +388,12 @@ The following cases follow from the definition:
   sample lies beyond the capture.
 
 Firmware reads ``ID`` bits 15:8 before it fits early words. At 1 (``dpd`` and
-``dpd_eco``) the rule of the section on ``dpd_eco`` applies. At 2
-(``dpd_metal``) a marked entry took the early word {f, f, 2'b00, t} of its
-bank if the tables were in use, where f is its own rail and t the rail of the
-next entry. A marked entry is used only in the fit of that early word and is
-left out of every window fit, although index counting from the flag is
+``dpd_eco``) the rule of the section on ``dpd_eco`` applies. At level 2 and
+above (``dpd_metal``, the levels that share its function, and
+``dpd_4tap_metal`` at 3) a marked entry took the early word {f, f, 2'b00, t}
+of its bank if the tables were in use, where f is its own rail and t the rail
+of the next entry. A marked entry is used only in the fit of that early word
+and is left out of every window fit, although index counting from the flag is
 unchanged for the other entries. A marked last entry is left out, because the
 rail of its switch is unknown, unless its rail is 3, from which the only step
 is down to 2. An entry before a flag that has no mark was out of reach and
@@ -681,6 +682,65 @@ bit with that of a ``dpd_metal`` in the same bus row when the derivative is
 placed higher by the shift that ``doc/integration.rst`` gives. The SoC's M8
 stripes then cross the derivative where that placement puts them, and its
 sign-off takes its supply at those crossings.
+
+Full-scale flag of ``dpd_4tap_metal``
+-------------------------------------
+
+The level ``dpd_4tap_metal`` is ``dpd_4tap`` with a sticky full-scale flag,
+``CLIP`` in ``CAPTURE`` bit 2. Firmware reads it to learn whether the output
+has reached full scale since the flag was last cleared, and lowers the gain
+when it has. The change is made in metal on spare cells of the routed
+``dpd_4tap``, and the flag register is a spare flop. The ports, clocks,
+latency, address map and other registers are those of ``dpd_4tap``, and so is
+every limit.
+
+A sample sets ``CLIP`` when it leaves the DAC port with ``dac_valid`` high and
+``dac_i`` or ``dac_q`` at -32768 or 32767. A write to ``CAPTURE`` with byte 0
+strobed and bit 2 at 1 clears the flag. The clear also acts while a capture
+runs, and the start bit of such a write is then ignored as before. Bit 0 keeps
+its meaning, so a write of 0x5 starts a capture and clears the flag. A set and
+a clear in the same cycle leave the flag set, so that no full-scale sample is
+lost. Core reset clears the flag at the edge at which the other core registers
+take their reset values, and ``axi_rst_n`` alone leaves it as it is.
+
+The core performs a register access at one ``clk`` edge, the second after
+the ``axi_clk`` edge that accepts it when no other access is under way
+(``doc/interface.rst``). A write takes effect at that edge, and a read loads
+the value into the read data register (``rsp_rdata``), from which the
+response is returned. When the DAC port
+register loads a full-scale sample at edge E (the sample's cycle 44, from
+which it is on the port), the flag register loads 1 at edge E+1. A read of
+``CAPTURE`` performed at edge E+2 or later returns bit 2 at 1, and a read
+performed at E+1 still returns the value from before the sample. A clearing
+write performed at edge C makes the flag 0 from C, unless the DAC port
+register loaded a full-scale sample at C-1. The set then wins and the flag is
+1 after C.
+
+The flag covers the time since the last clear, not a capture. Samples before
+a capture's first entry and after its last set it as well, and a clear during
+a capture drops what the capture had seen up to then. ``CLIP`` therefore
+serves the gain check between captures. Firmware screens a capture by its
+stored samples, which are the DAC values, so a full-scale entry holds I or Q
+at -32768 or 32767.
+
+``ID`` reads 0x44500304 (level field 0x03, tap count 4). Level 3 is level 2
+with ``CLIP``, so the early mark and its firmware rule apply as at level 2
+(see Capture). At the levels below 3, ``CAPTURE`` bit 2 reads 0 and a 1
+written to it has no effect.
+
+The change is a patch set of its own (``derivative/tap4_metal/``), applied to
+a copy of the ``dpd_4tap`` tree after the tap patch. The metal stage maps the
+synthesized difference onto spare cells of the routed ``dpd_4tap`` database.
+No cell is added, removed, resized or moved, and the base layers, placement,
+clock tree, pins and outline stay as they are. The spare flop keeps its place
+in its scan chain, and its clock pin is already on ``clk``. Like every flop of
+the design it has no reset pin, so the flag takes the synchronous core reset.
+The level's metal settings name the endpoints that the patch changes (the
+flag's next state and read data bits 2 and 8), and the stage takes them as
+changed whatever its random patterns show, because a read of ``CAPTURE`` with
+the flag at 1 is too rare for the patterns to find. The sign-off holds the
+level to the routed ``dpd_4tap`` with no changed cell and a latency of 45
+cycles.
 
 Hierarchy
 ---------
