@@ -93,7 +93,7 @@ signoff:
 # three-tap and four-tap derivatives; every step runs, and any failure fails
 CI_STEPS := ci-function ci-synth ci-layout ci-equiv ci-early ci-eco-function ci-eco-early \
   ci-metal-function ci-metal-early ci-grade-function ci-grade-tap-reads ci-grade-early \
-  ci-tap3-function ci-tap3-early ci-tap4-function ci-tap4-early ci-docs
+  ci-tap3-function ci-tap3-early ci-tap4-function ci-tap4-early ci-tap4m-function ci-tap4m-early ci-docs
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_OUT := build/signoff
 CI_LOG_DIR := build/ci
@@ -101,10 +101,10 @@ CI_LOG_DIR := build/ci
 # The six synthesis runs and patched trees come first, one at a time. The
 # lanes below then share no file that they write, so they run side by side,
 # each on its own steps in order, to keep the whole run near 20 minutes.
-CI_PREPARE := ci-synth eco-synth metal-synth grade-synth tap3-synth tap4-synth
+CI_PREPARE := ci-synth eco-synth metal-synth grade-synth tap3-synth tap4-synth tap4m-synth
 CI_LANES := ci-layout,ci-equiv,ci-early ci-function,ci-docs ci-eco-function,ci-eco-early \
   ci-metal-function,ci-metal-early ci-grade-function,ci-grade-tap-reads,ci-grade-early \
-  ci-tap3-function,ci-tap3-early ci-tap4-function,ci-tap4-early
+  ci-tap3-function,ci-tap3-early ci-tap4-function,ci-tap4-early ci-tap4m-function,ci-tap4m-early
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -211,6 +211,13 @@ ci-tap4-function: tap4-tree
 ci-tap4-early: tap4-synth
 	$(SIGNOFF) run signoff/$(DESIGN)_4tap.toml --early build/tap4/synth/$(DESIGN).v --out $(CI_OUT)/ci-tap4-early
 
+# the metal change of the four-tap derivative, on its own patched copy
+ci-tap4m-function: tap4m-tree
+	$(SIGNOFF) run signoff/$(DESIGN)_4tap_metal.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/ci-tap4m-function
+
+ci-tap4m-early: tap4m-synth
+	$(SIGNOFF) run signoff/$(DESIGN)_4tap_metal.toml --early build/tap4m/synth/$(DESIGN).v --out $(CI_OUT)/ci-tap4m-early
+
 -include flow/flow.mk
 -include flow/power.mk
 -include tb/tb.mk
@@ -220,6 +227,7 @@ ci-tap4-early: tap4-synth
 -include eco/metal.mk
 -include grade/grade.mk
 -include derivative/derivative.mk
+-include derivative/tap4_metal.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)

@@ -128,7 +128,8 @@ check-clock-tree-bad: $(CHECK_TREE_BAD_BASE)
 SIGNOFF_CONFIGS ?= $(filter-out %.limits.toml,$(wildcard signoff/*.toml))
 SIGNOFF_ARGS ?= --release
 SIGNOFF_BUILD ?= synth flow-final views route-equiv eco-flow eco-views eco-equiv metal-flow metal-views metal-equiv \
-  grade-flow grade-views grade-equiv tap3-flow tap3-views tap3-equiv tap4-flow tap4-views tap4-equiv
+  grade-flow grade-views grade-equiv tap3-flow tap3-views tap3-equiv tap4-flow tap4-views tap4-equiv \
+  tap4m-flow tap4m-views tap4m-equiv
 SIGNOFF_LAYOUT := CHECK_TREE_SPEF=$(VIEWS_DIR)/dpd_%.spef
 SIGNOFF_CHECKS := $(CHECKS) flow-check
 SIGNOFF_ECO_LAYOUT := CHECK_DESIGN_JSON=build/eco/design.json CHECKS_DIR=build/checks/eco \
@@ -152,6 +153,10 @@ SIGNOFF_TAP4_LAYOUT := CHECK_DESIGN_JSON=build/tap4/design.json CHECKS_DIR=build
   CHECK_NETLIST=build/tap4/flow/9_route.v CHECK_DEF=build/tap4/flow/9_route.def \
   CHECK_TREE_ODB=build/tap4/flow/9_route.odb CHECK_TREE_SPEF=build/tap4/views/dpd_%.spef
 SIGNOFF_TAP4_CHECKS := $(CHECKS) tap4-check tap4-bus-bad tap4-power-check tap4-power-bad tap4-alias-bad
+SIGNOFF_TAP4M_LAYOUT := CHECK_DESIGN_JSON=build/tap4m/design.json CHECKS_DIR=build/checks/tap4m \
+  CHECK_NETLIST=build/tap4m/flow/11_metal.v CHECK_DEF=build/tap4m/flow/11_metal.def \
+  CHECK_TREE_ODB=build/tap4m/flow/11_metal.odb CHECK_TREE_SPEF=build/tap4m/views/dpd_%.spef
+SIGNOFF_TAP4M_CHECKS := $(CHECKS) tap4m-check tap4m-power-check tap4m-settings-bad
 
 .PHONY: signoff-all eco-flow-check metal-flow-check
 signoff: signoff-all
@@ -189,6 +194,9 @@ signoff-all:
 	done; \
 	for check in $(SIGNOFF_TAP4_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_TAP4_LAYOUT) || { failed=$$((failed + 1)); echo "signoff: $$check FAILED on dpd_4tap"; }; \
+	done; \
+	for check in $(SIGNOFF_TAP4M_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_TAP4M_LAYOUT) || { failed=$$((failed + 1)); echo "signoff: $$check FAILED on dpd_4tap_metal"; }; \
 	done; \
 	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0
