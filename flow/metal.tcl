@@ -864,6 +864,7 @@ foreach net $held_nets { $net setDoNotTouch 1 }
 puts "flow: [llength $used] spares reconnected, [dict size $touched] nets touched"
 
 flow_hook metal
+set rerouted [dict keys $touched]
 set router_violations [eco_route [dict keys $touched]]
 if {$router_violations} { flow_fail "$router_violations router violations after the change" }
 
@@ -918,6 +919,7 @@ for {set round 0} {1} {incr round} {
   set touched [dict create]
   global_route -start_incremental
   foreach pin $short { lappend hold_buffers [metal_spare_buffer $pin] }
+  lappend rerouted {*}[dict keys $touched]
   set router_violations [eco_route [dict keys $touched]]
   if {$router_violations} { flow_fail "$router_violations router violations after the hold buffers" }
   extract_parasitics -for_timing -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules
@@ -1000,6 +1002,9 @@ foreach inst $hold_buffers {
   lassign [metal_inst_point $inst] x y
   puts $channel [format "%-34s %-22s %-28s %8.2f %8.2f %8s" [$inst getName] [[$inst getMaster] getName] "hold buffer" [um $x] [um $y] -]
 }
+close $channel
+set channel [open [file join $reports_dir metal_nets.txt] w]
+puts $channel [join [lsort -unique $rerouted] \n]
 close $channel
 set channel [open [file join $reports_dir metal_registers.txt] w]
 dict for {spare register} $new_registers { puts $channel "$spare [flow_plain_name $register]" }
