@@ -1,7 +1,7 @@
 Own checks, sign-off and hand-off
 =================================
 
-The sign-off command judges ``dpd``, ``dpd_eco``, ``dpd_metal`` and ``dpd_1g25`` on function, logic,
+The sign-off command judges every level on function, logic,
 timing, layout and the decks. It does not trace the scan chains, simulate the RTL in four
 states, count threshold voltages or bound the clock trees against each other,
 so five short scripts in ``checks/`` do that. Each prints its figures, ends
@@ -213,13 +213,15 @@ Sign-off
 ``make signoff`` rebuilds synthesis, the layout through GDS (``flow-final``),
 the hand-off views, the ECO level (``eco-flow``), the metal level
 (``metal-flow``), the speed grade (``grade-flow``), the three-tap and
-four-tap derivatives (``tap3-flow``, ``tap4-flow``), the views of each and
-the project's equivalence run on the routed netlist of each level
+four-tap derivatives (``tap3-flow``, ``tap4-flow``), the metal change of
+the four-tap derivative (``tap4m-flow``), the views of each and the
+project's equivalence run on the routed netlist of each level
 (``route-equiv``, ``eco-equiv``, ``metal-equiv``, ``grade-equiv``,
-``tap3-equiv``, ``tap4-equiv``), and stops at the first build step that
-fails. It then runs ``signoff run --release`` on every configuration in
-``signoff/`` in turn (``dpd``, ``dpd_1g25``, ``dpd_3tap``, ``dpd_4tap``,
-``dpd_eco`` and ``dpd_metal``), the own checks and the floorplan check on the
+``tap3-equiv``, ``tap4-equiv``, ``tap4m-equiv``), and stops at the first
+build step that fails. It then runs ``signoff run --release`` on every
+configuration in ``signoff/`` in turn (``dpd``, ``dpd_1g25``, ``dpd_3tap``,
+``dpd_4tap``, ``dpd_4tap_metal``, ``dpd_eco`` and ``dpd_metal``), the own
+checks and the floorplan check on the
 routed layout of ``dpd`` (with the SS parasitics of the views for the clock
 trees), and the same on the layouts of ``dpd_eco``
 (``build/eco/flow/10_eco.*``), ``dpd_metal`` (``build/metal/flow/11_metal.*``)
@@ -231,8 +233,11 @@ the floorplan check against the bus of the routed ``dpd_metal`` and that
 check's planted faults, the check of its supply sources against its place in
 the bus row and that check's planted fault (``tapN-power-check``,
 ``tapN-power-bad``), and the register run on a copy with the tap decode
-aliased (``tapN-alias-bad``), each level with its patched RTL for the reset
-check. All of these run, and the target
+aliased (``tapN-alias-bad``), and ``dpd_4tap_metal``
+(``build/tap4m/flow/11_metal.*``) with the floorplan record of ``dpd_4tap``,
+the check of its supply sources and the metal stage's planted faults in its
+settings (``tap4m-settings-bad``), each level with its patched RTL for the
+reset check. All of these run, and the target
 fails if any fails. A whole sign-off run takes up to 36 GB, so the levels
 never run side by side.
 
@@ -246,9 +251,10 @@ M8 stripes cross the block's M7 straps (242 points a net on the outline of
 ``dpd``), which ``make power-sources`` computes from the routed DEF and
 writes into each configuration. A derivative is fed where the stripes cross
 it in its place in the SoC's bus row beside a ``dpd_metal`` (171 of each net
-at ``dpd_3tap``, 220 on VDD and 210 on VSS at ``dpd_4tap``), which
-``make tap3-power-sources`` and ``make tap4-power-sources`` compute from the
-routed DEFs of the derivative and of ``dpd_metal``. The grid that the SoC must give is in ``doc/integration.rst``.
+at ``dpd_3tap``, 220 on VDD and 210 on VSS at ``dpd_4tap`` and
+``dpd_4tap_metal``), which ``make tap3-power-sources``,
+``make tap4-power-sources`` and ``make tap4m-power-sources`` compute from the
+routed DEFs of the level and of ``dpd_metal``. The grid that the SoC must give is in ``doc/integration.rst``.
 
 ``make power-breakdown`` splits the power of one sign-off run (``IR_RUN``,
 default ``build/signoff/dpd``) by unit and by kind of cell, and traces the

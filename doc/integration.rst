@@ -46,28 +46,50 @@ pin order, latency, port budgets and clocks are those of ``dpd_metal``, and
 its outline, pin positions, bus shift, ``ID``, address map, supply crossings
 and power are its own.
 
+From release 1.6 the four-tap derivative also comes as ``dpd_4tap_metal``,
+``dpd_4tap`` changed in metal only on its spare cells. It adds the sticky
+full-scale flag ``CLIP`` in ``CAPTURE`` bit 2 and reads level 3 in ``ID``.
+Every cell keeps its master and place, so the outline, pins, clock trees,
+supply straps and crossings, port budgets and latency are those of
+``dpd_4tap``, and it drops into the place of ``dpd_4tap`` in the bus row.
+
 The levels differ as firmware sees them:
 
-===============  ===================  =======================================
-level            ``ID``               transmit capture word
-===============  ===================  =======================================
-``dpd``          0x445001NN           bit 35 reads 0
-``dpd_eco``      0x445001NN           bit 35 reads 0; twelve early words of
-                                      the transient table must be written
-                                      before every swap
-``dpd_metal``    0x445002NN           bit 35 is the early mark; the early
-                                      words as at ``dpd_eco``
-``dpd_1g25``     0x445002NN           as ``dpd_metal``
-``dpd_3tap``     0x44500203           as ``dpd_metal``
-``dpd_4tap``     0x44500204           as ``dpd_metal``
-===============  ===================  =======================================
+===================  ===================  =======================================
+level                ``ID``               transmit capture word
+===================  ===================  =======================================
+``dpd``              0x445001NN           bit 35 reads 0
+``dpd_eco``          0x445001NN           bit 35 reads 0; twelve early words of
+                                          the transient table must be written
+                                          before every swap
+``dpd_metal``        0x445002NN           bit 35 is the early mark; the early
+                                          words as at ``dpd_eco``
+``dpd_1g25``         0x445002NN           as ``dpd_metal``
+``dpd_3tap``         0x44500203           as ``dpd_metal``
+``dpd_4tap``         0x44500204           as ``dpd_metal``
+``dpd_4tap_metal``   0x44500304           as ``dpd_metal``; ``CAPTURE`` bit 2 is
+                                          ``CLIP``
+===================  ===================  =======================================
 
 NN is the tap count, 05 at the first four levels. At ``dpd_3tap`` the
 regions of taps 3 and 4 (0x13000 to 0x14FFF) are unmapped, and at
-``dpd_4tap`` the region of tap 4 (0x14000 to 0x14FFF). An access to an
+``dpd_4tap`` and ``dpd_4tap_metal`` the region of tap 4 (0x14000 to
+0x14FFF). An access to an
 unmapped region is answered with DECERR (read data 0), as for every unmapped
 address. The regions of the live taps, the capture memories, the transient
 tables and the registers stay where they are.
+
+``CLIP`` is set by every sample that leaves the DAC port at full scale on I
+or Q (-32768 or 32767) and stays set until firmware writes ``CAPTURE`` with
+bit 2 at 1 (byte 0 strobed) or core reset. It covers the time since the last
+clear, not a capture, so firmware uses it for the gain check between
+captures: read ``CAPTURE``, lower the gain if bit 2 is 1, and clear it with a
+write of 0x4 (0x5 also starts a capture). A capture is screened by its
+stored samples, which are the DAC values. A full-scale sample shows in a read
+performed two ``clk`` edges after the port register loads it
+(``doc/specification.rst``, Full-scale flag of ``dpd_4tap_metal``).
+Firmware that reads level 3 or above in ``ID`` may use ``CLIP``, and the
+early mark's rule applies from level 2.
 
 The early mark is bit 35 of a transmit capture entry, read as bit 3 of the
 entry's upper word. It is set on a sample that took, or with the tables not
@@ -79,8 +101,9 @@ in use would have taken, the early word of the switch at the next sample
 ``make metal-views`` those of ``dpd_metal`` into ``build/metal/views`` and
 ``make grade-views`` those of ``dpd_1g25``, timed at 800 ps, into
 ``build/grade/views``, ``make tap3-views`` those of ``dpd_3tap`` into
-``build/tap3/views`` and ``make tap4-views`` those of ``dpd_4tap`` into
-``build/tap4/views``:
+``build/tap3/views``, ``make tap4-views`` those of ``dpd_4tap`` into
+``build/tap4/views`` and ``make tap4m-views`` those of ``dpd_4tap_metal`` into
+``build/tap4m/views``:
 
 ==================  ==========================================================
 file                contents
@@ -124,7 +147,9 @@ in release 1.2.1). At ``dpd_1g25`` the ``clk`` mean is 276.9 ps at SS and
 ``dpd_3tap`` the ``clk`` mean is 245.9 ps at SS and 144.1 ps at FF, and
 ``axi_clk`` lies within 2.1 ps and 2.7 ps of it. At ``dpd_4tap`` the ``clk``
 mean is 255.8 ps at SS and 151.8 ps at FF, and ``axi_clk`` lies within
-9.4 ps and 3.5 ps of it (``runs/derivative_4tap.rst``).
+9.4 ps and 3.5 ps of it (``runs/derivative_4tap.rst``). ``dpd_4tap_metal``
+keeps the trees of ``dpd_4tap``, the spare flop of its flag being one of their
+sinks already.
 
 Threshold voltages
 ------------------
@@ -144,7 +169,7 @@ The counts are those of the routed netlists of release 1.3, of the
 three-tap derivative's routed netlist for release 1.4 and of the four-tap
 derivative's for release 1.5
 (``make check-slvt-share``, without fill and tap cells, spare cells
-included).
+included). ``dpd_4tap_metal`` has the cells of ``dpd_4tap``.
 
 Spare cells
 -----------
@@ -172,8 +197,10 @@ stitched by location into one of the scan chains 0 to 14, like every other
 before, so the chain lengths and the scan outputs seen by the SoC do not
 change. Unused spares add no function: their inputs are tied low and, in
 shift mode, the spare flops shift like any other chain flop. ``dpd_metal``
-uses spare gates only (``runs/metal_eco.rst``), and the places and kinds of
-every spare are in ``doc/layout.rst``.
+uses spare gates only (``runs/metal_eco.rst``). ``dpd_4tap_metal`` uses 57
+spare gates and the spare flop of the group at the register unit, which
+holds ``CLIP`` and stays on its chain (``runs/metal_4tap.rst``). The places
+and kinds of every spare are in ``doc/layout.rst``.
 
 Estimates
 ---------
@@ -245,7 +272,9 @@ In steady operation, with the tables in use and a sample in every slot, the
 block draws 113.5 mW at ``dpd_metal``, 109.3 mW at ``dpd_1g25`` and
 78.1 mW at ``dpd_3tap`` and 95.4 mW at ``dpd_4tap`` (estimates, over the
 steady window of the specification's workload, ``runs/power_recovery.rst``,
-``runs/derivative_3tap.rst`` and ``runs/derivative_4tap.rst``). The
+``runs/derivative_3tap.rst`` and ``runs/derivative_4tap.rst``).
+``dpd_4tap_metal`` draws 95.4 mW, as ``dpd_4tap`` within 0.06 mW, and reads
+the same static drop at the same crossings (``runs/metal_4tap.rst``). The
 derivatives' eight and four fewer macros take 20 mW and 10 mW of the limits'
 fixed macro figure with them. The SoC's power budget should start from
 these figures. The grade's figure rests on the workload's signal, in which

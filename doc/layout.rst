@@ -729,6 +729,8 @@ file in ``build/metal/flow``           contents
 ``dpd.gds``                            the GDS, streamed by ``flow/gds.py``
 ``reports/metal_spares.txt``           each spare used, its role, place and distance to its pins
 ``reports/metal_paths.txt``            paths to the changed endpoints before and after
+``reports/metal_nets.txt``             every net whose wires were removed and routed again
+``reports/metal_registers.txt``        each spare flop used and the register it holds
 ``reports/timing_metal_MODE.txt``      ``flow/report.tcl`` on ``11_metal.odb``
 =====================================  ==============================================================
 
@@ -742,3 +744,55 @@ target                  result
 ``metal-views``         the views of ``dpd_metal`` in ``build/metal/views``
 ``metal-stops-bad``     the stage run on each planted fault, which must stop it
 ======================  ===========================================================
+
+Metal change of the four-tap derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dpd_4tap_metal`` is made by the same stage on the routed database of
+``dpd_4tap`` (``build/tap4/flow/9_route.odb``), from the synthesized netlist
+of the copy patched with ``derivative/tap4_metal/``
+(``build/tap4m/synth/dpd.v``), into ``build/tap4m/flow``. The level's own
+settings (``derivative/tap4_metal/metal_settings.tcl``, passed in
+``METAL_SETTINGS``) are read after those of ``flow/settings.tcl``. With none
+given, as for ``dpd_metal``, the stage runs as described above.
+
+==========================  ==================================================================
+setting                     effect
+==========================  ==================================================================
+``metal_new_registers``     pairs of a register that the change adds and the spare flop
+                            that holds it
+``metal_changed``           endpoints taken as changed whatever the patterns show
+``metal_equivalents``       spare masters that stand in for a cone master, with the pins
+                            they take (the other inputs stay on the group's tie)
+``metal_cone_exclude``      spare masters left out of the synthesis of the cones
+==========================  ==================================================================
+
+A new register takes the spare flop named for it. In the comparison the
+register of the new netlist takes the spare's name, and the spare joins the
+layout's netlist with its ``D`` still on the tie, so its ``D`` reads as a
+changed endpoint that takes the new cone, and its ``QN`` net carries the
+register's word on both sides. The flop keeps its clock, ``SE``, ``SI`` and
+the scan net on its ``QN``. The stage fails when the spare is not a free
+flop or the register is clocked by anything but ``clk``, and writes each
+pair to ``reports/metal_registers.txt``, from which ``flow/name_spares.py``
+gives the spare the register's name in the copy that the equivalence run
+reads. A named endpoint that matches nothing, and a stand-in whose pins do
+not give the cone master's function, also stop the stage
+(``make tap4m-settings-bad``).
+
+=========================  ==============================================================
+target                     result
+=========================  ==============================================================
+``tap4m-tree``             the copy in ``build/tap4m/src`` and its design JSON
+``tap4m-synth``            ``build/tap4m/synth/dpd.v``
+``tap4m-bench``            every testbench run of the copy
+``tap4m-flow``             the metal database, DEF, netlist, GDS, timing reports and picture
+``tap4m-equiv``            the project's equivalence run on ``11_metal.v`` against the patched RTL
+``tap4m-views``            the views of ``dpd_4tap_metal`` in ``build/tap4m/views``
+``tap4m-check``            the floorplan check against the record of ``dpd_4tap``
+``tap4m-classes``          the set, DAC port, clear and read paths before and after
+``tap4m-power-sources``    the feed points of the bus-row place, written into the configuration
+``tap4m-power-check``      the configuration held to those points
+``tap4m-settings-bad``     the stage run on each planted fault of the settings
+``tap4m-picture``          ``runs/metal_region_4tap.png``
+=========================  ==============================================================

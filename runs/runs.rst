@@ -73,6 +73,10 @@ NUM_TAPS  netlist   stage                                  WNS (ps)  TNS (ps)  h
 3         6,770     derivative, route                      16.7      0.0       9.1        0         0          22,395      ``derivative_3tap.rst``
 4         7,590     four-tap derivative, placement         -76.6     -584.8    -6.5       0.099     not run    25,719      ``derivative_4tap.rst``
 4         7,590     four-tap derivative, route             36.5      0.0       5.2        0         0          26,001      ``derivative_4tap.rst``
+4         7,591     metal, first cones (stopped)           -251.7    -1,072.9  5.7        not kept  not run    not kept    ``metal_4tap.rst``
+4         7,591     metal, stand-in spares (stopped)       -81.8     -81.8     5.2        not kept  not run    not kept    ``metal_4tap.rst``
+4         7,591     metal, cones for speed (stopped)       -445.2    -445.2    5.5        not kept  not run    not kept    ``metal_4tap.rst``
+4         7,591     metal, no NAND2 (dpd_4tap_metal)       36.6      0.0       5.2        not kept  0          26,001      ``metal_4tap.rst``
 ========  ========  =====================================  ========  ========  =========  ========  =========  ==========  =======================
 
 The first ECO row is the ECO stage on the routed layout of the row above
@@ -93,7 +97,11 @@ in its placement and route. The last four rows are the derivative
 ``dpd_3tap`` of release 1.4 with three taps on its own outline, first with
 the pass-through pins as the pin stage placed them (a third of the bits off
 the pitch) and then with the first bit on its track. The last two rows are
-the four-tap derivative ``dpd_4tap`` of release 1.5 on its own outline. Runs that changed no layout are recorded apart:
+the four-tap derivative ``dpd_4tap`` of release 1.5 on its own outline, and
+the four rows after them are the metal stage of ``dpd_4tap_metal`` (release
+1.6) on that layout: three builds of the cones that the stage stopped on
+setup or slew, and the one released. Their timing is that of the stage's
+extraction after the spares were connected. Runs that changed no layout are recorded apart:
 ``scan_en_timing.rst`` (``scan_en`` timed in ``shift``), ``ir_drop.rst``
 (supply fed at the M8 crossings) and the sign-off records, the last of
 which are ``signoff_release.rst`` (release 1.0) and

@@ -63,6 +63,24 @@ dpd_4tap,setup_slack_ns,0.047106
 dpd_4tap,synth_cells,32460
 dpd_4tap,timed_endpoints,41545
 dpd_4tap,wire_length_um,435813
+dpd_4tap_metal,bench_latency_cycles,45
+dpd_4tap_metal,bench_samples_per_cycle,1
+dpd_4tap_metal,bench_steady_from_ns,13804.8
+dpd_4tap_metal,bench_steady_to_ns,18177.4
+dpd_4tap_metal,cell_area_um2,6366.84
+dpd_4tap_metal,core_area_um2,47593.8
+dpd_4tap_metal,die_area_um2,48540.9
+dpd_4tap_metal,excepted_endpoints,0
+dpd_4tap_metal,exceptions,1
+dpd_4tap_metal,hold_slack_ns,0.008332
+dpd_4tap_metal,metal_changed_cells,0
+dpd_4tap_metal,metal_nets_rerouted,139
+dpd_4tap_metal,period_ns,0.888889
+dpd_4tap_metal,power_mw,95.4146
+dpd_4tap_metal,setup_slack_ns,0.047061
+dpd_4tap_metal,synth_cells,32534
+dpd_4tap_metal,timed_endpoints,41547
+dpd_4tap_metal,wire_length_um,439633
 dpd_eco,bench_latency_cycles,45
 dpd_eco,bench_samples_per_cycle,1
 dpd_eco,bench_steady_from_ns,14514.4

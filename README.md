@@ -23,11 +23,14 @@ memory, on its own outline of 205.20 um square with 16 macros, and draws
 78.1 mW over the same window (estimate). From release 1.5 the derivative
 `dpd_4tap` has the same function in the configuration that the requirements
 plan, four memory taps and 20 macros, on its own outline of 220.32 um square,
-and draws 95.4 mW over the same window (estimate).
+and draws 95.4 mW over the same window (estimate). From release 1.6 the
+four-tap derivative also comes as `dpd_4tap_metal`, changed in metal only on
+its spare cells, which adds a sticky flag (`CLIP`, `CAPTURE` bit 2) that
+tells firmware whether the output reached full scale since it last looked.
 
 It exists at three levels, each made on the routed database of the one
-before, as a speed grade laid out afresh and as two derivatives with fewer
-taps:
+before, as a speed grade laid out afresh, and as two derivatives with fewer
+taps, the four-tap one also with a metal change of its own:
 
 | level | what it is |
 |---|---|
@@ -37,6 +40,7 @@ taps:
 | `dpd_1g25` | the function of `dpd_metal` synthesized, placed and routed afresh with `clk` at 800 ps, on the same outline, floorplan and pins, with its own patch set (`grade/`) that gates the transient multiply-add, shares the tap sample line and skips repeated tap reads |
 | `dpd_3tap` | the function of `dpd_metal` with `NUM_TAPS` at 3 (its own patch set, `derivative/`), synthesized, placed and routed afresh at the base clocks on its own outline by the floorplan rules of `dpd`; `ID` reads 0x44500203 and the regions of taps 3 and 4 are unmapped |
 | `dpd_4tap` | the planned configuration: the function of `dpd_metal` with `NUM_TAPS` at 4 and 20 macros (its own patch set, `derivative/tap4/`), laid out afresh as `dpd_3tap` is on its own outline; `ID` reads 0x44500204 and the region of tap 4 is unmapped |
+| `dpd_4tap_metal` | a metal-only change on spare cells of the routed `dpd_4tap` (its own patch set, `derivative/tap4_metal/`): the sticky full-scale flag `CLIP` in `CAPTURE` bit 2 on a spare flop, and `ID` 0x44500304 (level 3) |
 
 | `dpd` | `dpd_1g25` | `dpd_4tap` | `dpd_3tap` |
 |---|---|---|---|
@@ -87,35 +91,37 @@ and the own checks on each (`runs/signoff_release_1_5.rst`), unless the row
 names another run. The five levels of release 1.4 came out bit for bit as
 released, and `dpd_4tap` bit for bit as in its working build, from which
 `runs/signoff.csv` was recorded (`runs/derivative_4tap.rst` has its figures
-beside `dpd_metal` and `dpd_3tap`). Figures that rest on the SRAM macros'
+beside `dpd_metal` and `dpd_3tap`). The column of `dpd_4tap_metal` comes
+from the sign-off run that recorded it on the working build of commit
+521fbe0 (`runs/metal_4tap.rst`). Figures that rest on the SRAM macros'
 abstract, typical-only views are estimates.
 
-| target | limit | `dpd` | `dpd_eco` | `dpd_metal` | `dpd_1g25` | `dpd_3tap` | `dpd_4tap` | run |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | sign-off, `--release` |
-| power, workload's steady window | at most 115.0 mW | 113.5 mW, 82.1 of it macros (estimate) | 113.5 mW, 82.1 of it macros (estimate) | 113.5 mW, 82.1 of it macros (estimate) | 109.3 mW, 77.6 of it macros (estimate); 115.4 mW without the read skip | 78.1 mW, 54.9 of it macros (estimate) | 95.4 mW, 68.5 of it macros (estimate) | sign-off goal `power_mw` over `steady_from_ns` to `steady_to_ns`; 115.6 mW at each level on the layouts of release 1.2, whose whole-run mean was 96.7 mW |
-| setup at SS, `func` (888.889 ps; 800 ps at `dpd_1g25`) | 0 ps | +21.7 ps | +21.7 ps | +21.7 ps | +23.0 ps at 800 ps | +25.7 ps | +47.1 ps | sign-off (estimate at macro paths) |
-| hold at FF, `func` | 0 ps | +6.5 ps | +6.5 ps | +6.5 ps | +7.9 ps | +7.9 ps | +8.3 ps | sign-off |
-| setup at FF / hold at SS, `func` | 0 ps | +239.8 ps / +25.5 ps | +239.8 ps / +25.5 ps | +240.0 ps / +25.5 ps | +190.6 ps / +27.5 ps | +264.1 ps / +27.1 ps | +225.5 ps / +26.9 ps | sign-off |
-| scan shift at 100 MHz, setup at SS / FF | 0 ps | +5,066.4 ps / +5,457.3 ps | +5,065.7 ps / +5,457.3 ps | +5,066.0 ps / +5,457.5 ps | +4,975.5 ps / +5,396.4 ps | +5,083.9 ps / +5,495.2 ps | +5,020.6 ps / +5,457.2 ps | sign-off; the worst path is `scan_en` |
-| scan shift, hold at SS / FF | 0 ps | +25.5 ps / +6.5 ps | +25.5 ps / +6.5 ps | +25.5 ps / +6.5 ps | +27.5 ps / +7.9 ps | +27.1 ps / +7.9 ps | +26.9 ps / +8.3 ps | sign-off |
-| throughput | at least 1.0 sample per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | bench `test=workload` |
-| latency, port to port | at most 46 cycles; exactly 45 at `dpd_eco`, `dpd_metal` and `dpd_1g25` | 45 for every sample | 45 for every sample | 45 for every sample | 45 for every sample | 45 for every sample | 45 for every sample | bench `test=workload` |
-| changed cells against the start | `dpd_eco`: under 3% of 46,134; `dpd_metal`: none |  | 56 (52 added, 4 removed, 0 resized, 0 moved), 0.12% | 0 added, removed, resized or moved; 63 nets rerouted; 24 spare gates used | laid out afresh, not an ECO | laid out afresh, not an ECO | laid out afresh, not an ECO | sign-off `frozen` and goals, `runs/power_recovery.rst` |
-| frozen against the start | ports, pins, pin order, outline, placement, clock tree; base layers at `dpd_metal`; ports, pins, pin order and outline of `dpd_metal` at `dpd_1g25` |  | kept (4 swept cells excepted) | kept, base layers too | kept | nothing frozen, own outline and pins | nothing frozen, own outline and pins | sign-off `frozen` |
-| outline | at most 55,433 um² | 235.44 um side, 55,432 um² | the same | the same | the same | 205.20 um side, 42,107 um² (goal at most 42,108 um²) | 220.32 um side, 48,541 um² (goal at most 48,541 um²) | sign-off goal `die_area_um2` |
-| utilization | 52% at synthesis, at most 65% placed | 51.4% at synthesis, 54.6% routed | 54.6% routed | 54.6% routed | sized as `dpd`, 54.5% routed | 51.2% at synthesis, 54.3% routed | 51.6% at synthesis, 54.6% routed | sign-off `utilisation_pct`, `make check-utilization` |
-| SLVT share | at most 28% of cells | 4.5% (2,067 of 46,134) | 4.5% (2,069 of 46,182) | 4.5% (2,069 of 46,182) | 7.3% (3,365 of 45,872) | 2.3% (810 of 35,432) | 3.7% (1,477 of 40,355) | `make check-slvt-share` |
-| spare cells | derived from the fixes they serve (`doc/layout.rst`) | 646 in 34 groups, 62.96 um² | the same | 622 left unused | 646 in 34 groups, unused | 589 in 31 groups, unused | 589 in 31 groups, unused | `runs/spares.rst`, `runs/power_recovery.rst` |
-| registers at ports | within 5% of the period of the mean | 8.1 ps in `func` (13.4 ps in `shift`) | 8.0 ps (13.4 ps) | 8.0 ps (13.4 ps) | 19.4 ps of 40 ps in `func` (19.7 ps in `shift`) | 14.9 ps of 44.4 ps in `func` | 10.6 ps of 44.4 ps in `func` (17.7 ps in `shift`) | sign-off `port_skew_ns` |
-| clock insertion at SS / skew | one mean for both trees | 281 ps / 22.4 ps | 281 ps / 22.4 ps | 281 ps / 22.4 ps | 284 ps / 35.1 ps | 249 ps / 28.5 ps | 258 ps / 27.3 ps | sign-off; the grade's spread from `make check-clock-tree` |
-| static IR drop, fed at the SoC's M8 crossings (242 a net; at a derivative, those of its place in the bus row) | at most 3% per rail | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.54 mV), VSS 0.88% (estimate) | VDD 0.91% (6.40 mV), VSS 0.96% at 171 and 171 bus-row crossings (estimate; 0.94% and 1.00% in release 1.4, at 190 and 171 crossings with the origin 9.2 um below a stripe) | VDD 0.89% (6.26 mV), VSS 0.97% at 220 and 210 bus-row crossings (estimate) | sign-off, at the steady power |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off `routing` |
-| router violations, DRC, LVS | none beyond a stock block's classes | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
-| equivalence with the RTL | proved | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | `make route-equiv`, `eco-equiv`, `metal-equiv`, `grade-equiv`; sign-off `equiv`, `rtl` |
-| coverage, lines and branches | 90% | 99.8%, 99.6% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off |
-| mutants, all and control | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (survivors 1 and 108) | 29 of 30, 19 of 20 (survivors 1 and 108) | 29 of 30, 19 of 20 (survivors 1 and 108) | 29 of 30, 18 of 20 (survivors 6, 90 and 110; mutant 1 set aside) | 30 of 30, 19 of 20 (survivor 109; mutant 1 proved equivalent) | 30 of 30, 19 of 20 (survivor 108; mutant 1 set aside) | sign-off; `runs/bench_1_4.rst`, `runs/signoff_release_1_5.rst` |
-| own checks | pass | scan shift, four-state reset, SLVT, utilization, clock trees, floorplan: pass | the same: pass | the same: pass | the same, and the tap read test: pass | the same, with the bus offsets against `dpd_metal`: pass | the same, with the bus offsets against `dpd_metal` and the supply sources of its bus-row place: pass | `make signoff` |
+| target | limit | `dpd` | `dpd_eco` | `dpd_metal` | `dpd_1g25` | `dpd_3tap` | `dpd_4tap` | `dpd_4tap_metal` | run |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS (record run) | sign-off, `--release` |
+| power, workload's steady window | at most 115.0 mW | 113.5 mW, 82.1 of it macros (estimate) | 113.5 mW, 82.1 of it macros (estimate) | 113.5 mW, 82.1 of it macros (estimate) | 109.3 mW, 77.6 of it macros (estimate); 115.4 mW without the read skip | 78.1 mW, 54.9 of it macros (estimate) | 95.4 mW, 68.5 of it macros (estimate) | 95.4 mW (estimate), 0.06 mW over `dpd_4tap` | sign-off goal `power_mw` over `steady_from_ns` to `steady_to_ns`; 115.6 mW at each level on the layouts of release 1.2, whose whole-run mean was 96.7 mW |
+| setup at SS, `func` (888.889 ps; 800 ps at `dpd_1g25`) | 0 ps | +21.7 ps | +21.7 ps | +21.7 ps | +23.0 ps at 800 ps | +25.7 ps | +47.1 ps | +47.1 ps | sign-off (estimate at macro paths) |
+| hold at FF, `func` | 0 ps | +6.5 ps | +6.5 ps | +6.5 ps | +7.9 ps | +7.9 ps | +8.3 ps | +8.3 ps | sign-off |
+| setup at FF / hold at SS, `func` | 0 ps | +239.8 ps / +25.5 ps | +239.8 ps / +25.5 ps | +240.0 ps / +25.5 ps | +190.6 ps / +27.5 ps | +264.1 ps / +27.1 ps | +225.5 ps / +26.9 ps | +225.8 ps / +26.4 ps | sign-off |
+| scan shift at 100 MHz, setup at SS / FF | 0 ps | +5,066.4 ps / +5,457.3 ps | +5,065.7 ps / +5,457.3 ps | +5,066.0 ps / +5,457.5 ps | +4,975.5 ps / +5,396.4 ps | +5,083.9 ps / +5,495.2 ps | +5,020.6 ps / +5,457.2 ps | +5,020.4 ps / +5,457.3 ps | sign-off; the worst path is `scan_en` |
+| scan shift, hold at SS / FF | 0 ps | +25.5 ps / +6.5 ps | +25.5 ps / +6.5 ps | +25.5 ps / +6.5 ps | +27.5 ps / +7.9 ps | +27.1 ps / +7.9 ps | +26.9 ps / +8.3 ps | +26.4 ps / +8.3 ps | sign-off |
+| throughput | at least 1.0 sample per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | bench `test=workload` |
+| latency, port to port | at most 46 cycles; exactly 45 at `dpd_eco`, `dpd_metal`, `dpd_1g25` and `dpd_4tap_metal` | 45 for every sample | 45 for every sample | 45 for every sample | 45 for every sample | 45 for every sample | 45 for every sample | 45 for every sample | bench `test=workload` |
+| changed cells against the start | `dpd_eco`: under 3% of 46,134; `dpd_metal`, `dpd_4tap_metal`: none |  | 56 (52 added, 4 removed, 0 resized, 0 moved), 0.12% | 0 added, removed, resized or moved; 63 nets rerouted; 24 spare gates used | laid out afresh, not an ECO | laid out afresh, not an ECO | laid out afresh, not an ECO | 0 added, removed, resized or moved; 139 nets rerouted; 57 spare gates and 1 spare flop used | sign-off `frozen` and goals, `runs/power_recovery.rst` |
+| frozen against the start | ports, pins, pin order, outline, placement, clock tree; base layers at `dpd_metal` and `dpd_4tap_metal`; ports, pins, pin order and outline of `dpd_metal` at `dpd_1g25` |  | kept (4 swept cells excepted) | kept, base layers too | kept | nothing frozen, own outline and pins | nothing frozen, own outline and pins | kept against `dpd_4tap`, base layers too | sign-off `frozen` |
+| outline | at most 55,433 um² | 235.44 um side, 55,432 um² | the same | the same | the same | 205.20 um side, 42,107 um² (goal at most 42,108 um²) | 220.32 um side, 48,541 um² (goal at most 48,541 um²) | that of `dpd_4tap` | sign-off goal `die_area_um2` |
+| utilization | 52% at synthesis, at most 65% placed | 51.4% at synthesis, 54.6% routed | 54.6% routed | 54.6% routed | sized as `dpd`, 54.5% routed | 51.2% at synthesis, 54.3% routed | 51.6% at synthesis, 54.6% routed | 54.6% routed | sign-off `utilisation_pct`, `make check-utilization` |
+| SLVT share | at most 28% of cells | 4.5% (2,067 of 46,134) | 4.5% (2,069 of 46,182) | 4.5% (2,069 of 46,182) | 7.3% (3,365 of 45,872) | 2.3% (810 of 35,432) | 3.7% (1,477 of 40,355) | 3.7% (1,477 of 40,355) | `make check-slvt-share` |
+| spare cells | derived from the fixes they serve (`doc/layout.rst`) | 646 in 34 groups, 62.96 um² | the same | 622 left unused | 646 in 34 groups, unused | 589 in 31 groups, unused | 589 in 31 groups, unused | 589 in 31 groups, 58 used | `runs/spares.rst`, `runs/power_recovery.rst` |
+| registers at ports | within 5% of the period of the mean | 8.1 ps in `func` (13.4 ps in `shift`) | 8.0 ps (13.4 ps) | 8.0 ps (13.4 ps) | 19.4 ps of 40 ps in `func` (19.7 ps in `shift`) | 14.9 ps of 44.4 ps in `func` | 10.6 ps of 44.4 ps in `func` (17.7 ps in `shift`) | 11.0 ps of 44.4 ps in `func` (17.6 ps in `shift`) | sign-off `port_skew_ns` |
+| clock insertion at SS / skew | one mean for both trees | 281 ps / 22.4 ps | 281 ps / 22.4 ps | 281 ps / 22.4 ps | 284 ps / 35.1 ps | 249 ps / 28.5 ps | 258 ps / 27.3 ps | 258 ps / 27.2 ps | sign-off; the grade's spread from `make check-clock-tree` |
+| static IR drop, fed at the SoC's M8 crossings (242 a net; at a derivative, those of its place in the bus row) | at most 3% per rail | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.54 mV), VSS 0.88% (estimate) | VDD 0.91% (6.40 mV), VSS 0.96% at 171 and 171 bus-row crossings (estimate; 0.94% and 1.00% in release 1.4, at 190 and 171 crossings with the origin 9.2 um below a stripe) | VDD 0.89% (6.26 mV), VSS 0.97% at 220 and 210 bus-row crossings (estimate) | VDD 0.89% (6.26 mV), VSS 0.97% at the 220 and 210 crossings of `dpd_4tap` (estimate) | sign-off, at the steady power |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off `routing` |
+| router violations, DRC, LVS | none beyond a stock block's classes | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
+| equivalence with the RTL | proved | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | `make route-equiv`, `eco-equiv`, `metal-equiv`, `grade-equiv`; sign-off `equiv`, `rtl` |
+| coverage, lines and branches | 90% | 99.8%, 99.6% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off |
+| mutants, all and control | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (survivors 1 and 108) | 29 of 30, 19 of 20 (survivors 1 and 108) | 29 of 30, 19 of 20 (survivors 1 and 108) | 29 of 30, 18 of 20 (survivors 6, 90 and 110; mutant 1 set aside) | 30 of 30, 19 of 20 (survivor 109; mutant 1 proved equivalent) | 30 of 30, 19 of 20 (survivor 108; mutant 1 set aside) | 30 of 30, 18 of 20 (survivors 108 and 112; mutant 1 set aside) | sign-off; `runs/bench_1_4.rst`, `runs/signoff_release_1_5.rst` |
+| own checks | pass | scan shift, four-state reset, SLVT, utilization, clock trees, floorplan: pass | the same: pass | the same: pass | the same, and the tap read test: pass | the same, with the bus offsets against `dpd_metal`: pass | the same, with the bus offsets against `dpd_metal` and the supply sources of its bus-row place: pass | scan shift with the flag's flop in use, four-state reset, SLVT, utilization, clock trees, floorplan against `dpd_4tap`, supply sources, faulty metal settings: pass | `make signoff` |
 
 `runs/power_recovery.rst` gives the power of each level by unit and kind of
 cell before and after the change (`make power-breakdown`).
@@ -136,6 +142,7 @@ is a full proof, with no open or undecided point:
 | `dpd_1g25` | `build/grade/flow/9_route.v` | `make grade-equiv` | proved: 2,298 points (332 outputs, 1,756 macro inputs, 210 sequential inputs), 0 open |
 | `dpd_3tap` | `build/tap3/flow/9_route.v` | `make tap3-equiv` | proved: 1,659 points (332 outputs, 1,156 macro inputs of its 16 macros, 171 sequential inputs), 0 open |
 | `dpd_4tap` | `build/tap4/flow/9_route.v` | `make tap4-equiv` | proved: 1,974 points (332 outputs, 1,456 macro inputs of its 20 macros, 186 sequential inputs), 0 open |
+| `dpd_4tap_metal` | `build/tap4m/flow/11_metal.v`, its flag's spare flop renamed to the register it holds | `make tap4m-equiv` | proved: 1,974 points, 0 open |
 
 These runs are part of `make signoff` and ran in the release run of 1.5.
 
@@ -249,6 +256,21 @@ Closed:
   and `make tap4-power-check`, part of `make signoff`, fail on other points
   (seen on the points of a shift of zero). `dpd_3tap` reads 0.91% and 0.96%
   there, with its layout unchanged.
+- The metal change `dpd_4tap_metal` (release 1.6) gives SIGNOFF PASS on
+  the routed `dpd_4tap` with no cell added, removed, resized or moved and
+  139 nets rerouted, 95.4 mW over the steady window (estimate), setup at SS
+  of +47.1 ps and hold at FF of +8.3 ps (`runs/metal_4tap.rst`). It was
+  specified and reviewed before the RTL (rows F1 to F4 of
+  `doc/design_review.rst`). The flag `CLIP` sits on the spare flop of the
+  group at the register unit, which stays on scan chain 8, and the scan
+  shift check passes with it in use, so a reconnected spare flop is now
+  exercised. The metal stage takes the level's own settings: the changed
+  endpoints named (read data bit 2 is missed by the random patterns, as row
+  F1 said), the flop for the new register, and AO32, OA331 and AO21 standing
+  in for AND3, AND2 and OR2, without which the compare took AND3 cells from
+  across the die and missed setup by 251.7 ps. The set path keeps +91.9 ps
+  at SS and the read data registers +96.9 ps of the base's reserve, with no
+  hold buffer. `dpd_metal` rebuilds bit for bit with the changed stage.
 - Every document builds with docutils without a warning (`make docs`, in CI).
 
 Open, and noticed but left alone:
@@ -326,12 +348,26 @@ Open, and noticed but left alone:
   The slot of a configuration write is known only to within three cycles at
   the ports (review row T3). The AXI accepts fall on one `clk` phase.
 - The base reserves 150 ps of setup on the read data registers of the
-  register unit for the metal change, which then leaves 130.7 ps at the
-  changed endpoints. No spare flop has been used, so a reconnected spare
-  flop has not been exercised.
-- The metal stage finds a changed endpoint by random patterns; an endpoint
-  that no pattern reaches would keep its old logic, and only the equivalence
-  proof would show it.
+  register unit for metal changes. `dpd_metal` left 130.7 ps at its changed
+  endpoints, and `dpd_4tap_metal` leaves 96.9 ps on them (bit 8).
+- The metal stage finds a changed endpoint by random patterns, and the
+  level's settings name those that the patterns miss. An endpoint that no
+  pattern reaches and no setting names would keep its old logic, and only
+  the equivalence proof would show it.
+- At `dpd_4tap_metal` the compare's cells take 11 of the 31 NOR2 of the die,
+  one a group, and one came from the south band, 87 um from its place, on
+  the worst set path (+91.9 ps). The DAC port paths lose 79.5 ps to the
+  compare's branches in the stage's extraction (+95.4 ps left) and sign-off
+  reads +128.8 ps on them; the difference was not traced.
+- The project's equivalence run of `dpd_4tap_metal` proves a copy of the
+  routed netlist in which the flag's spare flop carries the register's
+  name; under its own name the proof paired no register with the flag and
+  gave no answer (`tools/README.rst`).
+- Mutant 112 of `dpd_4tap_metal` (the last element of the look-ahead's
+  `live_line` loading during core reset) survives on an argument, not a
+  proof: it shows only while core reset holds the rail loop
+  (`runs/metal_4tap.rst`). The bench has twelve runs, the most that
+  sign-off takes, so the flag's cases run inside `test=regs`.
 - The static drop is the block's share from the M7 side of the crossings.
   The V7 cuts, the SoC's M8 and M9 grid and the bumps come on top.
 - The bench's route queue in `test=rails` sends each earlier route again, so
@@ -501,11 +537,13 @@ routed layout.
 | `make grade-classes`, `grade-tap-reads`, `grade-picture` | the grade's setup path classes (`CLASSES_DB`), its tap read test and its floorplan picture |
 | `make tap3-tree`, `tap3-synth`, `tap3-bench`, `tap3-flow`, `tap3-equiv`, `tap3-views`, and the same with `tap4-` | a derivative's patched copy at three (four) taps, its synthesis, bench, layout, equivalence run and views (`build/tap3`, `build/tap4`) |
 | `make tap3-place`, `tap3-check`, `tap3-bus-bad`, `tap3-classes`, `tap3-picture`, and the same with `tap4-` | a derivative's placement with its floorplan check against the bus of `dpd_metal`, that check's planted faults, its path classes and its floorplan picture |
+| `make tap4m-tree`, `tap4m-synth`, `tap4m-bench`, `tap4m-flow`, `tap4m-equiv`, `tap4m-views` | the copy of `dpd_4tap_metal`, its synthesis, bench, the metal stage on the routed `dpd_4tap`, its equivalence run and views (`build/tap4m`) |
+| `make tap4m-check`, `tap4m-classes`, `tap4m-power-sources`, `tap4m-power-check`, `tap4m-settings-bad`, `tap4m-picture` | its floorplan check against `dpd_4tap`, the flag's path classes before and after, its feed points and their check, the stage stopped on faulty settings, and the picture of the change |
 | `make tap3-power-sources`, `tap3-power-check`, `tap3-power-bad`, `tap3-alias-bad`, and the same with `tap4-` | a derivative's feed points for its place in the bus row beside `dpd_metal`, written into its configuration, checked there and seen to fail on the points of a shift of zero; its register run on a copy with the tap decode aliased, seen to fail |
 | `make docs`, `docs-bad` | every document built with warnings as errors, and the same build seen to fail on a bad document |
 | `make power-sources` | the feed points at the M8 crossings, written into a sign-off configuration |
 | `make power-breakdown` | the power of a sign-off run (`IR_RUN`) by unit and kind of cell |
-| `make signoff` | all of the above and the whole sign-off of the six levels |
+| `make signoff` | all of the above and the whole sign-off of the seven levels |
 
 Required tools: the installed `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), and the synthesis, layout, simulation and
