@@ -112,7 +112,9 @@ workload's steady window), ``signoff_release_1_3.rst`` (release 1.3, the
 speed grade beside the three levels), ``signoff_release_1_4.rst``
 (release 1.4, the derivative beside the four levels) and
 ``signoff_release_1_5.rst`` (release 1.5, the four-tap derivative beside the
-five levels, and ``dpd_3tap`` at its bus-row crossings).
+five levels, and ``dpd_3tap`` at its bus-row crossings) and
+``signoff_release_1_6.rst`` (release 1.6, the metal change of the four-tap
+derivative beside the six levels).
 
 The three-tap row and the first five-tap row come from the netlists of the
 synthesis sweep, run with the settings of the last four-tap row. The later

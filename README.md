@@ -65,6 +65,7 @@ tap 4 at three.
 
 | release | commit | levels | record |
 |---|---|---|---|
+| 1.6 | a157e1c | the six levels of 1.5 unchanged, and the metal change `dpd_4tap_metal` of the four-tap derivative | `runs/signoff_release_1_6.rst` |
 | 1.5 | 825b016 | the five levels of 1.4 unchanged, `dpd_3tap` signed off at its bus-row supply crossings, and the four-tap derivative `dpd_4tap` on its own outline | `runs/signoff_release_1_5.rst` |
 | 1.4 | bbd0a27 | the four levels of 1.3 unchanged, and the three-tap derivative `dpd_3tap` on its own outline | `runs/signoff_release_1_4.rst` |
 | 1.3 | 3f030e5 | `dpd`, `dpd_eco` and `dpd_metal` as in 1.2.1, and the speed grade `dpd_1g25` at 1.25 GHz | `runs/signoff_release_1_3.rst` |
@@ -85,20 +86,19 @@ changes, because its own configuration still holds its own limits.
 
 ## Targets and results
 
-The figures come from `make signoff` in a fresh clone of commit 825b016
-(release 1.5), which rebuilt the six levels and ran `signoff run --release`
-and the own checks on each (`runs/signoff_release_1_5.rst`), unless the row
-names another run. The five levels of release 1.4 came out bit for bit as
-released, and `dpd_4tap` bit for bit as in its working build, from which
-`runs/signoff.csv` was recorded (`runs/derivative_4tap.rst` has its figures
-beside `dpd_metal` and `dpd_3tap`). The column of `dpd_4tap_metal` comes
-from the sign-off run that recorded it on the working build of commit
-521fbe0 (`runs/metal_4tap.rst`). Figures that rest on the SRAM macros'
-abstract, typical-only views are estimates.
+The figures come from `make signoff` in a fresh clone of commit a157e1c
+(release 1.6), which rebuilt the seven levels and ran `signoff run --release`
+and the own checks on each (`runs/signoff_release_1_6.rst`), unless the row
+names another run. The six levels of release 1.5 came out bit for bit as
+released, and `dpd_4tap_metal` bit for bit as in the working build of commit
+521fbe0, from which `runs/signoff.csv` was recorded (`runs/metal_4tap.rst`
+has its figures beside `dpd_4tap`, `runs/derivative_4tap.rst` those of
+`dpd_4tap` beside `dpd_metal` and `dpd_3tap`). Figures that rest on the SRAM
+macros' abstract, typical-only views are estimates.
 
 | target | limit | `dpd` | `dpd_eco` | `dpd_metal` | `dpd_1g25` | `dpd_3tap` | `dpd_4tap` | `dpd_4tap_metal` | run |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS (record run) | sign-off, `--release` |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | sign-off, `--release` |
 | power, workload's steady window | at most 115.0 mW | 113.5 mW, 82.1 of it macros (estimate) | 113.5 mW, 82.1 of it macros (estimate) | 113.5 mW, 82.1 of it macros (estimate) | 109.3 mW, 77.6 of it macros (estimate); 115.4 mW without the read skip | 78.1 mW, 54.9 of it macros (estimate) | 95.4 mW, 68.5 of it macros (estimate) | 95.4 mW (estimate), 0.06 mW over `dpd_4tap` | sign-off goal `power_mw` over `steady_from_ns` to `steady_to_ns`; 115.6 mW at each level on the layouts of release 1.2, whose whole-run mean was 96.7 mW |
 | setup at SS, `func` (888.889 ps; 800 ps at `dpd_1g25`) | 0 ps | +21.7 ps | +21.7 ps | +21.7 ps | +23.0 ps at 800 ps | +25.7 ps | +47.1 ps | +47.1 ps | sign-off (estimate at macro paths) |
 | hold at FF, `func` | 0 ps | +6.5 ps | +6.5 ps | +6.5 ps | +7.9 ps | +7.9 ps | +8.3 ps | +8.3 ps | sign-off |
@@ -120,7 +120,7 @@ abstract, typical-only views are estimates.
 | router violations, DRC, LVS | none beyond a stock block's classes | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
 | equivalence with the RTL | proved | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | `make route-equiv`, `eco-equiv`, `metal-equiv`, `grade-equiv`; sign-off `equiv`, `rtl` |
 | coverage, lines and branches | 90% | 99.8%, 99.6% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off |
-| mutants, all and control | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (survivors 1 and 108) | 29 of 30, 19 of 20 (survivors 1 and 108) | 29 of 30, 19 of 20 (survivors 1 and 108) | 29 of 30, 18 of 20 (survivors 6, 90 and 110; mutant 1 set aside) | 30 of 30, 19 of 20 (survivor 109; mutant 1 proved equivalent) | 30 of 30, 19 of 20 (survivor 108; mutant 1 set aside) | 30 of 30, 18 of 20 (survivors 108 and 112; mutant 1 set aside) | sign-off; `runs/bench_1_4.rst`, `runs/signoff_release_1_5.rst` |
+| mutants, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (survivor 108; mutant 1 proved equivalent) | 30 of 30, 19 of 20 (survivor 108; mutant 1 proved equivalent) | 29 of 30, 19 of 20 (survivors 1 and 108) | 29 of 30, 18 of 20 (survivors 6, 90 and 110; mutant 1 set aside) | 29 of 30, 19 of 20 (survivors 1 and 109) | 30 of 30, 19 of 20 (survivor 108; mutants 1 and 112 set aside) | 30 of 30, 18 of 20 (survivors 108 and 112; mutant 1 set aside) | sign-off; `runs/bench_1_4.rst`, `runs/metal_4tap.rst`, `runs/signoff_release_1_6.rst` |
 | own checks | pass | scan shift, four-state reset, SLVT, utilization, clock trees, floorplan: pass | the same: pass | the same: pass | the same, and the tap read test: pass | the same, with the bus offsets against `dpd_metal`: pass | the same, with the bus offsets against `dpd_metal` and the supply sources of its bus-row place: pass | scan shift with the flag's flop in use, four-state reset, SLVT, utilization, clock trees, floorplan against `dpd_4tap`, supply sources, faulty metal settings: pass | `make signoff` |
 
 `runs/power_recovery.rst` gives the power of each level by unit and kind of
@@ -144,20 +144,22 @@ is a full proof, with no open or undecided point:
 | `dpd_4tap` | `build/tap4/flow/9_route.v` | `make tap4-equiv` | proved: 1,974 points (332 outputs, 1,456 macro inputs of its 20 macros, 186 sequential inputs), 0 open |
 | `dpd_4tap_metal` | `build/tap4m/flow/11_metal.v`, its flag's spare flop renamed to the register it holds | `make tap4m-equiv` | proved: 1,974 points, 0 open |
 
-These runs are part of `make signoff` and ran in the release run of 1.5.
+These runs are part of `make signoff` and ran in the release run of 1.6.
 
 The sign-off command's `equiv` check proves the routed netlist equal to the
 synthesized one, register by register, at every level. Its `rtl` check,
 which compares the routed netlist with the RTL register by register, is not
 a full proof at any level. In the release run it notes at each of the three
-levels:
+levels of release 1.5:
 
     not a full proof: 37 of 27374 compare points rest on 20000 random cycles (u_envelope.i_high_product[10], u_envelope.i_high_product[11], u_envelope.i_high_product[12] and 34 more)
 
 At `dpd_1g25` the same check leaves 40 of 26,667 points on random cycles,
 of the same registers, at `dpd_3tap` 39 of 21,841 (77 in the run that
 recorded it), and at `dpd_4tap` 37 of 24,605, in the release run of 1.5. Release 1.2 had 37 of 27,271 such points at each level, release 1.1 had 40 of 30,004 such points at `dpd` and `dpd_eco` and 38 at
-`dpd_metal`, and release 1.0 39 of 29,970 at both of its levels.
+`dpd_metal`, and release 1.0 39 of 29,970 at both of its levels. In the
+release run of 1.6 the check left 37 to 40 such points at each level, 38 of
+24,607 at `dpd_4tap_metal`.
 
 These points are next states of the envelope unit's squaring registers
 (`i_high_product`, `i_low_product`, `q_high_product`, `q_low_product`). They
@@ -170,13 +172,13 @@ registers themselves.
 
 Closed:
 
-- The six levels give SIGNOFF PASS in one release run from a clean
-  checkout (`runs/signoff_release_1_5.rst`), with the power goal of at most
+- The seven levels give SIGNOFF PASS in one release run from a clean
+  checkout (`runs/signoff_release_1_6.rst`), with the power goal of at most
   115 mW over the workload's steady window, the outline goal of each, the
   supply fed only at the SoC's M8 crossings, `scan_en` timed in `shift`,
   `base_layers` kept at `dpd_metal` and ports, pins, pin order and outline
-  of `dpd_1g25` kept to `dpd_metal`. The own checks pass on the six routed
-  layouts.
+  of `dpd_1g25` kept to `dpd_metal`, and all of the base kept at
+  `dpd_4tap_metal`. The own checks pass on the seven routed layouts.
 - Power: each tap reads at edge 31 only the macro of the slot's rail MSB,
   with the clock gate's enable from the decision loop's rail register, and
   the transient table is read only for a correction. The plan was reviewed
@@ -292,11 +294,12 @@ Open, and noticed but left alone:
   and the load condition of `u_transient.fw_bank`, are listed as serving no
   function on that argument alone, not on a proof. The RTL stays frozen.
   The sign-off command's verdict on mutant 1 varies between levels and runs
-  of the same lines: in the release run of 1.5 it was proved equivalent at
-  `dpd_3tap`, which agrees with the argument, set aside at `dpd_1g25` and
-  `dpd_4tap`, and a survivor at `dpd`, `dpd_eco` and `dpd_metal` (in the
-  release run of 1.4, proved equivalent at `dpd_eco` and a survivor at
-  `dpd_3tap`); why was not traced.
+  of the same lines: in the release run of 1.6 it was proved equivalent at
+  `dpd` and `dpd_eco`, which agrees with the argument, set aside at
+  `dpd_1g25`, `dpd_4tap` and `dpd_4tap_metal`, and a survivor at `dpd_3tap`
+  and `dpd_metal` (in the release run of 1.5, proved equivalent at
+  `dpd_3tap`, set aside at `dpd_1g25` and `dpd_4tap`, and a survivor at
+  `dpd`, `dpd_eco` and `dpd_metal`); why was not traced.
 - The grade's mutants 6 and 90 do not start a reset loop at index 0, as the
   record of 1.3 said. Each lets one element of a tap delay line shift during
   core reset instead of clearing it, which no core reset of two edges or
@@ -307,9 +310,10 @@ Open, and noticed but left alone:
 
 - The sign-off `rtl` check leaves 37 points of the envelope unit on random
   cycles at every level (see Equivalence).
-- The sign-off `rtl` check leaves 39 of 21,841 points on random cycles at
-  `dpd_3tap` and 37 of 24,605 at `dpd_4tap` in the release run of 1.5,
-  against 37 at the other released levels.
+- The sign-off `rtl` check leaves 37 to 40 points on random cycles at each
+  level in the release run of 1.6 (38 of 24,607 at `dpd_4tap_metal`); in
+  that of 1.5 it left 39 of 21,841 at `dpd_3tap` and 37 of 24,605 at
+  `dpd_4tap`.
 - A derivative placed elsewhere in the SoC's grid than beside a `dpd_metal`
   in the bus row meets other crossings and must be analysed again.
 - In the run that recorded release 1.5 at `dpd_3tap`, the sign-off
@@ -372,6 +376,31 @@ Open, and noticed but left alone:
   The V7 cuts, the SoC's M8 and M9 grid and the bumps come on top.
 - The bench's route queue in `test=rails` sends each earlier route again, so
   that run is longer than it needs to be.
+
+## Release 1.6
+
+Release 1.6 takes its figures from commit a157e1c. It adds the metal change
+`dpd_4tap_metal`, made by the metal stage on the routed database of
+`dpd_4tap` with no cell added, removed, resized or moved: the sticky
+full-scale flag `CLIP` (`CAPTURE` bit 2), set by a sample at -32768 or 32767
+on the DAC port and cleared by firmware, on a spare flop that keeps its place
+on scan chain 8, and `ID` 0x44500304 (level 3), on 57 spare gates with 139
+nets rerouted. It draws 95.4 mW over the workload's steady window
+(estimate), 0.06 mW over `dpd_4tap`, with setup at SS of +47.1 ps and hold
+at FF of +8.3 ps (`runs/metal_4tap.rst`). Nothing else changes in the six
+released levels, whose routed databases rebuild bit for bit (`9_route.odb`
+c125974a3a13, `10_eco.def` a9852279387d, `11_metal.def` 8e0029f0e76d, the
+grade's `9_route.def` 34e2edafa80a and `9_route.odb` 6d469c47851a,
+`dpd_3tap`'s `9_route.def` bdb80beb4d60 and `9_route.odb` 5287ae5fa564, and
+`dpd_4tap`'s `9_route.def` 2a3aeed5ee04 and `9_route.odb` 4058adbf1f37).
+`make signoff` from a clean checkout of a157e1c (193 minutes) builds the
+seven levels, runs `signoff run --release` on each, the project's
+equivalence runs and the own checks, and everything passes
+(`runs/signoff_release_1_6.rst`). `make tap4m-views` writes its views into
+`build/tap4m/views` ([doc/integration.rst](doc/integration.rst) gives its
+`ID`, the flag and its firmware use). CI (`make ci`) adds its function
+checks and early sign-off: 16.4 minutes on a157e1c in a fresh clone, 19
+steps passed. Nothing stands in `signoff/pending`.
 
 ## Release 1.5
 
@@ -497,8 +526,6 @@ cells, both with SIGNOFF PASS under the release bars: setup at SS in `func`
 +36.9 ps and hold at FF +8.9 ps at both levels, 46,949 placed cells at `dpd`,
 58 changed cells (0.12%) at `dpd_eco`, SLVT 4.2% and a static drop of 1.00%
 on VDD (estimate). `runs/signoff_release.rst` has its record, and
-`runs/signoff.csv` of that commit its figures.
-
 ## Using the repository
 
 The test command, which CI runs through `.ci/run`, is
@@ -506,15 +533,16 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-mutants, coverage) at the six levels, the synthesis, the layout flow
+mutants, coverage) at the seven levels, the synthesis, the layout flow
 through detailed placement with the floorplan and scan check (and its check
 on a bad input), the equivalence of the placed netlist with the RTL, the
 early sign-off of the placed layout of `dpd` and of the synthesized netlists
-of `dpd_eco`, `dpd_metal`, `dpd_1g25`, `dpd_3tap` and `dpd_4tap`, the grade's tap read
+of `dpd_eco`, `dpd_metal`, `dpd_1g25`, `dpd_3tap`, `dpd_4tap` and
+`dpd_4tap_metal`, the grade's tap read
 test with its planted faults, and the build of every document with warnings
 as errors (and its failure on a planted bad document).
 
-`make signoff` rebuilds the six levels from a clean checkout to GDS and
+`make signoff` rebuilds the seven levels from a clean checkout to GDS and
 views, proves each routed netlist against its RTL, runs the sign-off command
 on each with the release bars, and runs the project's own checks on each
 routed layout.
