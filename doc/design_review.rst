@@ -157,9 +157,10 @@ model. Its findings are kept here with those of the reviews.
        table-access wait was taken by the reference model as a new arm, so
        the model swapped again at the next frame while the design did not.
      - medium
-     - The model was wrong. The swap stays armed until the wait ends, and a
-       write while armed has no further effect. The model now follows that.
-       The RTL is unchanged.
+     - The model was wrong. ``SWAP`` bit 0 reads 1 through cycle 37 of
+       the swap sample, and a write until then has no further effect; from
+       cycle 38 a write arms a new swap. The model now follows that. The
+       RTL is unchanged.
      - bench ``test=traffic``
    * - T2
      - A ``FRAME_LEN`` write performed in the empty slots after a frame's
@@ -171,9 +172,10 @@ model. Its findings are kept here with those of the reviews.
      - bench ``test=traffic`` (with a sample in every slot, so the gap
        between frames is not exercised)
    * - T3
-     - The slot of a configuration write is known only to within three
-       cycles at the ports, because the write crosses from ``axi_clk``, so a
-       design that takes thresholds one slot late still passes.
+     - The bench accepts a window of cycles for the slot of a
+       configuration write, which crosses from ``axi_clk``, though the
+       interface gives the edge that performs it, so a design that takes
+       thresholds one slot late still passes.
      - low
      - No change. The bench accepts only a whole old or whole new set in
        each decision, within that window.

@@ -122,8 +122,9 @@ offset     register       access  reset        fields
                                                tables in use 2
 0x18       ``CAPTURE``    RW      0x00000000   write 1 to bit 0 starts a capture;
                                                write 1 to bit 2 clears ``CLIP``
-                                               (level 3); read: busy 0, done 1,
-                                               ``CLIP`` 2 (0 below level 3)
+                                               (level 3); read: busy 0, done 1
+                                               (cleared by a start), ``CLIP`` 2
+                                               (0 below level 3)
 0x1C       ``FB_DELAY``   RW      0x00000000   feedback start delay in slots, 11:0
 =========  =============  ======  ===========  ===================================
 
@@ -152,7 +153,11 @@ The slave handles one transfer at a time. A write is accepted when both
 ``s_axi_arvalid`` is high. When a read and a write are presented in the same
 cycle to an idle slave, the read is accepted first. The response is held until
 ``s_axi_bready`` or ``s_axi_rready``, and no new transfer is accepted before
-that handshake.
+that handshake. An idle, open slave raises the readies at the ``axi_clk``
+edge that samples the valids, so a transfer is accepted at the next edge. A
+register access is answered two ``axi_clk`` cycles after its accept and a
+table or capture access four. Only a wait for a swap, or for a table access
+that an ``axi_rst_n`` reset left running, delays an answer further.
 
 ==========================================  ======  ===========================
 access                                      resp    effect
@@ -166,7 +171,7 @@ capture read while no capture runs          OKAY
 capture read while a capture runs           SLVERR  read data 0
 capture write                               SLVERR  none
 unmapped address                            DECERR  none, read data 0
-transfer answered during core reset         SLVERR  see resets
+transfer answered during core reset         SLVERR  read data 0; see resets
 ==========================================  ======  ===========================
 
 Where requests meet
@@ -192,9 +197,15 @@ two writes to one table word      performed in order; each read-modify-write
 partial strobes on a table word   only the strobed bytes of the 32-bit half
                                   change
 read and write in one cycle       the read is accepted first
-configuration change in traffic   takes effect from the next slot; a rail
-                                  decision uses one consistent set of
-                                  thresholds
+configuration change in traffic   each stage that reads the register uses the
+                                  new value from the ``clk`` cycle after the
+                                  write is performed, whatever slot it then
+                                  holds: the threshold compares at cycle 29,
+                                  ``MIN_DWELL`` in the rail loop, ``LEAD`` at
+                                  the rail command register and ``FB_DELAY``
+                                  at the capture, and ``FRAME_LEN`` by its own
+                                  rule on top; a rail decision uses one
+                                  consistent set of thresholds
 full-scale sample and a clear of  ``CLIP`` is 1 after the clear; a full-scale
 ``CLIP`` in one cycle             sample on the DAC port in the cycle before
                                   the clear takes effect wins over it
@@ -218,13 +229,19 @@ event                             outcome
                                   ``axi_clk`` edge A that samples it low; the
                                   core's registers take their reset values
                                   at the fourth ``clk`` edge after A
-transfer accepted before          answered with SLVERR; a table write among
-core reset, not yet answered      them may or may not have been written
+transfer accepted before          a response given at A is the core's own;
+core reset, not yet answered      every transfer still pending then is
+                                  answered with SLVERR at the next
+                                  ``axi_clk`` edge; a table write among them
+                                  may or may not have been written
 core reset                        pipelines, rail state (3), configuration,
                                   bank select (bank A, tables not in use),
                                   frame count, capture state; ``dac_valid``
-                                  low, ``rail_cmd`` 3; memories and the
-                                  pass-through bus are not affected
+                                  low, ``dac_i`` and ``dac_q`` zero,
+                                  ``rail_cmd`` 3; memories and the
+                                  pass-through bus are not affected (a
+                                  capture entry whose write is under way may
+                                  keep its earlier content)
 end of core reset                 the sample presented at the first ``clk``
                                   edge with ``rst_n`` high is sample 0; the
                                   port opens at the first ``axi_clk`` edge

@@ -426,7 +426,7 @@ the global routes, with the routes of every changed net brought up to date
 before detailed routing.
 
 The read data registers of the register unit (``u_regs.rsp_rdata``) are
-repaired for setup with 100 ps more clock uncertainty than the constraints
+repaired for setup with 150 ps more clock uncertainty than the constraints
 give (``metal_reserve``), and the uncertainty is taken off again before the
 hold repair. These registers end the ``ID`` read path, which the metal-only
 change of ``dpd_metal`` passes through one more spare gate up to a few tens of

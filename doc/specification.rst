@@ -84,8 +84,8 @@ for which r = 3 or w <= UP[r]. The rail of slot n is:
 * otherwise c.
 
 The dwell count is the number of slots since the last rail change, counting
-empty slots, and saturates at 255. It is 0 in the slot after a change and at
-the end of core reset. The current rail is 3 at the end of core reset.
+empty slots, and saturates at 255. It is 0 in the slot after a change and in
+the slot of sample 0 after core reset. The current rail is 3 at the end of core reset.
 
 The thresholds need not be ordered. The rules above give the rail for any
 values.
@@ -275,19 +275,21 @@ effect when the current frame ends, and a change in the empty slots between
 two frames applies to the next. A value of 0 means 2^24.
 
 Firmware arms a swap by writing ``SWAP``. The swap takes place at the first
-sample that starts a frame in a slot after the arming write. The bank bit and
-the tables-in-use bit are assigned to each slot at the input and travel down
-the pipeline with it. Each table group is switched by the bits of the slot at
-its own read stage, so the taps flip at cycle 30 and the transient tables at
-cycle 38 of the first sample of the frame. Every sample is computed from one
-bank.
+sample that starts a frame and that the CFR input register loads at the edge
+that performs the arming write or later. The bank bit and the tables-in-use
+bit are assigned to each slot at the input and travel down the pipeline with
+it. Each table group is switched by the bits of the slot at its own read
+stage, so the taps flip at cycle 30 and the transient tables at cycle 38 of
+the first sample of the frame. Every sample is computed from one bank.
+``SWAP`` bits 1 and 2 take their new values at cycle 1 of that sample.
 
 Firmware table accesses that have not started by cycle 1 of that first
 sample wait until its cycle 39, when the last flip is done. A
 read-modify-write takes five cycles, so one that started earlier has
 finished long before the flip at 30, and one that waited goes to the new
-shadow bank. The swap stays armed
-(``SWAP`` bit 0 reads 1) until the wait ends.
+shadow bank. ``SWAP`` bit 0 reads 1 from the arming write through cycle 37
+of that sample. From cycle 38, when the held accesses are released to start
+at cycle 39, it reads 0, and a write to ``SWAP`` arms a new swap.
 
 Pipeline
 --------
@@ -330,14 +332,16 @@ Capture
 
 A write of ``CAPTURE`` bit 0 starts a capture. The transmit capture stores the
 next 2,048 samples that leave on the DAC port, starting with the first valid
-DAC slot after the write is performed. The feedback capture starts
+sample that the DAC port register loads at the edge after the one that
+performs the write, or later. The feedback capture starts
 ``FB_DELAY`` slots after the transmit capture's first slot and stores the next
 2,048 valid feedback samples. Both count samples, not slots. The delay counts
 register loads: a feedback sample is stored once the clock edge that loads it
 into the feedback input register is at least ``FB_DELAY`` edges after the edge
 that loads the first stored sample into the DAC port register. At the ports,
 the first stored feedback sample is therefore presented at least
-``FB_DELAY`` - 1 cycles after the first stored DAC sample appears.
+``FB_DELAY`` - 1 cycles after the first stored DAC sample appears. A capture
+ends only when both sides have stored 2,048 samples, or at core reset.
 
 ==========  ===========================================================
 word        bits

@@ -349,8 +349,9 @@ Open, and noticed but left alone:
   with 311 buffers against 394 in release 1.0 was traced to larger leaf
   clusters, but not to a cause in the tree builder.
 - The bench does not run scan shift mode (the own scan shift check does).
-  The slot of a configuration write is known only to within three cycles at
-  the ports (review row T3). The AXI accepts fall on one `clk` phase.
+  The interface gives the edge that performs a configuration write, but the
+  bench accepts a window of cycles for it (review row T3). The AXI accepts
+  fall on one `clk` phase.
 - The base reserves 150 ps of setup on the read data registers of the
   register unit for metal changes. `dpd_metal` left 130.7 ps at its changed
   endpoints, and `dpd_4tap_metal` leaves 96.9 ps on them (bit 8).
