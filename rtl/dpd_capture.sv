@@ -76,13 +76,15 @@ module dpd_capture (
   // Both decisions are taken at the same edge on registers loaded at the same
   // edge, the dac port register and the feedback port register. The feedback
   // slot of the first transmit sample is offset 0, so FB_DELAY 0 aligns them.
+  // The feedback side opens at the first offset at or past FB_DELAY, so a
+  // delay lowered below the offset already counted opens it at once.
   assign tx_full = tx_count[11];
   assign fb_full = fb_count[11];
   assign tx_started = tx_count != 12'd0;
   assign tx_write = cap_busy & out_valid & ~tx_full;
   assign tx_first = tx_write & ~tx_started;
   assign slot_offset = tx_started ? fb_wait : 12'd0;
-  assign fb_reached = (tx_first | tx_started) & (slot_offset == cap_fb_delay);
+  assign fb_reached = (tx_first | tx_started) & (slot_offset >= cap_fb_delay);
   assign fb_write = cap_busy & fb_port_valid & ~fb_full & (fb_open | fb_reached);
 
   // capture control

@@ -1160,6 +1160,64 @@ module dpd_tb;
     check_capture(start, entries, fb_delay);
   endtask
 
+  // FB_DELAY lowered below the slots already counted while the feedback side waits: the new delay has passed, so
+  // the feedback capture starts with the first valid feedback sample loaded after the write is performed
+  task automatic capture_delay_lowered(int fb_delay, int lowered, int wait_cycles, int entries[$]);
+    axi_result_t start;
+    axi_result_t change;
+    axi_result_t result;
+    logic [31:0] fb_low[int];
+    int first;
+    int mismatches;
+
+    quiet_write(REG_FB_DELAY, fb_delay);
+    tx_stream.delete();
+    fb_stream.delete();
+    keep_queued(wait_cycles + 2600);
+    recording = 1;
+    step(2);
+    axi.write(REG_CAPTURE, 32'h1, 4'h1, start);
+    expect_resp(start, RESP_OKAY, "capture start");
+    capture_busy = 1;
+    capture_done = 0;
+    step(wait_cycles);
+    axi.write(REG_FB_DELAY, lowered, 4'hf, change);
+    expect_resp(change, RESP_OKAY, "FB_DELAY write while the feedback capture waits");
+    model.write_register(REG_FB_DELAY, lowered, 4'hf);
+    poll_capture_done();
+    recording = 0;
+
+    foreach (entries[n]) begin
+      axi.read(18'h30000 + 8 * entries[n], result);
+      expect_resp(result, RESP_OKAY, "feedback capture read");
+      fb_low[entries[n]] = result.data;
+    end
+
+    // entry 0 and 1 together find the first stored sample among the presented ones
+    first = -1;
+    for (int k = 0; k + 1 < fb_stream.size() && first < 0; k++)
+      if ({fb_stream[k].q, fb_stream[k].i} === fb_low[0] && {fb_stream[k + 1].q, fb_stream[k + 1].i} === fb_low[1])
+        first = k;
+    if (first < 0) begin
+      fail($sformatf("FB_DELAY lowered from %0d to %0d: feedback entries 0 and 1 match no presented samples",
+                     fb_delay, lowered));
+      return;
+    end
+    $display("FB_DELAY lowered from %0d to %0d: feedback entry 0 presented at cycle %0d (write issued %0d, answered %0d)",
+             fb_delay, lowered, fb_stream[first].cycle, change.issue, change.done);
+    if (fb_stream[first].cycle < change.issue || fb_stream[first].cycle > change.done + 32)
+      fail($sformatf("FB_DELAY lowered from %0d to %0d while the feedback capture waited: entry 0 presented at cycle %0d, expected from cycle %0d to %0d",
+                     fb_delay, lowered, fb_stream[first].cycle, change.issue, change.done + 32));
+
+    mismatches = 0;
+    foreach (entries[n])
+      if (first + entries[n] >= fb_stream.size() || fb_low[entries[n]] !== {fb_stream[first + entries[n]].q, fb_stream[first + entries[n]].i})
+        mismatches++;
+    if (mismatches > 0)
+      fail($sformatf("FB_DELAY lowered from %0d to %0d: %0d feedback entries are not the samples that follow entry 0",
+                     fb_delay, lowered, mismatches));
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -1229,6 +1287,7 @@ module dpd_tb;
       entries.push_back(e);
     fb_percent = 95;
     capture_run(0, entries, 2600);
+    capture_delay_lowered(3000, 21, 1500, entries);
     keep_queued(200);
     drain();
   endtask
