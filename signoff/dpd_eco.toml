@@ -31,7 +31,7 @@ reason = "the scan chains are stitched by location after global placement"
 [frozen]
 start = "build/flow/9_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_45400_", "_69766_", "_69767_", "hold7656"]
+except = ["_45455_", "_45457_", "_45458_", "_45459_", "_70322_", "_70323_", "hold9911"]
 reason = "the excepted cells are the dead gates and a hold buffer of the old cones of the transient table address and correct_38, which the ECO removes; every other cell keeps its place"
 
 # flow/power_sources.py writes the sources below, from the ECO's DEF
@@ -94,12 +94,12 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every access is a 32-bit word, so address bits 1:0 are ignored as the interface states"
 
-# The bound is 3% of the 46,519 placed cells (placed_cells), spares included,
-# that sign-off counted in the routed layout of dpd with its spare cells, the
-# run recorded in runs/spares.rst.
+# The bound is 3% of the 46,597 placed cells (placed_cells), spares included,
+# that sign-off counted in the routed layout of dpd, the run recorded in
+# runs/capture_delay.rst.
 [[goal]]
 figure = "eco_changed_pct"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 46519"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) * 100.0 / 46597"
 max = 3.0
 
 [[goal]]
