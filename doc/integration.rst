@@ -53,6 +53,14 @@ Every cell keeps its master and place, so the outline, pins, clock trees,
 supply straps and crossings, port budgets and latency are those of
 ``dpd_4tap``, and it drops into the place of ``dpd_4tap`` in the bus row.
 
+In release 1.7 a write that lowers ``FB_DELAY`` while the feedback capture
+waits takes effect at once at every level, and every level is laid out
+again, each ECO and metal level by its stage on the new routed database of
+the level before it. Ports, pins, outlines, supply straps and crossings,
+port budgets and latency are unchanged, but no layer of a release 1.7
+database is that of release 1.6, so a chip that holds the masks of 1.6
+takes every layer anew.
+
 The levels differ as firmware sees them:
 
 ===================  ===================  =======================================
@@ -139,15 +147,16 @@ The budgets of ``doc/interface.rst`` are the delay allowed outside the block. Th
 count from the mean clock arrival at the block's port registers, which the
 timing models include, so the SoC balances its clock to the block's clock
 pins and times its own side to those budgets. The ``clk`` tree of the block
-has a mean insertion delay at its flops of about 274 ps at SS and 162 ps at
-FF, and the ``axi_clk`` tree is built to the same mean, within 1.0 ps at SS
-and 2.5 ps at FF (``make check-clock-tree`` on the layout of ``dpd_metal``
-in release 1.2.1). At ``dpd_1g25`` the ``clk`` mean is 276.9 ps at SS and
-162.9 ps at FF, and ``axi_clk`` lies within 7.7 ps and 0.8 ps of it. At
-``dpd_3tap`` the ``clk`` mean is 245.9 ps at SS and 144.1 ps at FF, and
-``axi_clk`` lies within 2.1 ps and 2.7 ps of it. At ``dpd_4tap`` the ``clk``
-mean is 255.8 ps at SS and 151.8 ps at FF, and ``axi_clk`` lies within
-9.4 ps and 3.5 ps of it (``runs/derivative_4tap.rst``). ``dpd_4tap_metal``
+has a mean insertion delay at its flops of about 299 ps at SS and 179 ps at
+FF, and the ``axi_clk`` tree is built to the same mean, within 14.7 ps at
+SS and 10.2 ps at FF (``make check-clock-tree`` on the layout of
+``dpd_metal`` in release 1.7). At ``dpd_1g25`` the ``clk`` mean is 277.2 ps
+at SS and 164.5 ps at FF, and ``axi_clk`` lies within 9.3 ps and 3.3 ps of
+it. At ``dpd_3tap`` the ``clk`` mean is 245.7 ps at SS and 144.6 ps at FF,
+and ``axi_clk`` lies within 3.0 ps and 1.0 ps of it. At ``dpd_4tap`` the
+``clk`` mean is 259.8 ps at SS and 153.4 ps at FF, and ``axi_clk`` lies
+within 3.5 ps and 4.9 ps of it (``runs/capture_delay.rst``, the same
+release). ``dpd_4tap_metal``
 keeps the trees of ``dpd_4tap``, the spare flop of its flag being one of their
 sinks already.
 
@@ -160,14 +169,12 @@ buffers are LVT. SLVT is used only where a path needs it.
 =============  ================  ================  ================  ================  ================  ================
 flavour        ``dpd``           ``dpd_eco``       ``dpd_metal``     ``dpd_1g25``      ``dpd_3tap``      ``dpd_4tap``
 =============  ================  ================  ================  ================  ================  ================
-LVT            12,974 (28.1%)    12,974 (28.1%)    12,974 (28.1%)    14,550 (31.7%)    9,817 (27.7%)     11,634 (28.8%)
-RVT            31,093 (67.4%)    31,139 (67.4%)    31,139 (67.4%)    27,957 (60.9%)    24,805 (70.0%)    27,244 (67.5%)
-SLVT           2,067 (4.5%)      2,069 (4.5%)      2,069 (4.5%)      3,365 (7.3%)      810 (2.3%)        1,477 (3.7%)
+LVT            13,991 (30.0%)    13,991 (30.0%)    13,991 (30.0%)    15,982 (34.7%)    10,522 (29.3%)    11,646 (28.7%)
+RVT            30,519 (65.5%)    30,562 (65.5%)    30,562 (65.5%)    28,000 (60.7%)    24,358 (67.8%)    27,666 (68.2%)
+SLVT           2,087 (4.5%)      2,089 (4.5%)      2,089 (4.5%)      2,131 (4.6%)      1,023 (2.8%)      1,232 (3.0%)
 =============  ================  ================  ================  ================  ================  ================
 
-The counts are those of the routed netlists of release 1.3, of the
-three-tap derivative's routed netlist for release 1.4 and of the four-tap
-derivative's for release 1.5
+The counts are those of the routed netlists of release 1.7
 (``make check-slvt-share``, without fill and tap cells, spare cells
 included). ``dpd_4tap_metal`` has the cells of ``dpd_4tap``.
 
@@ -197,7 +204,7 @@ stitched by location into one of the scan chains 0 to 14, like every other
 before, so the chain lengths and the scan outputs seen by the SoC do not
 change. Unused spares add no function: their inputs are tied low and, in
 shift mode, the spare flops shift like any other chain flop. ``dpd_metal``
-uses spare gates only (``runs/metal_eco.rst``). ``dpd_4tap_metal`` uses 57
+uses spare gates only (``runs/metal_eco.rst``). ``dpd_4tap_metal`` uses 60
 spare gates and the spare flop of the group at the register unit, which
 holds ``CLIP`` and stays on its chain (``runs/metal_4tap.rst``). The places
 and kinds of every spare are in ``doc/layout.rst``.
@@ -207,11 +214,11 @@ Estimates
 
 The SRAM macros have abstract views with a typical corner only. Every figure
 that rests on them is an estimate: the slack of paths into and out of the
-macros (derated by 10% at every corner), the power (82.1 mW of the 113.5 mW
+macros (derated by 10% at every corner), the power (82.1 mW of the 113.65 mW
 of ``dpd_metal`` over the workload's steady window is the macros', 63.0 mW of
-it the fixed figure per macro of the limits, and 77.6 mW of the 109.3 mW of
-``dpd_1g25``, 54.9 mW of the 78.1 mW of ``dpd_3tap`` and 68.5 mW of the
-95.4 mW of ``dpd_4tap``) and the static
+it the fixed figure per macro of the limits, and 77.5 mW of the 108.84 mW of
+``dpd_1g25``, 54.9 mW of the 78.68 mW of ``dpd_3tap`` and 68.5 mW of the
+95.36 mW of ``dpd_4tap``) and the static
 drop, which follows from that power.
 
 Clocks
@@ -269,12 +276,12 @@ Power
 -----
 
 In steady operation, with the tables in use and a sample in every slot, the
-block draws 113.5 mW at ``dpd_metal``, 109.3 mW at ``dpd_1g25`` and
-78.1 mW at ``dpd_3tap`` and 95.4 mW at ``dpd_4tap`` (estimates, over the
-steady window of the specification's workload, ``runs/power_recovery.rst``,
-``runs/derivative_3tap.rst`` and ``runs/derivative_4tap.rst``).
-``dpd_4tap_metal`` draws 95.4 mW, as ``dpd_4tap`` within 0.06 mW, and reads
-the same static drop at the same crossings (``runs/metal_4tap.rst``). The
+block draws 113.65 mW at ``dpd_metal``, 108.84 mW at ``dpd_1g25``,
+78.68 mW at ``dpd_3tap`` and 95.36 mW at ``dpd_4tap`` (estimates, over the
+steady window of the specification's workload, in release 1.7,
+``runs/capture_delay.rst``). ``dpd_4tap_metal`` draws 95.44 mW, within
+0.08 mW of ``dpd_4tap``, and reads the same static drop at the same
+crossings. The
 derivatives' eight and four fewer macros take 20 mW and 10 mW of the limits'
 fixed macro figure with them. The SoC's power budget should start from
 these figures. The grade's figure rests on the workload's signal, in which
@@ -335,8 +342,9 @@ positions from the routed DEF and the grid from ``soc_m8_stripe`` and
 supply on M7, so the block's figure counts from the M7 side of the cuts.
 The drop in the cuts, the M8 and M9 grid and the bumps belongs to the SoC's
 share of the budget and adds to the block's. On this grid ``dpd_metal`` reads
-0.79% of the supply (5.56 mV on VDD) and 0.76% on VSS (5.34 mV) in release
-1.2.1, at 113.5 mW over the steady window. Release 1.2 read 0.67% and 0.59%
+0.66% of the supply (4.64 mV on VDD) and 0.61% on VSS (4.25 mV) in release
+1.7, at 113.65 mW over the steady window. Release 1.2.1 read 0.79% and 0.76%
+at 113.5 mW, release 1.2 read 0.67% and 0.59%
 at 96.6 mW over the whole workload run, release 1.1 read 0.83% (5.8 mV on VDD) at 128.4 mW, and
 release 1.0, without spare cells, 1.00% (7.0 mV on VDD), and 1.53% with
 every second stripe pair left out. These figures are estimates, because the SRAMs' power is a
@@ -359,16 +367,17 @@ origin above that of             15.168 um                   6.528 um
 VDD stripe centres               y = 15.632 + 21.6k um, 9    y = 2.672 + 21.6k um, 11
 VSS stripe centres               y = 18.832 + 21.6k um, 9    y = 5.872 + 21.6k um, 10
 crossings VDD / VSS              171 / 171                   220 / 210
-static drop VDD / VSS            0.91% (6.40 mV) /           0.89% (6.26 mV) /
-                                 0.96% (6.71 mV)             0.97% (6.77 mV)
-power over the steady window     78.1 mW                     95.4 mW
+static drop VDD / VSS            1.32% (9.23 mV) /           1.00% (7.02 mV) /
+                                 1.27% (8.91 mV)             1.11% (7.80 mV)
+power over the steady window     78.68 mW                    95.36 mW
 ===============================  ==========================  ==========================
 
 ``make tap3-power-sources`` and ``make tap4-power-sources`` write the points
 from the routed DEFs of the derivative and of ``dpd_metal``, and
 ``make tap3-power-check`` and ``make tap4-power-check`` fail when the
 configuration holds other points. The drops come from the sign-off runs
-that recorded release 1.5 (estimates; ``runs/derivative_4tap.rst``). Release 1.4 signed ``dpd_3tap`` off with
+of release 1.7 (estimates; ``runs/capture_delay.rst``); release 1.5 read
+0.91% and 0.96% at ``dpd_3tap`` and 0.89% and 0.97% at ``dpd_4tap``. Release 1.4 signed ``dpd_3tap`` off with
 its origin 9.2 um below a VDD stripe (190 and 171 crossings, 0.94% and
 1.00%), and analysed the bus-row placement only apart (0.91% and 0.96%).
 Placed elsewhere in the SoC's grid, a derivative must be analysed again.

@@ -77,6 +77,16 @@ NUM_TAPS  netlist   stage                                  WNS (ps)  TNS (ps)  h
 4         7,591     metal, stand-in spares (stopped)       -81.8     -81.8     5.2        not kept  not run    not kept    ``metal_4tap.rst``
 4         7,591     metal, cones for speed (stopped)       -445.2    -445.2    5.5        not kept  not run    not kept    ``metal_4tap.rst``
 4         7,591     metal, no NAND2 (dpd_4tap_metal)       36.6      0.0       5.2        not kept  0          26,001      ``metal_4tap.rst``
+5         8,410     route, capture compare mended (dpd)    19.9      0.0       8.9        0         0          29,734      ``capture_delay.rst``
+5         8,410     ECO on that base (dpd_eco)             19.9      0.0       8.9        not kept  0          29,738      ``capture_delay.rst``
+5         8,410     metal change on that ECO (dpd_metal)   19.9      0.0       8.9        not kept  0          29,738      ``capture_delay.rst``
+5         8,175     grade placement, compare mended        -75.2     -545.3    -11.0      0.099     not run    29,309      ``capture_delay.rst``
+5         8,175     grade route (dpd_1g25)                 12.3      0.0       9.1        0         0          29,664      ``capture_delay.rst``
+3         6,770     placement, compare mended              -11.5     -20.2     -8.2       0.099     not run    22,155      ``capture_delay.rst``
+3         6,770     route (dpd_3tap)                       17.3      0.0       3.0        0         0          22,435      ``capture_delay.rst``
+4         7,590     placement, compare mended              -60.5     -496.6    -10.6      0.099     not run    25,725      ``capture_delay.rst``
+4         7,590     route (dpd_4tap)                       15.0      0.0       8.4        0         0          26,015      ``capture_delay.rst``
+4         7,591     metal change on it (dpd_4tap_metal)    15.0      0.0       8.4        not kept  0          26,015      ``capture_delay.rst``
 ========  ========  =====================================  ========  ========  =========  ========  =========  ==========  =======================
 
 The first ECO row is the ECO stage on the routed layout of the row above
@@ -101,7 +111,13 @@ the four-tap derivative ``dpd_4tap`` of release 1.5 on its own outline, and
 the four rows after them are the metal stage of ``dpd_4tap_metal`` (release
 1.6) on that layout: three builds of the cones that the stage stopped on
 setup or slew, and the one released. Their timing is that of the stage's
-extraction after the spares were connected. Runs that changed no layout are recorded apart:
+extraction after the spares were connected. The last ten rows are the seven
+levels laid out again with the feedback capture's delay compare mended
+(release 1.7), each by its own make targets from an empty build folder:
+the route of ``dpd`` (its placement was not timed), the ECO and metal
+stages on it, the grade's placement and route at 800 ps, the placement and
+route of each derivative, and the metal stage of ``dpd_4tap_metal`` on the
+new ``dpd_4tap``. Runs that changed no layout are recorded apart:
 ``scan_en_timing.rst`` (``scan_en`` timed in ``shift``), ``ir_drop.rst``
 (supply fed at the M8 crossings) and the sign-off records, the last of
 which are ``signoff_release.rst`` (release 1.0) and

@@ -10,23 +10,26 @@ loads new tables over AXI4-Lite. The block is built flat in ASAP7 with five
 memory taps and 24 SRAM macros, and carries 646 spare cells for fixes in
 metal. Each tap clocks only the macro that a sample's rail selects, the
 transient tables are clocked only for a correction, and registers that no
-function reads in a cycle are behind clock gates, so the block draws 113.5 mW
+function reads in a cycle are behind clock gates, so the block draws 113.65 mW
 in steady operation, over the steady window of the specification's workload
 (estimate; release 1.2 gave 96.6 mW as the mean over the whole workload run,
 three quarters of which has the tables not in use). From release 1.3 a speed
 grade, `dpd_1g25`, lays the same function out afresh for SoCs that run the
-chain's clock at 1.25 GHz, with the same pins and outline, and draws 109.3 mW
+chain's clock at 1.25 GHz, with the same pins and outline, and draws 108.84 mW
 over the same window (estimate), because its taps also leave out a read that
 repeats the last one. From release 1.4 a derivative, `dpd_3tap`, has the same
 function with three memory taps for power amplifiers that need a shorter
 memory, on its own outline of 205.20 um square with 16 macros, and draws
-78.1 mW over the same window (estimate). From release 1.5 the derivative
+78.68 mW over the same window (estimate). From release 1.5 the derivative
 `dpd_4tap` has the same function in the configuration that the requirements
 plan, four memory taps and 20 macros, on its own outline of 220.32 um square,
-and draws 95.4 mW over the same window (estimate). From release 1.6 the
+and draws 95.36 mW over the same window (estimate). From release 1.6 the
 four-tap derivative also comes as `dpd_4tap_metal`, changed in metal only on
 its spare cells, which adds a sticky flag (`CLIP`, `CAPTURE` bit 2) that
 tells firmware whether the output reached full scale since it last looked.
+From release 1.7 the feedback capture at every level takes a lowered
+`FB_DELAY` from the cycle after its write, and every level is laid out
+again.
 
 It exists at three levels, each made on the routed database of the one
 before, as a speed grade laid out afresh, and as two derivatives with fewer
@@ -86,42 +89,41 @@ changes, because its own configuration still holds its own limits.
 
 ## Targets and results
 
-The figures come from `make signoff` in a fresh clone of commit a157e1c
-(release 1.6), which rebuilt the seven levels and ran `signoff run --release`
-and the own checks on each (`runs/signoff_release_1_6.rst`), unless the row
-names another run. The six levels of release 1.5 came out bit for bit as
-released, and `dpd_4tap_metal` bit for bit as in the working build of commit
-521fbe0, from which `runs/signoff.csv` was recorded (`runs/metal_4tap.rst`
-has its figures beside `dpd_4tap`, `runs/derivative_4tap.rst` those of
-`dpd_4tap` beside `dpd_metal` and `dpd_3tap`). Figures that rest on the SRAM
-macros' abstract, typical-only views are estimates.
+The figures come from the sign-off run of each level
+(`signoff run signoff/NAME.toml --record`, one at a time) on the working
+build of commit 6effb6e, in which `make` had laid out the seven levels
+again with the feedback capture's delay compare mended
+(`runs/capture_delay.rst`; `runs/signoff.csv` holds their figures), and
+from the own checks on the same build, unless the row names another run.
+Figures that rest on the SRAM macros' abstract, typical-only views are
+estimates.
 
 | target | limit | `dpd` | `dpd_eco` | `dpd_metal` | `dpd_1g25` | `dpd_3tap` | `dpd_4tap` | `dpd_4tap_metal` | run |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | sign-off, `--release` |
-| power, workload's steady window | at most 115.0 mW | 113.5 mW, 82.1 of it macros (estimate) | 113.5 mW, 82.1 of it macros (estimate) | 113.5 mW, 82.1 of it macros (estimate) | 109.3 mW, 77.6 of it macros (estimate); 115.4 mW without the read skip | 78.1 mW, 54.9 of it macros (estimate) | 95.4 mW, 68.5 of it macros (estimate) | 95.4 mW (estimate), 0.06 mW over `dpd_4tap` | sign-off goal `power_mw` over `steady_from_ns` to `steady_to_ns`; 115.6 mW at each level on the layouts of release 1.2, whose whole-run mean was 96.7 mW |
-| setup at SS, `func` (888.889 ps; 800 ps at `dpd_1g25`) | 0 ps | +21.7 ps | +21.7 ps | +21.7 ps | +23.0 ps at 800 ps | +25.7 ps | +47.1 ps | +47.1 ps | sign-off (estimate at macro paths) |
-| hold at FF, `func` | 0 ps | +6.5 ps | +6.5 ps | +6.5 ps | +7.9 ps | +7.9 ps | +8.3 ps | +8.3 ps | sign-off |
-| setup at FF / hold at SS, `func` | 0 ps | +239.8 ps / +25.5 ps | +239.8 ps / +25.5 ps | +240.0 ps / +25.5 ps | +190.6 ps / +27.5 ps | +264.1 ps / +27.1 ps | +225.5 ps / +26.9 ps | +225.8 ps / +26.4 ps | sign-off |
-| scan shift at 100 MHz, setup at SS / FF | 0 ps | +5,066.4 ps / +5,457.3 ps | +5,065.7 ps / +5,457.3 ps | +5,066.0 ps / +5,457.5 ps | +4,975.5 ps / +5,396.4 ps | +5,083.9 ps / +5,495.2 ps | +5,020.6 ps / +5,457.2 ps | +5,020.4 ps / +5,457.3 ps | sign-off; the worst path is `scan_en` |
-| scan shift, hold at SS / FF | 0 ps | +25.5 ps / +6.5 ps | +25.5 ps / +6.5 ps | +25.5 ps / +6.5 ps | +27.5 ps / +7.9 ps | +27.1 ps / +7.9 ps | +26.9 ps / +8.3 ps | +26.4 ps / +8.3 ps | sign-off |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | sign-off |
+| power, workload's steady window | at most 115.0 mW | 113.63 mW, 82.1 of it macros (estimate) | 113.65 mW, 82.1 of it macros (estimate) | 113.65 mW, 82.1 of it macros (estimate) | 108.84 mW, 77.5 of it macros (estimate) | 78.68 mW, 54.9 of it macros (estimate) | 95.36 mW, 68.5 of it macros (estimate) | 95.44 mW (estimate), 0.08 mW over `dpd_4tap` | sign-off goal `power_mw` over `steady_from_ns` to `steady_to_ns` |
+| setup at SS, `func` (888.889 ps; 800 ps at `dpd_1g25`) | 0 ps | +28.8 ps | +28.8 ps | +28.8 ps | +21.7 ps at 800 ps | +28.0 ps | +32.2 ps | +32.2 ps | sign-off (estimate at macro paths) |
+| hold at FF, `func` | 0 ps | +8.6 ps | +8.6 ps | +8.6 ps | +8.7 ps | +8.6 ps | +7.7 ps | +7.7 ps | sign-off |
+| setup at FF / hold at SS, `func` | 0 ps | +243.6 ps / +27.6 ps | +243.2 ps / +27.6 ps | +243.0 ps / +27.6 ps | +200.0 ps / +25.8 ps | +259.8 ps / +27.3 ps | +234.9 ps / +27.6 ps | +234.5 ps / +27.6 ps | sign-off |
+| scan shift at 100 MHz, setup at SS / FF | 0 ps | +4,955.8 ps / +5,423.0 ps | +4,955.2 ps / +5,422.6 ps | +4,955.1 ps / +5,422.4 ps | +5,089.0 ps / +5,472.9 ps | +5,003.4 ps / +5,448.8 ps | +5,053.3 ps / +5,477.8 ps | +5,050.7 ps / +5,476.5 ps | sign-off |
+| scan shift, hold at SS / FF | 0 ps | +27.6 ps / +8.6 ps | +27.6 ps / +8.6 ps | +27.6 ps / +8.6 ps | +25.8 ps / +8.7 ps | +27.3 ps / +8.6 ps | +27.6 ps / +7.7 ps | +27.6 ps / +7.7 ps | sign-off |
 | throughput | at least 1.0 sample per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | bench `test=workload` |
 | latency, port to port | at most 46 cycles; exactly 45 at `dpd_eco`, `dpd_metal`, `dpd_1g25` and `dpd_4tap_metal` | 45 for every sample | 45 for every sample | 45 for every sample | 45 for every sample | 45 for every sample | 45 for every sample | 45 for every sample | bench `test=workload` |
-| changed cells against the start | `dpd_eco`: under 3% of 46,134; `dpd_metal`, `dpd_4tap_metal`: none |  | 56 (52 added, 4 removed, 0 resized, 0 moved), 0.12% | 0 added, removed, resized or moved; 63 nets rerouted; 24 spare gates used | laid out afresh, not an ECO | laid out afresh, not an ECO | laid out afresh, not an ECO | 0 added, removed, resized or moved; 139 nets rerouted; 57 spare gates and 1 spare flop used | sign-off `frozen` and goals, `runs/power_recovery.rst` |
-| frozen against the start | ports, pins, pin order, outline, placement, clock tree; base layers at `dpd_metal` and `dpd_4tap_metal`; ports, pins, pin order and outline of `dpd_metal` at `dpd_1g25` |  | kept (4 swept cells excepted) | kept, base layers too | kept | nothing frozen, own outline and pins | nothing frozen, own outline and pins | kept against `dpd_4tap`, base layers too | sign-off `frozen` |
+| changed cells against the start | `dpd_eco`: under 3% of 46,597; `dpd_metal`, `dpd_4tap_metal`: none |  | 59 (52 added, 7 removed, 0 resized, 0 moved), 0.13% | 0 added, removed, resized or moved; 60 nets rerouted; 22 spare gates used | laid out afresh, not an ECO | laid out afresh, not an ECO | laid out afresh, not an ECO | 0 added, removed, resized or moved; 150 nets rerouted; 60 spare gates and 1 spare flop used | sign-off `frozen` and goals, `runs/capture_delay.rst` |
+| frozen against the start | ports, pins, pin order, outline, placement, clock tree; base layers at `dpd_metal` and `dpd_4tap_metal`; ports, pins, pin order and outline of `dpd_metal` at `dpd_1g25` |  | kept (7 removed cells excepted) | kept, base layers too | kept | nothing frozen, own outline and pins | nothing frozen, own outline and pins | kept against `dpd_4tap`, base layers too | sign-off `frozen` |
 | outline | at most 55,433 um² | 235.44 um side, 55,432 um² | the same | the same | the same | 205.20 um side, 42,107 um² (goal at most 42,108 um²) | 220.32 um side, 48,541 um² (goal at most 48,541 um²) | that of `dpd_4tap` | sign-off goal `die_area_um2` |
-| utilization | 52% at synthesis, at most 65% placed | 51.4% at synthesis, 54.6% routed | 54.6% routed | 54.6% routed | sized as `dpd`, 54.5% routed | 51.2% at synthesis, 54.3% routed | 51.6% at synthesis, 54.6% routed | 54.6% routed | sign-off `utilisation_pct`, `make check-utilization` |
-| SLVT share | at most 28% of cells | 4.5% (2,067 of 46,134) | 4.5% (2,069 of 46,182) | 4.5% (2,069 of 46,182) | 7.3% (3,365 of 45,872) | 2.3% (810 of 35,432) | 3.7% (1,477 of 40,355) | 3.7% (1,477 of 40,355) | `make check-slvt-share` |
-| spare cells | derived from the fixes they serve (`doc/layout.rst`) | 646 in 34 groups, 62.96 um² | the same | 622 left unused | 646 in 34 groups, unused | 589 in 31 groups, unused | 589 in 31 groups, unused | 589 in 31 groups, 58 used | `runs/spares.rst`, `runs/power_recovery.rst` |
-| registers at ports | within 5% of the period of the mean | 8.1 ps in `func` (13.4 ps in `shift`) | 8.0 ps (13.4 ps) | 8.0 ps (13.4 ps) | 19.4 ps of 40 ps in `func` (19.7 ps in `shift`) | 14.9 ps of 44.4 ps in `func` | 10.6 ps of 44.4 ps in `func` (17.7 ps in `shift`) | 11.0 ps of 44.4 ps in `func` (17.6 ps in `shift`) | sign-off `port_skew_ns` |
-| clock insertion at SS / skew | one mean for both trees | 281 ps / 22.4 ps | 281 ps / 22.4 ps | 281 ps / 22.4 ps | 284 ps / 35.1 ps | 249 ps / 28.5 ps | 258 ps / 27.3 ps | 258 ps / 27.2 ps | sign-off; the grade's spread from `make check-clock-tree` |
-| static IR drop, fed at the SoC's M8 crossings (242 a net; at a derivative, those of its place in the bus row) | at most 3% per rail | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.56 mV), VSS 0.76% (estimate) | VDD 0.79% (5.54 mV), VSS 0.88% (estimate) | VDD 0.91% (6.40 mV), VSS 0.96% at 171 and 171 bus-row crossings (estimate; 0.94% and 1.00% in release 1.4, at 190 and 171 crossings with the origin 9.2 um below a stripe) | VDD 0.89% (6.26 mV), VSS 0.97% at 220 and 210 bus-row crossings (estimate) | VDD 0.89% (6.26 mV), VSS 0.97% at the 220 and 210 crossings of `dpd_4tap` (estimate) | sign-off, at the steady power |
+| utilization | 52% at synthesis, at most 65% placed | 51.5% at synthesis, 54.6% routed | 54.6% routed | 54.6% routed | sized as `dpd`, 54.5% routed | 51.1% at synthesis, 54.4% routed | 51.6% at synthesis, 54.7% routed | 54.7% routed | sign-off `utilisation_pct`, `make check-utilization` |
+| SLVT share | at most 28% of cells | 4.5% (2,087 of 46,597) | 4.5% (2,089 of 46,642) | 4.5% (2,089 of 46,642) | 4.6% (2,131 of 46,113) | 2.8% (1,023 of 35,903) | 3.0% (1,232 of 40,544) | 3.0% (1,232 of 40,544) | `make check-slvt-share` |
+| spare cells | derived from the fixes they serve (`doc/layout.rst`) | 646 in 34 groups, 62.96 um² | the same | 624 left unused | 646 in 34 groups, unused | 589 in 31 groups, unused | 589 in 31 groups, unused | 589 in 31 groups, 61 used | `runs/spares.rst`, `runs/capture_delay.rst` |
+| registers at ports | within 5% of the period of the mean | 15.8 ps of 44.4 ps in `func` | 15.9 ps | 15.8 ps | 12.2 ps of 40 ps | 12.0 ps of 44.4 ps | 11.7 ps of 44.4 ps | 12.9 ps of 44.4 ps | sign-off `port_skew_ns` |
+| clock insertion at SS / skew | one mean for both trees | 313 ps / 26.7 ps | 313 ps / 26.7 ps | 313 ps / 26.7 ps | 287 ps / 24.3 ps | 251 ps / 23.0 ps | 266 ps / 22.8 ps | 266 ps / 24.2 ps | sign-off `clock_latency_ns`, `clock_skew_ns`; the trees' means from `make check-clock-tree` |
+| static IR drop, fed at the SoC's M8 crossings (242 a net; at a derivative, those of its place in the bus row) | at most 3% per rail | VDD 0.66% (4.65 mV), VSS 0.61% (estimate) | VDD 0.66% (4.64 mV), VSS 0.61% (estimate) | VDD 0.66% (4.64 mV), VSS 0.61% (estimate) | VDD 0.77% (5.39 mV), VSS 0.74% (estimate) | VDD 1.32% (9.23 mV), VSS 1.27% at 171 and 171 bus-row crossings (estimate) | VDD 1.00% (7.02 mV), VSS 1.11% at 220 and 210 bus-row crossings (estimate) | VDD 1.00% (7.02 mV), VSS 1.11% at the 220 and 210 crossings of `dpd_4tap` (estimate) | sign-off, at the steady power |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | sign-off `routing` |
 | router violations, DRC, LVS | none beyond a stock block's classes | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
-| equivalence with the RTL | proved | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | `make route-equiv`, `eco-equiv`, `metal-equiv`, `grade-equiv`; sign-off `equiv`, `rtl` |
+| equivalence with the RTL | proved | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | see Equivalence | `make route-equiv`, `eco-equiv`, `metal-equiv`, `grade-equiv`, `tap3-equiv`, `tap4-equiv`, `tap4m-equiv`; sign-off `equiv`, `rtl` |
 | coverage, lines and branches | 90% | 99.8%, 99.6% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% | sign-off |
-| mutants, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (survivor 108; mutant 1 proved equivalent) | 30 of 30, 19 of 20 (survivor 108; mutant 1 proved equivalent) | 29 of 30, 19 of 20 (survivors 1 and 108) | 29 of 30, 18 of 20 (survivors 6, 90 and 110; mutant 1 set aside) | 29 of 30, 19 of 20 (survivors 1 and 109) | 30 of 30, 19 of 20 (survivor 108; mutants 1 and 112 set aside) | 30 of 30, 18 of 20 (survivors 108 and 112; mutant 1 set aside) | sign-off; `runs/bench_1_4.rst`, `runs/metal_4tap.rst`, `runs/signoff_release_1_6.rst` |
-| own checks | pass | scan shift, four-state reset, SLVT, utilization, clock trees, floorplan: pass | the same: pass | the same: pass | the same, and the tap read test: pass | the same, with the bus offsets against `dpd_metal`: pass | the same, with the bus offsets against `dpd_metal` and the supply sources of its bus-row place: pass | scan shift with the flag's flop in use, four-state reset, SLVT, utilization, clock trees, floorplan against `dpd_4tap`, supply sources, faulty metal settings: pass | `make signoff` |
+| mutants, all and control | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (survivor 108; mutant 1 proved equivalent) | 30 of 30, 19 of 20 (survivor 108; mutant 1 proved equivalent) | 30 of 30, 19 of 20 (survivor 108; mutant 1 proved equivalent) | 29 of 30, 18 of 20 (survivors 6, 90 and 110; mutant 1 proved equivalent) | 30 of 30, 19 of 20 (survivor 109; mutant 1 proved equivalent) | 30 of 30, 18 of 20 (survivors 108 and 112; mutant 1 proved equivalent) | 30 of 30, 18 of 20 (survivors 108 and 112; mutant 1 proved equivalent) | sign-off; `runs/bench_1_4.rst`, `runs/metal_4tap.rst`, `runs/capture_delay.rst` |
+| own checks | pass | scan shift, four-state reset, SLVT, utilization, clock trees, floorplan: pass | the same: pass | the same: pass | the same, and the tap read test: pass | the same, with the bus offsets against `dpd_metal`: pass | the same, with the bus offsets against `dpd_metal` and the supply sources of its bus-row place: pass | scan shift with the flag's flop in use, four-state reset, SLVT, utilization, clock trees, floorplan against `dpd_4tap`, supply sources, faulty metal settings: pass | `make signoff` without a configuration, which runs the own checks alone |
 
 `runs/power_recovery.rst` gives the power of each level by unit and kind of
 cell before and after the change (`make power-breakdown`).
@@ -144,7 +146,8 @@ is a full proof, with no open or undecided point:
 | `dpd_4tap` | `build/tap4/flow/9_route.v` | `make tap4-equiv` | proved: 1,974 points (332 outputs, 1,456 macro inputs of its 20 macros, 186 sequential inputs), 0 open |
 | `dpd_4tap_metal` | `build/tap4m/flow/11_metal.v`, its flag's spare flop renamed to the register it holds | `make tap4m-equiv` | proved: 1,974 points, 0 open |
 
-These runs are part of `make signoff` and ran in the release run of 1.6.
+These runs are part of `make signoff` and ran on the working build of
+commit 6effb6e with the points above.
 
 The sign-off command's `equiv` check proves the routed netlist equal to the
 synthesized one, register by register, at every level. Its `rtl` check,
@@ -159,7 +162,10 @@ of the same registers, at `dpd_3tap` 39 of 21,841 (77 in the run that
 recorded it), and at `dpd_4tap` 37 of 24,605, in the release run of 1.5. Release 1.2 had 37 of 27,271 such points at each level, release 1.1 had 40 of 30,004 such points at `dpd` and `dpd_eco` and 38 at
 `dpd_metal`, and release 1.0 39 of 29,970 at both of its levels. In the
 release run of 1.6 the check left 37 to 40 such points at each level, 38 of
-24,607 at `dpd_4tap_metal`.
+24,607 at `dpd_4tap_metal`. On the working build of 6effb6e it left 38 of
+27,375 at the three five-tap levels, 39 of 26,670 at `dpd_1g25`, 38 of
+21,845 at `dpd_3tap`, 40 of 24,606 at `dpd_4tap` and 37 of 24,608 at
+`dpd_4tap_metal`.
 
 These points are next states of the envelope unit's squaring registers
 (`i_high_product`, `i_low_product`, `q_high_product`, `q_low_product`). They
@@ -193,7 +199,8 @@ Closed:
   `doc/design_review.rst`), is a second patch set in `eco/metal/`, is checked
   by the bench against the model in every capture, and is made by the metal
   stage (`flow/metal.tcl`), in release 1.2.1 on 24 spares with 63 nets
-  rerouted and no cell added, removed, resized or moved.
+  rerouted and in release 1.7 on 22 spares with 60 nets rerouted, with no
+  cell added, removed, resized or moved.
 - Power in steady operation (release 1.2.1): the limits take power over the
   workload's steady window, which the bench prints (`steady_from_ns`,
   `steady_to_ns`). Release 1.2's layouts read 115.62 to 115.64 mW there, so
@@ -210,10 +217,11 @@ Closed:
   by file dates (`doc/layout.rst`). A fresh clone beside a kept build folder
   rebuilt nothing, a changed constraint rebuilt from its own stage on, and a
   clean build folder rebuilt everything (`runs/signoff_release_1_2_1.rst`).
-- The RTL of `dpd` is frozen at commit f9f42df. The freeze of 3ad3e4c was
-  lifted for the steady power change of release 1.2.1 alone (commits
-  832c104, 5684d4c and f9f42df), on the steady power table of
-  `runs/power_recovery.rst`.
+- The RTL of `dpd` is frozen at commit 15b1b7e. The freeze of 3ad3e4c was
+  lifted for the steady power change of release 1.2.1 (commits 832c104,
+  5684d4c and f9f42df), on the steady power table of
+  `runs/power_recovery.rst`, and for the feedback capture's delay compare
+  of release 1.7 (commit 15b1b7e), on the locked bench's case that found it.
 
 - The speed grade `dpd_1g25` (release 1.3) gives SIGNOFF PASS at 800 ps with
   109.3 mW over the steady window (`runs/speed_grade.rst`,
@@ -273,6 +281,18 @@ Closed:
   across the die and missed setup by 251.7 ps. The set path keeps +91.9 ps
   at SS and the read data registers +96.9 ps of the base's reserve, with no
   hold buffer. `dpd_metal` rebuilds bit for bit with the changed stage.
+- Release 1.7: a write that lowers `FB_DELAY` below the edges already
+  counted while the feedback capture waits takes effect in the cycle after
+  it is performed, as the specification's rule gives, and no longer after
+  the capture unit's 12-bit count wraps: the compare is at least, not
+  equal (`rtl/dpd_capture.sv`). The locked bench's `capture_delay_lowered`
+  case fails on the old compare and passes on the new one, and every run of
+  the bench passes at every level. The other compares of a count with a
+  firmware register were read and need no change. The seven levels were
+  laid out again by their own make targets, the ECO and metal levels by
+  their stages on the new starts, and each gives SIGNOFF PASS with its
+  limits as they stand, the latency of 45 and the frozen items of the ECO
+  and metal levels included (`runs/capture_delay.rst`).
 - Every document builds with docutils without a warning (`make docs`, in CI).
 
 Open, and noticed but left alone:
@@ -281,9 +301,10 @@ Open, and noticed but left alone:
   38% of the tap reads repeat the tap's last read (13 bins in use). With a
   signal whose bin changes at every sample the grade would draw about the
   115.39 mW of its layout without the skip, over the goal.
-- The grade's worst setup path at SS is `rst_n` into the AXI unit
-  (+23.0 ps), whose budget is half the period with the 45 ps between the
-  clocks. A faster grade will have to look at that path first.
+- The grade's worst setup path at SS is now the envelope's bin register
+  (+21.7 ps in release 1.7). Up to release 1.6 it was `rst_n` into the AXI
+  unit (+23.0 ps), whose budget is half the period with the 45 ps between
+  the clocks. A faster grade will have to look at both.
 - Mutants 1 (core reset held off the reset of a tap's `tables_31`
   register) and 108 (the load condition of the transient unit's copy of the
   firmware bank bit inverted; 110 at `dpd_1g25`, 109 at `dpd_3tap`) survive.
@@ -294,7 +315,8 @@ Open, and noticed but left alone:
   and the load condition of `u_transient.fw_bank`, are listed as serving no
   function on that argument alone, not on a proof. The RTL stays frozen.
   The sign-off command's verdict on mutant 1 varies between levels and runs
-  of the same lines: in the release run of 1.6 it was proved equivalent at
+  of the same lines: on the working build of 6effb6e it was proved
+  equivalent at all seven levels; in the release run of 1.6 it was proved equivalent at
   `dpd` and `dpd_eco`, which agrees with the argument, set aside at
   `dpd_1g25`, `dpd_4tap` and `dpd_4tap_metal`, and a survivor at `dpd_3tap`
   and `dpd_metal` (in the release run of 1.5, proved equivalent at
@@ -308,12 +330,10 @@ Open, and noticed but left alone:
 - The bank compare of the grade's skip is redundant with the bank decode of
   each macro's enable, so a fault in it alone cannot be seen.
 
-- The sign-off `rtl` check leaves 37 points of the envelope unit on random
-  cycles at every level (see Equivalence).
-- The sign-off `rtl` check leaves 37 to 40 points on random cycles at each
-  level in the release run of 1.6 (38 of 24,607 at `dpd_4tap_metal`); in
-  that of 1.5 it left 39 of 21,841 at `dpd_3tap` and 37 of 24,605 at
-  `dpd_4tap`.
+- The sign-off `rtl` check leaves 37 to 40 points of the envelope unit on
+  random cycles at every level (see Equivalence): on the working build of
+  6effb6e 38 at the five-tap levels and at `dpd_3tap`, 39 at `dpd_1g25`, 40
+  at `dpd_4tap` and 37 at `dpd_4tap_metal`.
 - A derivative placed elsewhere in the SoC's grid than beside a `dpd_metal`
   in the bus row meets other crossings and must be analysed again.
 - In the run that recorded release 1.5 at `dpd_3tap`, the sign-off
@@ -353,17 +373,25 @@ Open, and noticed but left alone:
   bench accepts a window of cycles for it (review row T3). The AXI accepts
   fall on one `clk` phase.
 - The base reserves 150 ps of setup on the read data registers of the
-  register unit for metal changes. `dpd_metal` left 130.7 ps at its changed
-  endpoints, and `dpd_4tap_metal` leaves 96.9 ps on them (bit 8).
+  register unit for metal changes. In release 1.7 `dpd_metal` leaves
+  185.4 ps at its changed read data endpoints (bit 8) and `dpd_4tap_metal`
+  155.9 ps (bit 2); release 1.6 left 96.9 ps at `dpd_4tap_metal`.
 - The metal stage finds a changed endpoint by random patterns, and the
   level's settings name those that the patterns miss. An endpoint that no
   pattern reaches and no setting names would keep its old logic, and only
   the equivalence proof would show it.
-- At `dpd_4tap_metal` the compare's cells take 11 of the 31 NOR2 of the die,
-  one a group, and one came from the south band, 87 um from its place, on
-  the worst set path (+91.9 ps). The DAC port paths lose 79.5 ps to the
-  compare's branches in the stage's extraction (+95.4 ps left) and sign-off
-  reads +128.8 ps on them; the difference was not traced.
+- At `dpd_4tap_metal` the flag's set path now runs through eight spare
+  gates in six groups, the farthest spare 71.7 um from its logic, and keeps
+  +37.5 ps at SS against +91.9 ps in release 1.6 (`runs/capture_delay.rst`).
+  In release 1.6 the stage read +95.4 ps on the DAC port paths and sign-off
+  +128.8 ps; that difference was not traced, nor measured again.
+- No routed database of release 1.7 shares its base layers with release
+  1.6, because the fix was made by laying every level out again; a chip that
+  holds the masks of 1.6 takes every layer anew (`runs/capture_delay.rst`).
+- The static drop moved with the new placements of release 1.7: down at the
+  five-tap levels (0.66% on VDD against 0.79%), up at the derivatives
+  (1.32% against 0.91% at `dpd_3tap`, 1.00% against 0.89% at `dpd_4tap`),
+  all under 3%; why was not traced.
 - The project's equivalence run of `dpd_4tap_metal` proves a copy of the
   routed netlist in which the flag's spare flop carries the register's
   name; under its own name the proof paired no register with the flag and
@@ -371,7 +399,8 @@ Open, and noticed but left alone:
 - Mutant 112 of `dpd_4tap_metal` (the last element of the look-ahead's
   `live_line` loading during core reset) survives on an argument, not a
   proof: it shows only while core reset holds the rail loop
-  (`runs/metal_4tap.rst`). The bench has twelve runs, the most that
+  (`runs/metal_4tap.rst`). In release 1.7 it survives at `dpd_4tap` too,
+  and the sign-off command proved it equivalent at the five-tap levels. The bench has twelve runs, the most that
   sign-off takes, so the flag's cases run inside `test=regs`.
 - The static drop is the block's share from the M7 side of the crossings.
   The V7 cuts, the SoC's M8 and M9 grid and the bumps come on top.
@@ -526,7 +555,7 @@ a60be43. It has the levels `dpd` and `dpd_eco` on a base without spare
 cells, both with SIGNOFF PASS under the release bars: setup at SS in `func`
 +36.9 ps and hold at FF +8.9 ps at both levels, 46,949 placed cells at `dpd`,
 58 changed cells (0.12%) at `dpd_eco`, SLVT 4.2% and a static drop of 1.00%
-on VDD (estimate). `runs/signoff_release.rst` has its record, and
+on VDD (estimate). `runs/signoff_release.rst` has its record.
 ## Using the repository
 
 The test command, which CI runs through `.ci/run`, is
