@@ -43,7 +43,8 @@ frame counter loads ``FRAME_LEN`` into a down-count at a frame's first
 sample and compares the count with the constant 1; ``LEAD`` selects a tap of
 the rail history and the thresholds compare samples, neither a count; the
 capture's sample counts compare with the constant 2,048. None of them needs
-a change.
+a change, and the patch sets of the other levels add no compare of a count
+with a firmware register.
 
 How each level was made
 -----------------------
@@ -97,6 +98,10 @@ grade ``9_route.odb``             6d469c47851a   5554bfd6bc7f
 4-tap metal ``11_metal.def``      98dd7ea10841   61ce793f89bb
 4-tap metal ``11_metal.odb``      389082d63a68   d49285d835f7
 ================================  =============  ==============
+
+``make signoff`` in a fresh clone of commit 840290f rebuilt every database
+above bit for bit and gave the same sign-off figures
+(``runs/signoff_release_1_7.rst``).
 
 Layout stages
 -------------

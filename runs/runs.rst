@@ -130,7 +130,8 @@ speed grade beside the three levels), ``signoff_release_1_4.rst``
 ``signoff_release_1_5.rst`` (release 1.5, the four-tap derivative beside the
 five levels, and ``dpd_3tap`` at its bus-row crossings) and
 ``signoff_release_1_6.rst`` (release 1.6, the metal change of the four-tap
-derivative beside the six levels).
+derivative beside the six levels) and ``signoff_release_1_7.rst`` (release
+1.7, the seven levels laid out again with the capture compare mended).
 
 The three-tap row and the first five-tap row come from the netlists of the
 synthesis sweep, run with the settings of the last four-tap row. The later

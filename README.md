@@ -68,6 +68,7 @@ tap 4 at three.
 
 | release | commit | levels | record |
 |---|---|---|---|
+| 1.7 | 840290f | the seven levels laid out again with the feedback capture's delay compare mended | `runs/signoff_release_1_7.rst` |
 | 1.6 | a157e1c | the six levels of 1.5 unchanged, and the metal change `dpd_4tap_metal` of the four-tap derivative | `runs/signoff_release_1_6.rst` |
 | 1.5 | 825b016 | the five levels of 1.4 unchanged, `dpd_3tap` signed off at its bus-row supply crossings, and the four-tap derivative `dpd_4tap` on its own outline | `runs/signoff_release_1_5.rst` |
 | 1.4 | bbd0a27 | the four levels of 1.3 unchanged, and the three-tap derivative `dpd_3tap` on its own outline | `runs/signoff_release_1_4.rst` |
@@ -89,18 +90,19 @@ changes, because its own configuration still holds its own limits.
 
 ## Targets and results
 
-The figures come from the sign-off run of each level
-(`signoff run signoff/NAME.toml --record`, one at a time) on the working
-build of commit 6effb6e, in which `make` had laid out the seven levels
-again with the feedback capture's delay compare mended
-(`runs/capture_delay.rst`; `runs/signoff.csv` holds their figures), and
-from the own checks on the same build, unless the row names another run.
-Figures that rest on the SRAM macros' abstract, typical-only views are
-estimates.
+The figures come from `make signoff` in a fresh clone of commit 840290f
+(release 1.7), which laid out the seven levels again with the feedback
+capture's delay compare mended and ran `signoff run --release` and the own
+checks on each (`runs/signoff_release_1_7.rst`), unless the row names
+another run. Every routed database came out bit for bit, and every sign-off
+figure the same, as in the working build of commit 6effb6e, from which
+`runs/signoff.csv` was recorded (`runs/capture_delay.rst` has the figures of
+each level beside release 1.6). Figures that rest on the SRAM macros'
+abstract, typical-only views are estimates.
 
 | target | limit | `dpd` | `dpd_eco` | `dpd_metal` | `dpd_1g25` | `dpd_3tap` | `dpd_4tap` | `dpd_4tap_metal` | run |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | sign-off |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | sign-off, `--release` |
 | power, workload's steady window | at most 115.0 mW | 113.63 mW, 82.1 of it macros (estimate) | 113.65 mW, 82.1 of it macros (estimate) | 113.65 mW, 82.1 of it macros (estimate) | 108.84 mW, 77.5 of it macros (estimate) | 78.68 mW, 54.9 of it macros (estimate) | 95.36 mW, 68.5 of it macros (estimate) | 95.44 mW (estimate), 0.08 mW over `dpd_4tap` | sign-off goal `power_mw` over `steady_from_ns` to `steady_to_ns` |
 | setup at SS, `func` (888.889 ps; 800 ps at `dpd_1g25`) | 0 ps | +28.8 ps | +28.8 ps | +28.8 ps | +21.7 ps at 800 ps | +28.0 ps | +32.2 ps | +32.2 ps | sign-off (estimate at macro paths) |
 | hold at FF, `func` | 0 ps | +8.6 ps | +8.6 ps | +8.6 ps | +8.7 ps | +8.6 ps | +7.7 ps | +7.7 ps | sign-off |
@@ -146,8 +148,8 @@ is a full proof, with no open or undecided point:
 | `dpd_4tap` | `build/tap4/flow/9_route.v` | `make tap4-equiv` | proved: 1,974 points (332 outputs, 1,456 macro inputs of its 20 macros, 186 sequential inputs), 0 open |
 | `dpd_4tap_metal` | `build/tap4m/flow/11_metal.v`, its flag's spare flop renamed to the register it holds | `make tap4m-equiv` | proved: 1,974 points, 0 open |
 
-These runs are part of `make signoff` and ran on the working build of
-commit 6effb6e with the points above.
+These runs are part of `make signoff` and ran in the release run of 1.7
+with the points above.
 
 The sign-off command's `equiv` check proves the routed netlist equal to the
 synthesized one, register by register, at every level. Its `rtl` check,
@@ -162,7 +164,7 @@ of the same registers, at `dpd_3tap` 39 of 21,841 (77 in the run that
 recorded it), and at `dpd_4tap` 37 of 24,605, in the release run of 1.5. Release 1.2 had 37 of 27,271 such points at each level, release 1.1 had 40 of 30,004 such points at `dpd` and `dpd_eco` and 38 at
 `dpd_metal`, and release 1.0 39 of 29,970 at both of its levels. In the
 release run of 1.6 the check left 37 to 40 such points at each level, 38 of
-24,607 at `dpd_4tap_metal`. On the working build of 6effb6e it left 38 of
+24,607 at `dpd_4tap_metal`. In the release run of 1.7 it left 38 of
 27,375 at the three five-tap levels, 39 of 26,670 at `dpd_1g25`, 38 of
 21,845 at `dpd_3tap`, 40 of 24,606 at `dpd_4tap` and 37 of 24,608 at
 `dpd_4tap_metal`.
@@ -179,7 +181,7 @@ registers themselves.
 Closed:
 
 - The seven levels give SIGNOFF PASS in one release run from a clean
-  checkout (`runs/signoff_release_1_6.rst`), with the power goal of at most
+  checkout (`runs/signoff_release_1_7.rst`), with the power goal of at most
   115 mW over the workload's steady window, the outline goal of each, the
   supply fed only at the SoC's M8 crossings, `scan_en` timed in `shift`,
   `base_layers` kept at `dpd_metal` and ports, pins, pin order and outline
@@ -315,8 +317,8 @@ Open, and noticed but left alone:
   and the load condition of `u_transient.fw_bank`, are listed as serving no
   function on that argument alone, not on a proof. The RTL stays frozen.
   The sign-off command's verdict on mutant 1 varies between levels and runs
-  of the same lines: on the working build of 6effb6e it was proved
-  equivalent at all seven levels; in the release run of 1.6 it was proved equivalent at
+  of the same lines: in the release run of 1.7 and the runs that recorded
+  it, it was proved equivalent at all seven levels; in the release run of 1.6 it was proved equivalent at
   `dpd` and `dpd_eco`, which agrees with the argument, set aside at
   `dpd_1g25`, `dpd_4tap` and `dpd_4tap_metal`, and a survivor at `dpd_3tap`
   and `dpd_metal` (in the release run of 1.5, proved equivalent at
@@ -331,8 +333,8 @@ Open, and noticed but left alone:
   each macro's enable, so a fault in it alone cannot be seen.
 
 - The sign-off `rtl` check leaves 37 to 40 points of the envelope unit on
-  random cycles at every level (see Equivalence): on the working build of
-  6effb6e 38 at the five-tap levels and at `dpd_3tap`, 39 at `dpd_1g25`, 40
+  random cycles at every level (see Equivalence): in the release run of
+  1.7 38 at the five-tap levels and at `dpd_3tap`, 39 at `dpd_1g25`, 40
   at `dpd_4tap` and 37 at `dpd_4tap_metal`.
 - A derivative placed elsewhere in the SoC's grid than beside a `dpd_metal`
   in the bus row meets other crossings and must be analysed again.
@@ -406,6 +408,34 @@ Open, and noticed but left alone:
   The V7 cuts, the SoC's M8 and M9 grid and the bumps come on top.
 - The bench's route queue in `test=rails` sends each earlier route again, so
   that run is longer than it needs to be.
+
+## Release 1.7
+
+Release 1.7 takes its figures from commit 840290f. A write that lowers
+`FB_DELAY` below the edges already counted while the feedback capture
+waits now takes effect in the cycle after it is performed, at every level:
+the capture unit compares its count of edges with `FB_DELAY` as at least,
+not equal, so the count no longer has to wrap (commit 15b1b7e, found by
+the locked bench's `capture_delay_lowered` case). The seven levels were
+laid out again by their own make targets, `dpd_eco`, `dpd_metal` and
+`dpd_4tap_metal` by their stages on the new routed databases of the levels
+before them (`runs/capture_delay.rst`), so no layer is that of release 1.6.
+Each keeps its limits as they stand: latency 45, the frozen items of the
+ECO and metal levels (59 changed cells at `dpd_eco`; none at `dpd_metal`,
+on 22 spare gates, and at `dpd_4tap_metal`, on 60 spare gates and the
+flag's flop), the outlines, timing (setup at SS +28.8 ps at the five-tap
+levels, +21.7 ps at 800 ps at `dpd_1g25`, +28.0 ps at `dpd_3tap` and
++32.2 ps at the four-tap levels), power over the steady window (113.63 to
+113.65 mW at the five-tap levels, 108.84 mW at `dpd_1g25`, 78.68 mW at
+`dpd_3tap`, 95.36 and 95.44 mW at the four-tap levels; estimates) and
+static drop. `make signoff` from a clean checkout
+of 840290f (99 minutes) builds the seven levels, runs `signoff run
+--release` on each, the project's equivalence runs and the own checks, and
+everything passes, with every database bit for bit as recorded
+(`runs/signoff_release_1_7.rst`). CI (`make ci`) passed in 9.3 minutes on
+e996231, which differs from 840290f in documents and records only, in a
+fresh clone with an empty home folder: 19 steps passed.
+Nothing stands in `signoff/pending`.
 
 ## Release 1.6
 
