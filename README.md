@@ -219,11 +219,11 @@ Closed:
   by file dates (`doc/layout.rst`). A fresh clone beside a kept build folder
   rebuilt nothing, a changed constraint rebuilt from its own stage on, and a
   clean build folder rebuilt everything (`runs/signoff_release_1_2_1.rst`).
-- The RTL of `dpd` is frozen at commit 15b1b7e. The freeze of 3ad3e4c was
+- The RTL of `dpd` is frozen at commit f010975. The freeze of 3ad3e4c was
   lifted for the steady power change of release 1.2.1 (commits 832c104,
   5684d4c and f9f42df), on the steady power table of
   `runs/power_recovery.rst`, and for the feedback capture's delay compare
-  of release 1.7 (commit 15b1b7e), on the locked bench's case that found it.
+  of release 1.7 (commit f010975), on the locked bench's case that found it.
 
 - The speed grade `dpd_1g25` (release 1.3) gives SIGNOFF PASS at 800 ps with
   109.3 mW over the steady window (`runs/speed_grade.rst`,
@@ -415,7 +415,7 @@ Release 1.7 takes its figures from commit 840290f. A write that lowers
 `FB_DELAY` below the edges already counted while the feedback capture
 waits now takes effect in the cycle after it is performed, at every level:
 the capture unit compares its count of edges with `FB_DELAY` as at least,
-not equal, so the count no longer has to wrap (commit 15b1b7e, found by
+not equal, so the count no longer has to wrap (commit f010975, found by
 the locked bench's `capture_delay_lowered` case). The seven levels were
 laid out again by their own make targets, `dpd_eco`, `dpd_metal` and
 `dpd_4tap_metal` by their stages on the new routed databases of the levels
