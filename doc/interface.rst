@@ -155,9 +155,10 @@ cycle to an idle slave, the read is accepted first. The response is held until
 ``s_axi_bready`` or ``s_axi_rready``, and no new transfer is accepted before
 that handshake. An idle, open slave raises the readies at the ``axi_clk``
 edge that samples the valids, so a transfer is accepted at the next edge. A
-register access is answered two ``axi_clk`` cycles after its accept and a
-table or capture access four. Only a wait for a swap, or for a table access
-that an ``axi_rst_n`` reset left running, delays an answer further.
+table access, or a capture read while no capture runs, is answered four
+``axi_clk`` cycles after its accept, and every other access two. Only a wait
+for a swap, or for a table access that an ``axi_rst_n`` reset left running,
+delays an answer further.
 
 ==========================================  ======  ===========================
 access                                      resp    effect
